@@ -1,0 +1,333 @@
+..
+   ===========================================================================
+   specification.rst
+   Kankakee-LRP design specification
+   ===========================================================================
+
+===============================
+Kankakee-LRP specification
+===============================
+
+Kankakee-LRP is the lidar range processor of an automotive lidar SoC. It
+takes one column of a 32-row band per event, sums each pixel's 3x3
+neighbourhood bin by bin, extracts range candidates, scores them against
+the present and the prior frame by inter-frame smart accumulation, and
+writes one point and one next prior-frame record per pixel. It is built on
+ASAP7 for 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, for a fifteen-year
+automotive grade. The ports, transfers and registers are given in the
+interface specification (Kankakee-LRP interface specification). The
+algorithm follows equations (2) to (4) of the reference paper on
+inter-frame smart accumulation (I-SAT).
+
+1 Levels and sizes
+==================
+
+The design has two levels. The partition is hardened once and placed four
+times in the top, with no parameter override.
+
+==========  ============  ======================  ===============  ==========================
+Level       Module        Instances               Planned cells    Memories
+==========  ============  ======================  ===============  ==========================
+Partition   ``lrp_part``  ``u_part0`` .. ``u_part3``  24,000 each      8 x ``fakeram_256x64``
+Top         ``lrp_top``   1                       18,000 own       8 x ``fakeram_32x46``
+==========  ============  ======================  ===============  ==========================
+
+Partition p owns rows 8p to 8p+7 (local rows 0 to 7). The sizing parameter
+``CANDIDATES`` (``lrp_pkg``, accepted 3 to 6) sets the candidates per pixel:
+the two strongest peaks and ``CANDIDATES - 2`` window maxima.
+
+2 Clocks and resets
+===================
+
+=============  ========  ==============  ===================================
+Clock          Period    Mode            Domain
+=============  ========  ==============  ===================================
+``clk``        941 ps    ``func``        all processing, the registers
+``reg_clk``    10 ns     ``func``        register-port handshake only
+both           10 ns     ``shift``       scan shift
+=============  ========  ==============  ===================================
+
+``reg_clk`` is asynchronous to ``clk``. Every flop has a synchronous reset,
+so every flop can be a scan flop. ``rst_n`` and ``reg_rst_n`` each pass a
+two-stage reset synchronizer (``lrp_reset_sync``) in their own domain, and
+each level registers its reset once more before fanning it out. The
+partition's ``rst_n`` port is that registered reset of the top.
+
+The register port crosses between the domains by a four-phase handshake.
+The request level is synchronized into ``clk`` by ``lrp_sync``, the
+register file in ``clk`` does the access and raises an acknowledge level,
+which is synchronized back into ``reg_clk``. Address, write data and read
+data are held steady by the handshake while they cross, so they need no
+synchronizer.
+
+3 Processing
+============
+
+All arithmetic below is exact integer arithmetic on the widths given. A
+pixel is (r, c) for row r (0 to 31) and frame column c (0 to N-1).
+Neighbours outside rows 0 to 31 or outside the frame's columns are never
+admitted, never scored and give no window.
+
+3.1 Admission and sums (partition)
+----------------------------------
+
+For pixel i and each of its 3x3 neighbours j (i included), j is admitted
+when ``echo(j) >= ECHO_MIN`` and ``|amb(j) - amb(i)| <= AMB_TOL``, where
+``amb`` and ``echo`` are the 24-bit totals of the event header. For each bin
+b (0 to 1023)::
+
+   S(b)  = sum of bin_j(b) over admitted j              (at most 2,295)
+   level = floor(sum of amb(j) over admitted j / 1024)
+   L(b)  = S(b) - level if S(b) > level, else 0
+
+3.2 Peaks and candidates (partition)
+------------------------------------
+
+Bin b is a peak when ``L(b-1) < L(b) >= L(b+1)`` and ``L(b) >= PEAK_MIN``,
+with L(-1) = L(1024) = 0. A peak is a candidate (valid, range b,
+intensity L(b)). Each pixel keeps:
+
+* candidate 0, the strongest peak, and candidate 1, the second strongest.
+  Of equal intensities the lower bin ranks first.
+* candidate 1 + w, for w = 1 to ``CANDIDATES - 2``, the strongest peak with
+  ``lo_w <= b <= hi_w`` for the pixel's window w, the lower bin on a tie.
+
+A candidate with no peak is invalid (all 23 bits 0). A window candidate may
+equal one of the two peaks.
+
+3.3 Windows (top)
+-----------------
+
+The window of a valid record with range D and motion dD is::
+
+   ks(D)     = max(floor(D * KS_SLOPE / 256), KS_MIN)
+   kp(D, dD) = ks(D) + floor(KP_SLOPE * |dD| / 4)
+   centre    = D + dD
+   lo        = centre - kp(D, dD)
+   hi        = centre + kp(D, dD)
+
+The window is invalid if hi < 0 or lo > 1023, and is otherwise clipped to
+0 .. 1023. The window without motion takes centre D and half-width ks(D).
+An invalid record gives an invalid window.
+
+The windows of pixel (r, c) come from the prior records of column c. Let
+``up`` be the record of (r-1, c) and ``down`` that of (r+1, c), invalid
+outside the band. The more reliable of the two is the valid one with the
+larger score code, ``up`` when both are valid with equal codes. The window
+list is, in order: the window of the pixel's own record; the window of
+the more reliable neighbour; the window of the other neighbour; the
+pixel's own window without motion. Window w is entry w of the list, for
+w = 1 to ``CANDIDATES - 2``. Entries keep their places when invalid.
+
+3.4 Scores (top)
+----------------
+
+For a valid candidate a of pixel i, with range D_a and intensity I_a, and
+``sq(x) = floor(x / 2)^2`` (the upper 11 bits of a 12-bit intensity)::
+
+   sum_a = sum over the 3x3 neighbours j of i, i included, of
+             sq(I_p) for each valid peak p of j's pair with |D_p - D_a| <= ks(D_a)
+           + sq(I_j) x (2 if j's record is confirmed, else 1),
+             if j's prior record is valid and its window holds D_a
+         + sq(I_a), if a >= 2 and D_a differs from the range of each
+             valid peak of i's own pair
+
+The worst case is 37 x 1,147^2 = 48,677,533, under 2^26, so the 26-bit
+accumulator never overflows. The chosen candidate is the valid candidate
+with the largest sum, the lower index on a tie. A pixel with no valid
+candidate gives an invalid point and an invalid next record.
+
+3.5 Next record (top)
+---------------------
+
+The next record of a pixel with chosen candidate a has V = 1, D = D_a,
+I = I_a and S = code(sum_a). If the pixel's own prior record is valid and
+its window holds D_a, then C = 1 and dD = D_a - D_prior, limited to -128
+.. 127. Otherwise C = 0 and dD = 0.
+
+3.6 Score code
+--------------
+
+A score is kept as a 14-bit code with a 4-bit exponent e and a 10-bit
+mantissa m, which keeps the order of the sums and is non-zero for every
+non-zero sum::
+
+   s < 2^10:               e = 0,      m = s
+   2^p <= s < 2^(p+1),     e = p - 9,  m = floor(s / 2^(p-10)) mod 1024,  for p = 10 .. 24
+   s >= 2^25:              code = 0x3FFF
+
+Codes are exact below 2,048. A sum of 2^25 or more needs at least 26
+near full-scale terms, and saturates.
+
+4 Schedule
+==========
+
+4.1 Columns over events
+-----------------------
+
+Event e of a frame carries column e. Work on column m is spread over four
+event periods.
+
+========  =======================================  =============================================
+Period    Partitions                               Top
+========  =======================================  =============================================
+e         store column e; sum, subtract and        score column e-3; read column e's prior
+          track peaks of centre column e-1; hand   records into the ring slot that this scoring
+          its candidates over at the end           frees; predict column e's windows into the
+                                                   next window sets; collect column e-1's
+                                                   candidates at the end
+========  =======================================  =============================================
+
+The top orders its steps by column, not by time:
+
+* collect column c once the partitions hold its candidates and column
+  c-2 has been scored.
+* score column m once columns m-1, m and m+1 are collected and their
+  records read (a column outside the frame needs neither).
+* read the records of column c once column c-3 has been scored and the
+  first beat of event c has reached the partitions.
+* predict column c's windows once its records are read.
+* admit event e (e >= 1) once column e-1's windows are loaded and column
+  e-2 has been collected. Admit a frame's first event once the previous
+  frame is written out.
+
+The frame-end pass is event N of the frame, with no bus data and its
+own column masked. The partitions complete column N-1 in it, and the top
+then scores columns N-3, N-2 and N-1.
+
+4.2 Throughput
+--------------
+
+Scoring sets the event period. A column takes 32 x (9 x ``CANDIDATES`` + 1)
+cycles of scoring, one neighbour and candidate a cycle and one cycle a
+pixel to read its own peak pair, and about 40 more to collect the next
+column's candidates. At 4 candidates that is 1,184 + 40, about 1,230
+cycles, or 864,000 events a second against the densest scan mode's
+576,000 (at most 1,844 cycles an event). At 6 candidates it is about
+1,800 cycles, which still holds. The bus takes 1,030 beats an event and
+overlaps the scoring.
+
+5 Partition
+===========
+
+5.1 Row SRAM
+------------
+
+Each row has one ``fakeram_256x64``. It holds the row's columns c-1 and c-2,
+8 bins a word (bin 8w+k in bits 8k+7..8k), 128 words a column, in two
+slots addressed by column parity (address bit 7). Over each 8 bin beats
+it does one write (column c) and two reads (columns c-1 and c-2). Word w
+of column c is written over column c-2's word w after that word has been
+read. Bubbles pause the schedule, which counts beats, not cycles. The last
+word of a column is written on beat 0 of the next event or frame-end pass.
+
+5.2 Edge rows
+-------------
+
+Each partition sends its local row 0 west and its local row 7 east, 24
+bits a beat: on beats 0 to 5 the row's header byte of column c in bits
+7..0, and on bin beats the bins of columns c, c-1 and c-2 in bits 7..0,
+15..8 and 23..16. Each edge bus is registered at both ends, and the
+partition delays its own rows by the same two cycles. ``part_index`` tells
+an instance whether it has a west (index > 0) and an east (index < 3)
+neighbour.
+
+5.3 Per-event settings
+----------------------
+
+The window sets, ``cfg_`` values and column flags travel down the pipeline
+with an event's first beat, so the last bins of one event and the first of
+the next each use their own. The next window set becomes the active set at
+an event's first beat. Candidates are handed over once the last bin has
+left the pipeline, rows 0 to 7 in order on ``cand_``.
+
+5.4 Ports
+---------
+
+The partition's ports are given in the table below. Every output comes
+from a register and every input goes into one.
+
+======================  =====  ===============  =======================================
+Port                    Dir    Width            Function
+======================  =====  ===============  =======================================
+``clk``, ``rst_n``      in     1                clock, synchronous reset from the top
+``part_index``          in     2                instance index, 0 (west) to 3 (east)
+``bin_valid``           in     1                beat valid
+``bin_first``           in     1                beat 0 of an event or pass
+``bin_cols``            in     3                with ``bin_first``: columns c, c-1, c-2
+                                                are in the frame (bits 0, 1, 2)
+``bin_data``            in     64               lanes of rows 8p .. 8p+7
+``cfg_echo_min``        in     24               ECHO_MIN
+``cfg_amb_tol``         in     24               AMB_TOL
+``cfg_peak_min``        in     12               PEAK_MIN
+``win_we``              in     1                write one row of the next window set
+``win_row``             in     3                local row
+``win_data``            in     21 x (C-2)       window w in bits 21w-1 .. 21(w-1)
+``cand_valid``          out    1                candidates of one row valid
+``cand_ready``          in     1                taken by the top
+``cand_data``           out    23 x C           candidate a in bits 23a+22 .. 23a
+``edge_w_out``          out    24               local row 0 to the west neighbour
+``edge_e_out``          out    24               local row 7 to the east neighbour
+``edge_w_in``           in     24               west neighbour's row 7
+``edge_e_in``           in     24               east neighbour's row 0
+``scan_en``             in     1                scan shift, clock gates on
+``scan_in``             in     24               chain inputs
+``scan_out``            out    24               chain outputs
+======================  =====  ===============  =======================================
+
+Every event that reaches the partitions has exactly 1,030 beats. The top
+raises ``bin_first`` with ``bin_valid`` on beat 0, and the partition counts
+the rest. A window is valid in bit 20, with lo in bits 19..10 and hi in
+bits 9..0. A candidate is valid in bit 22, with the range in bits 21..12
+and the intensity in bits 11..0.
+
+6 Top
+=====
+
+6.1 Rings
+---------
+
+The top's eight ``fakeram_32x46`` hold four-column rings of peak pairs and
+of prior records, one memory per ring slot, word r for row r. Column c
+uses slot c mod 4 of each ring, with c a column count that runs on across
+frames. A peak pair holds candidate 0 in bits 45..23 and candidate 1 in
+bits 22..0. The window candidates of two columns are kept in registers.
+
+6.2 Units
+---------
+
+Each unit is one module in one file.
+
+=========  =====================  =========================================================
+Level      Unit                   Function
+=========  =====================  =========================================================
+Top        ``lrp_ev_land``        landing flops at the pins, registered ``ev_ready``, beat
+                                  count, framing checks, padding and frame-end pass beats,
+                                  broadcast to the partitions
+Top        ``lrp_gate``           column schedule: event admission, frame drain, framing
+                                  recovery
+Top        ``lrp_dmi``            DMA-in checks, clamping and record-ring writes
+Top        ``lrp_predict``        windows into the partitions' next sets
+Top        ``lrp_collect``        candidate collection, peak-pair ring writes, window-
+                                  candidate buffer of two columns
+Top        ``lrp_score``          neighbour sequencer, matching, squarers, 26-bit
+                                  accumulator, best-candidate choice
+Top        ``lrp_emit``           point and next-record formats, output buffers
+Top        ``lrp_regs``           register file in ``clk``
+Top        ``lrp_reg_if``         four-phase handshake in ``reg_clk``
+Partition  ``lrp_part_in``        input registers, totals history of three columns,
+                                  admission masks
+Partition  ``lrp_row``            row SRAM schedule and the 24-bit neighbour bins of a row
+Partition  ``lrp_nsum``           admitted 9-input sum and ambient subtraction, one a row
+Partition  ``lrp_peaks``          local maxima, two strongest peaks, window maxima, one a row
+Partition  ``lrp_cand_out``       candidate buffer and handshake to the top
+Both       ``lrp_sram_256x64``,   wrappers of the kit's SRAMs, the ICG cell and the
+           ``lrp_sram_32x46``,    synchronizers
+           ``lrp_clock_gate``,
+           ``lrp_sync``,
+           ``lrp_reset_sync``
+=========  =====================  =========================================================
+
+The window-candidate buffer, the SRAM staging words and the peak trackers
+are clock-gated through ``lrp_clock_gate``. ``scan_en`` forces every clock
+gate on.
