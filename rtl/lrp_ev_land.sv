@@ -1,0 +1,430 @@
+// ============================================================================
+// lrp_ev_land.sv
+// Event bus landing, framing and broadcast to the partitions
+// ============================================================================
+
+module lrp_ev_land
+  import lrp_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // Event bus pins
+  input  logic                     ev_valid,
+  output logic                     ev_ready,
+  input  logic [8*ROWS-1:0]        ev_data,
+  input  logic                     ev_last,
+  input  logic                     ev_sof,
+  input  logic                     ev_eof,
+
+  // Schedule
+  input  logic                     admit_ok,
+  input  logic                     frame_busy,
+  output logic                     frame_start,
+  output logic                     event_start,
+  output logic                     first_reached,
+  output logic                     frame_end,
+  output logic                     pass_done,
+  output logic                     frame_err,
+
+  // Broadcast to the partitions
+  output logic [PARTS-1:0]         bin_valid,
+  output logic [PARTS-1:0]         bin_first,
+  output logic [3*PARTS-1:0]       bin_cols,
+  output logic [8*ROWS-1:0]        bin_data
+);
+
+  localparam int DEPTH   = 4;
+  localparam int ENTRY_W = 8 * ROWS + 2;
+  localparam int LAST    = EVENT_BEATS - 1;
+
+  typedef enum logic [2:0] {
+    O_IDLE,
+    O_WAIT,
+    O_EVENT,
+    O_PAD,
+    O_PASS_WAIT,
+    O_PASS,
+    O_DRAIN
+  } out_state_t;
+
+  typedef struct packed {
+    logic        in_frame;
+    logic [10:0] index;
+  } bus_state_t;
+
+  typedef struct packed {
+    bus_state_t  next;
+    logic        keep;
+    logic        ends_frame;
+    logic        error;
+  } parse_t;
+
+  // Framing rules of one taken beat, applied in bus order
+  function automatic parse_t parse(bus_state_t state, logic sof, logic last, logic eof);
+    parse_t result;
+    result.next       = state;
+    result.keep       = 1'b0;
+    result.ends_frame = 1'b0;
+    result.error      = 1'b0;
+    if (sof) begin
+      result.keep          = 1'b1;
+      result.next.in_frame = !last;
+      result.next.index    = last ? 11'd0 : 11'd1;
+      result.ends_frame    = last;
+      result.error         = state.in_frame || last;
+    end else if (state.in_frame) begin
+      result.keep = 1'b1;
+      if (last) begin
+        result.next.index = '0;
+        if (state.index != 11'(LAST)) begin
+          result.ends_frame    = 1'b1;
+          result.error         = 1'b1;
+          result.next.in_frame = 1'b0;
+        end else if (eof) begin
+          result.ends_frame    = 1'b1;
+          result.next.in_frame = 1'b0;
+        end
+      end else if (state.index == 11'(LAST)) begin
+        result.ends_frame    = 1'b1;
+        result.error         = 1'b1;
+        result.next.in_frame = 1'b0;
+        result.next.index    = '0;
+      end else begin
+        result.next.index = state.index + 11'd1;
+      end
+    end
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Landing flops
+  // ==========================================================================
+
+  logic                land_valid;
+  logic [8*ROWS-1:0]   land_data;
+  logic                land_last;
+  logic                land_sof;
+  logic                land_eof;
+  logic                ready_seen;
+
+  always_ff @(posedge clk) begin
+    land_valid <= ev_valid;
+    land_data  <= ev_data;
+    land_last  <= ev_last;
+    land_sof   <= ev_sof;
+    land_eof   <= ev_eof;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= ev_ready;
+    end
+  end
+
+  // ==========================================================================
+  // Bus-side framing and ready
+  // ==========================================================================
+
+  bus_state_t          bus;
+  bus_state_t          bus_after_land;
+  bus_state_t          bus_next;
+  parse_t              land_parse;
+  parse_t              flight_parse;
+  logic                taken;
+  logic                waiting;
+  logic                push;
+  logic                peek_end;
+  logic                ready_next;
+  logic                room;
+  logic                no_pending;
+  logic                start_ok;
+  logic [2:0]          fifo_count;
+  logic [2:0]          pending_starts;
+  logic                pop;
+  logic                pop_start;
+
+  assign taken      = land_valid && ready_seen;
+  assign waiting    = land_valid && !ready_seen;
+  assign land_parse = parse(bus, land_sof, land_last, land_eof);
+  assign push       = taken && land_parse.keep;
+
+  assign bus_after_land = taken ? land_parse.next : bus;
+  assign flight_parse   = parse(bus_after_land, land_sof, land_last, land_eof);
+
+  assign room       = (3'(fifo_count) + 3'(push) + 3'(ev_ready)) <= 3'd3;
+  assign no_pending = (pending_starts == 3'd0) && !(taken && land_sof);
+
+  always_comb begin
+    ready_next = 1'b0;
+    peek_end   = 1'b0;
+    bus_next   = bus_after_land;
+    if (ev_ready && waiting) begin
+      // The waiting beat is taken at this edge, and the next one is unknown
+      ready_next = flight_parse.next.in_frame && flight_parse.next.index != 11'd0
+                   && room && no_pending && !land_sof;
+    end else if (ev_ready) begin
+      ready_next = bus_after_land.in_frame && bus_after_land.index != 11'd0
+                   && bus_after_land.index != 11'(LAST) && room && no_pending;
+    end else if (waiting) begin
+      if (bus_after_land.in_frame && bus_after_land.index == 11'd0) begin
+        if (land_sof) begin
+          peek_end          = 1'b1;
+          bus_next.in_frame = 1'b0;
+        end else begin
+          ready_next = admit_ok && room && no_pending;
+        end
+      end else if (bus_after_land.in_frame) begin
+        ready_next = room && no_pending;
+      end else if (land_sof) begin
+        ready_next = start_ok;
+      end else begin
+        ready_next = 1'b1;
+      end
+    end else begin
+      ready_next = bus_after_land.in_frame && bus_after_land.index != 11'd0
+                   && room && no_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus      <= '0;
+      ev_ready <= 1'b0;
+    end else begin
+      bus      <= bus_next;
+      ev_ready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_err <= 1'b0;
+    end else begin
+      frame_err <= (taken && land_parse.error) || peek_end;
+    end
+  end
+
+  // ==========================================================================
+  // Beat queue
+  // ==========================================================================
+
+  logic [ENTRY_W-1:0]  fifo_mem [DEPTH];
+  logic [1:0]          wr_ptr;
+  logic [1:0]          rd_ptr;
+  logic [ENTRY_W-1:0]  head;
+  logic                head_valid;
+  logic [8*ROWS-1:0]   head_data;
+  logic                head_sof;
+  logic                head_ends;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_mem[wr_ptr] <= {land_sof, land_parse.ends_frame, land_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ptr         <= '0;
+      rd_ptr         <= '0;
+      fifo_count     <= '0;
+      pending_starts <= '0;
+    end else begin
+      wr_ptr         <= wr_ptr + 2'(push);
+      rd_ptr         <= rd_ptr + 2'(pop);
+      fifo_count     <= fifo_count + 3'(push) - 3'(pop);
+      pending_starts <= pending_starts + 3'(push && land_sof) - 3'(pop_start);
+    end
+  end
+
+  assign head       = fifo_mem[rd_ptr];
+  assign head_valid = fifo_count != 3'd0;
+  assign head_data  = head[8*ROWS-1:0];
+  assign head_ends  = head[8*ROWS];
+  assign head_sof   = head[8*ROWS+1];
+
+  // ==========================================================================
+  // Output side: events, padding and the frame-end pass
+  // ==========================================================================
+
+  out_state_t          state;
+  logic [10:0]         out_index;
+  logic [1:0]          events_seen;
+  logic                end_request;
+  logic                send;
+  logic                send_first;
+  logic                send_zero;
+  logic [2:0]          send_cols;
+  logic                event_start_next;
+  logic                frame_start_next;
+  logic                frame_end_next;
+  logic                pass_done_next;
+  out_state_t          state_next;
+  logic [10:0]         out_index_next;
+
+  assign start_ok = !frame_busy && state == O_IDLE && fifo_count == 3'd0 && !push;
+
+  always_comb begin
+    state_next       = state;
+    out_index_next   = out_index;
+    pop              = 1'b0;
+    send             = 1'b0;
+    send_first       = 1'b0;
+    send_zero        = 1'b0;
+    send_cols        = {events_seen[1], events_seen != 2'd0, 1'b1};
+    event_start_next = 1'b0;
+    frame_start_next = 1'b0;
+    frame_end_next   = 1'b0;
+    pass_done_next   = 1'b0;
+    case (state)
+      O_IDLE: begin
+        if (head_valid && !frame_busy) begin
+          pop = 1'b1;
+          if (head_sof) begin
+            send             = 1'b1;
+            send_first       = 1'b1;
+            send_cols        = 3'b001;
+            event_start_next = 1'b1;
+            frame_start_next = 1'b1;
+            out_index_next   = 11'd1;
+            state_next       = head_ends ? O_PAD : O_EVENT;
+          end
+        end
+      end
+      O_WAIT: begin
+        if (end_request || (head_valid && head_sof)) begin
+          state_next     = O_PASS_WAIT;
+          frame_end_next = 1'b1;
+        end else if (head_valid) begin
+          pop              = 1'b1;
+          send             = 1'b1;
+          send_first       = 1'b1;
+          event_start_next = 1'b1;
+          out_index_next   = 11'd1;
+          state_next       = head_ends ? O_PAD : O_EVENT;
+        end
+      end
+      O_EVENT: begin
+        if (head_valid && head_sof) begin
+          state_next = O_PAD;
+        end else if (head_valid) begin
+          pop            = 1'b1;
+          send           = 1'b1;
+          out_index_next = out_index + 11'd1;
+          if (out_index == 11'(LAST)) begin
+            out_index_next = '0;
+            state_next     = head_ends ? O_PASS_WAIT : O_WAIT;
+            frame_end_next = head_ends;
+          end else if (head_ends) begin
+            state_next = O_PAD;
+          end
+        end
+      end
+      O_PAD: begin
+        send           = 1'b1;
+        send_zero      = 1'b1;
+        out_index_next = out_index + 11'd1;
+        if (out_index == 11'(LAST)) begin
+          out_index_next = '0;
+          state_next     = O_PASS_WAIT;
+          frame_end_next = 1'b1;
+        end
+      end
+      O_PASS_WAIT: begin
+        if (admit_ok) begin
+          state_next = O_PASS;
+        end
+      end
+      O_PASS: begin
+        send           = 1'b1;
+        send_zero      = 1'b1;
+        send_first     = out_index == 11'd0;
+        send_cols      = {events_seen[1], events_seen != 2'd0, 1'b0};
+        out_index_next = out_index + 11'd1;
+        if (out_index == 11'(LAST)) begin
+          out_index_next = '0;
+          state_next     = O_DRAIN;
+          pass_done_next = 1'b1;
+        end
+      end
+      O_DRAIN: begin
+        if (!frame_busy) begin
+          state_next = O_IDLE;
+        end
+      end
+      default: state_next = O_IDLE;
+    endcase
+  end
+
+  assign pop_start = pop && head_sof;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state       <= O_IDLE;
+      out_index   <= '0;
+      events_seen <= '0;
+      end_request <= 1'b0;
+    end else begin
+      state     <= state_next;
+      out_index <= out_index_next;
+      if (frame_start_next) begin
+        events_seen <= 2'd1;
+      end else if (event_start_next && events_seen != 2'd2) begin
+        events_seen <= events_seen + 2'd1;
+      end
+      if (peek_end) begin
+        end_request <= 1'b1;
+      end else if (state == O_WAIT) begin
+        end_request <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Schedule pulses
+  // ==========================================================================
+
+  logic [1:0] reach_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_start <= 1'b0;
+      event_start <= 1'b0;
+      frame_end   <= 1'b0;
+      pass_done   <= 1'b0;
+      reach_delay <= '0;
+    end else begin
+      frame_start <= frame_start_next;
+      event_start <= event_start_next;
+      frame_end   <= frame_end_next;
+      pass_done   <= pass_done_next;
+      reach_delay <= {reach_delay[0], bin_valid[0] && bin_first[0] && bin_cols[0]};
+    end
+  end
+
+  assign first_reached = reach_delay[1];
+
+  // ==========================================================================
+  // Broadcast registers, one set under each partition
+  // ==========================================================================
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_bcast
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bin_valid[p] <= 1'b0;
+      end else begin
+        bin_valid[p] <= send;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bin_first[p]         <= send_first;
+      bin_cols[3*p +: 3]   <= send_cols;
+      bin_data[64*p +: 64] <= send_zero ? '0 : head_data[64*p +: 64];
+    end
+  end
+
+endmodule

@@ -1,0 +1,188 @@
+// ============================================================================
+// lrp_gate.sv
+// Column schedule of one frame
+// ============================================================================
+
+module lrp_gate
+  import lrp_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // Event side
+  input  logic               frame_start,
+  input  logic               event_start,
+  input  logic               first_reached,
+  input  logic               frame_end,
+  input  logic               pass_done,
+  output logic               admit_ok,
+  output logic               frame_busy,
+
+  // Slot of column 0 in the rings
+  output logic [1:0]         frame_base,
+
+  // Record read and window prediction
+  output logic               read_go,
+  output logic [COL_W-1:0]   read_col,
+  input  logic               read_done,
+  output logic               predict_go,
+  input  logic               predict_done,
+
+  // Collection
+  output logic               collect_go,
+  output logic [COL_W-1:0]   collect_col,
+  input  logic               collect_done,
+
+  // Scoring
+  output logic               score_go,
+  output logic [COL_W-1:0]   score_col,
+  output logic               score_left,
+  output logic               score_right,
+  input  logic               score_done,
+  input  logic               out_idle
+);
+
+  localparam int CNT_W = COL_W;
+
+  logic [CNT_W-1:0] started;
+  logic [CNT_W-1:0] reached;
+  logic [CNT_W-1:0] read;
+  logic [CNT_W-1:0] predicted;
+  logic [CNT_W-1:0] collected;
+  logic [CNT_W-1:0] scored;
+  logic             ended;
+  logic             passed;
+  logic             prep_busy;
+  logic             predicting;
+  logic             collect_busy;
+  logic             score_busy;
+  logic             last_scored;
+  logic             next_is_last;
+  logic             any_scored;
+  logic             read_ready;
+  logic             collect_ready;
+  logic             score_ready;
+
+  // True when a >= b, for counters that stay within a few columns of each
+  // other and wrap with the column index
+  function automatic logic at_least(logic [CNT_W-1:0] a, logic [CNT_W-1:0] b);
+    logic [CNT_W-1:0] difference;
+    difference = a - b;
+    return !difference[CNT_W-1];
+  endfunction
+
+  // ==========================================================================
+  // Column conditions
+  // ==========================================================================
+
+  assign next_is_last = ended && (started == scored + CNT_W'(1));
+
+  assign admit_ok = frame_busy && at_least(predicted, started)
+                    && at_least(collected + CNT_W'(1), started);
+
+  assign read_ready = frame_busy && !prep_busy && !read_go
+                      && at_least(reached, read + CNT_W'(1))
+                      && at_least(scored + CNT_W'(2), read);
+
+  assign collect_ready = frame_busy && !collect_busy && !collect_go
+                         && at_least(started, collected + CNT_W'(1))
+                         && at_least(scored + CNT_W'(1), collected);
+
+  assign score_ready = frame_busy && !score_busy && !score_go
+                    && at_least(started, scored + CNT_W'(1))
+                    && (at_least(collected, scored + CNT_W'(2))
+                        || (next_is_last && at_least(collected, scored + CNT_W'(1))))
+                    && (at_least(read, scored + CNT_W'(2))
+                        || (next_is_last && at_least(read, scored + CNT_W'(1))));
+
+  assign read_col    = read[COL_W-1:0];
+  assign collect_col = collected[COL_W-1:0];
+  assign score_col   = scored[COL_W-1:0];
+  assign score_left  = any_scored;
+  assign score_right = !next_is_last;
+  assign predict_go  = predicting;
+
+  assign last_scored = ended && passed && scored == started;
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      started      <= CNT_W'(event_start);
+      reached      <= '0;
+      read         <= '0;
+      predicted    <= '0;
+      collected    <= '0;
+      scored       <= '0;
+      ended        <= 1'b0;
+      passed       <= 1'b0;
+      any_scored   <= 1'b0;
+      prep_busy    <= 1'b0;
+      predicting   <= 1'b0;
+      collect_busy <= 1'b0;
+      score_busy   <= 1'b0;
+    end else begin
+      started   <= started + CNT_W'(event_start);
+      reached   <= reached + CNT_W'(first_reached);
+      read      <= read + CNT_W'(read_done);
+      predicted <= predicted + CNT_W'(predict_done);
+      collected <= collected + CNT_W'(collect_done);
+      scored    <= scored + CNT_W'(score_done);
+      if (frame_end) begin
+        ended <= 1'b1;
+      end
+      if (pass_done) begin
+        passed <= 1'b1;
+      end
+      if (score_done) begin
+        any_scored <= 1'b1;
+      end
+      if (read_go) begin
+        prep_busy <= 1'b1;
+      end else if (predict_done) begin
+        prep_busy <= 1'b0;
+      end
+      predicting   <= read_done;
+      if (collect_go) begin
+        collect_busy <= 1'b1;
+      end else if (collect_done) begin
+        collect_busy <= 1'b0;
+      end
+      if (score_go) begin
+        score_busy <= 1'b1;
+      end else if (score_done) begin
+        score_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Start pulses come from flops, and each unit's busy flag follows its
+  // pulse, so no condition is seen twice
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      read_go    <= 1'b0;
+      collect_go <= 1'b0;
+      score_go   <= 1'b0;
+    end else begin
+      read_go    <= read_ready;
+      collect_go <= collect_ready;
+      score_go   <= score_ready;
+    end
+  end
+
+  // The event that carries frame_start counts itself through event_start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_busy <= 1'b0;
+      frame_base <= '0;
+    end else if (frame_start) begin
+      frame_busy <= 1'b1;
+    end else if (frame_busy && last_scored && out_idle) begin
+      frame_busy <= 1'b0;
+      frame_base <= frame_base + started[1:0];
+    end
+  end
+
+endmodule
