@@ -102,6 +102,7 @@ module lrp_emit
       pt_rd     <= 1'b0;
       pt_count  <= '0;
       pt_tvalid <= 1'b0;
+      pt_tlast  <= 1'b0;
     end else begin
       pt_wr    <= pt_wr ^ res_valid;
       pt_rd    <= pt_rd ^ pt_load;
@@ -112,6 +113,7 @@ module lrp_emit
       end
       if (pt_load) begin
         pt_tvalid <= 1'b1;
+        pt_tlast  <= pt_mem[pt_rd][PT_ROW_LSB +: 5] == 5'd31;
       end else if (pt_tready) begin
         pt_tvalid <= 1'b0;
       end
@@ -121,7 +123,6 @@ module lrp_emit
   always_ff @(posedge clk) begin
     if (pt_load) begin
       pt_tdata[PT_W-1:0] <= pt_mem[pt_rd];
-      pt_tlast           <= pt_mem[pt_rd][PT_ROW_LSB +: 5] == 5'd31;
     end
   end
 
@@ -161,6 +162,7 @@ module lrp_emit
       dmo_count  <= '0;
       dmo_tvalid <= 1'b0;
       dmo_beats  <= '0;
+      dmo_tlast  <= 1'b0;
     end else begin
       dmo_wr    <= dmo_wr ^ dmo_push;
       dmo_rd    <= dmo_rd ^ dmo_load;
@@ -174,6 +176,7 @@ module lrp_emit
       end
       if (dmo_load) begin
         dmo_tvalid <= 1'b1;
+        dmo_tlast  <= dmo_beats == 4'd15;
       end else if (dmo_tready) begin
         dmo_tvalid <= 1'b0;
       end
@@ -186,7 +189,6 @@ module lrp_emit
       dmo_tdata[DMA_COL_LSB +: COL_W]       <= dmo_mem[dmo_rd][REC_W +: COL_W];
       dmo_tdata[DMA_SOF]                    <= dmo_mem[dmo_rd][REC_W + COL_W];
       dmo_tdata[DMA_REC1_LSB +: REC_W]      <= dmo_mem[dmo_rd][REC_W + COL_W + 1 +: REC_W];
-      dmo_tlast                             <= dmo_beats == 4'd15;
     end
   end
 
