@@ -1,0 +1,51 @@
+# ============================================================================
+# lrp_part_shift.sdc
+# Scan shift constraints of the partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan shift on every chain, with every clock gate forced on
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] timing_setup.tcl]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Budgets count from the partition's mean clock arrival and hold the
+# outside's share of one clk period, 100 ps of skew across levels included.
+# A sender holds its data past that skew, so inputs have no hold margin.
+# Functional ports keep their functional budgets at the shift period.
+set core [at_mean_arrival clk]
+
+# Broadcast from the top's registers under the partition
+set_input_delay  {*}$core -max 350 [get_ports {rst_n part_index* bin_valid bin_first bin_cols* bin_data* cfg_echo_min* cfg_amb_tol* cfg_peak_min*}]
+set_input_delay  {*}$core -min   0 [get_ports {rst_n part_index* bin_valid bin_first bin_cols* bin_data* cfg_echo_min* cfg_amb_tol* cfg_peak_min*}]
+
+# Windows and candidates, to and from the top's north strip
+set_input_delay  {*}$core -max 470 [get_ports {win_we win_row* win_data* cand_ready}]
+set_input_delay  {*}$core -min   0 [get_ports {win_we win_row* win_data* cand_ready}]
+set_output_delay {*}$core -max 470 [get_ports {cand_valid cand_data*}]
+set_output_delay {*}$core -min   0 [get_ports {cand_valid cand_data*}]
+
+# Edge rows, partition to partition across the channel
+set_input_delay  {*}$core -max  520 [get_ports {edge_w_in* edge_e_in*}]
+set_input_delay  {*}$core -min    0 [get_ports {edge_w_in* edge_e_in*}]
+set_output_delay {*}$core -max  520 [get_ports {edge_w_out* edge_e_out*}]
+set_output_delay {*}$core -min -100 [get_ports {edge_w_out* edge_e_out*}]
+
+# Scan chains
+set_input_delay  {*}$core -max 5000 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$core -min    0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core -max 5000 [get_ports scan_out*]
+set_output_delay {*}$core -min    0 [get_ports scan_out*]

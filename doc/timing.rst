@@ -1,0 +1,208 @@
+..
+   ===========================================================================
+   timing.rst
+   Clocks, budgets, derates and exceptions of both levels
+   ===========================================================================
+
+=============================
+Kankakee-LRP timing
+=============================
+
+This chapter describes the timing constraints of the partition
+``lrp_part`` and the top level ``lrp_top``. Each level has one SDC for the
+functional mode and one for scan shift, in ``constraints/``. All four
+source ``constraints/timing_setup.tcl`` after their clocks and case
+analysis. That script sets the clock margins, transition limits, drivers,
+loads and derates. Times are in ps and capacitances in fF.
+
+1 Clocks
+========
+
+===========  ===========  ===========  ==================
+Clock        ``func``     ``shift``    Levels
+===========  ===========  ===========  ==================
+``clk``      941 ps       10,000 ps    partition and top
+``reg_clk``  10,000 ps    10,000 ps    top
+===========  ===========  ===========  ==================
+
+``reg_clk`` is asynchronous to ``clk`` in both modes. Every clock has a
+setup uncertainty of 28 ps and a hold uncertainty of 10 ps. The clock tree
+budget is 300 ps of insertion inside a partition and 250 ps from the top's
+``clk`` pin to a partition's clock pin. Skew is at most 80 ps among the
+registers of one partition and 100 ps across the levels.
+
+Transitions are limited to 120 ps on data nets and 60 ps on clock nets at
+every corner. Every input, clocks included, is driven by a
+``BUFx4_ASAP7_75t_R``, and every output carries 10 fF.
+
+2 Derates
+=========
+
+Sign-off times each mode and corner in a session of its own and names the
+corner's role, so each corner gets its own derates there. Elsewhere the
+set-up script looks at the names of the scenes that time the mode being
+read. It takes the fast and typical derates only if every scene is an FF,
+TT, BC, TC, fast or typical corner, and the SS derates otherwise. OpenSTA
+keeps derates per mode and not per corner, so a flow session that times SS
+together with TT or FF in one mode gets the SS derates at every corner.
+Synthesis, which times one corner, also gets the SS derates. That is the more
+pessimistic choice for setup and for hold, since the late derate also
+lengthens the capturing clock path.
+
+==========  ==========  ===========  =========  ==========  ===========  ============
+Corner      Cells late  Cells early  Nets late  Nets early  SRAMs late   SRAMs early
+==========  ==========  ===========  =========  ==========  ===========  ============
+SS          1.113       0.95         1.05       0.95        1.166        0.90
+TT          1.05        0.95         1.05       0.95        1.10         0.90
+FF          1.05        0.95         1.05       0.95        1.10         0.90
+==========  ==========  ===========  =========  ==========  ===========  ============
+
+The cells take 5% for on-chip variation. At SS the late cell derate also
+holds 6% of ageing over the fifteen-year grade, so 1.05 x 1.06 = 1.113.
+The SRAM macros ``fakeram_256x64`` and ``fakeram_32x46`` have a typical
+view only. Their derate is 10% in place of 5%, with the same ageing at SS
+(1.10 x 1.06 = 1.166).
+
+3 Port budgets of the top
+=========================
+
+Every budget counts from the mean clock arrival at the level's registers.
+The SDC takes the clock and reference pin from ``at_mean_arrival``, so that
+the same file serves before the clock tree and again after it, with
+``clock_tree_built`` set. The minimum delay is 0 on every port.
+
+==============================================  ===========  ===========  ===========
+Ports                                           Clock        Input max    Output max
+==============================================  ===========  ===========  ===========
+``ev_*``                                        ``clk``      612          612
+``dmi_*``, ``dmo_*``                            ``clk``      425          425
+``pt_*``                                        ``clk``      375          375
+``reg_*`` but the clock and reset               ``reg_clk``  5,000        5,000
+``scan_en``, ``scan_in``, ``scan_out`` 0-115    ``clk``      100          100
+``scan_in``, ``scan_out`` 116                   ``reg_clk``  5,000        5,000
+``rst_n``, ``reg_rst_n``                        own clock    0, bounded
+==============================================  ===========  ===========  ===========
+
+The chip keeps the scan pins static in functional mode. Their short
+outside share there leaves the top's route to each partition 370 ps beside
+the partition's own scan budget of section 4. In shift mode the functional
+ports keep these budgets against the 10 ns clocks, and the scan ports take
+5,000 ps on their chain's clock.
+
+4 Port budgets of the partition
+===============================
+
+The partition has no locked budgets. Its budgets follow from where the
+other end of each port sits in the top:
+
+* The top's broadcast registers (``bin_``, ``cfg_``, the registered reset
+  and ``part_index``) sit under each partition, so the wire to the pin is
+  short.
+* The top's collect and predict registers (``cand_``, ``win_``) sit in the
+  north strip, above the partitions.
+* The edge buses go from partition to partition across a channel of at
+  most 12 um.
+
+Every partition port is registered on both sides, so each port path is
+one register-to-register path of one ``clk`` period that crosses one
+boundary. Of the 941 ps, 28 ps go to uncertainty, which leaves 913 ps.
+A port budget is the outside's share of that. It always holds the 100 ps
+of skew across the levels, because the partition's budgets count from its
+own mean arrival and the top balances the levels' mean arrivals to within
+that skew. The insertion delays of 300 ps and 250 ps cancel in this count
+and need no share of their own. A register of the kit launches in about
+70 ps at SS with the late derate, and its setup is about 30 ps.
+
+=============================  ======  =====  ==============================================
+Ports                          Dir     Max    Outside share
+=============================  ======  =====  ==============================================
+broadcast                      in      350    100 skew, 70 launch, 180 wire from under the
+                                              partition
+``win_*``, ``cand_ready``      in      470    100 skew, 70 launch, 300 wire from the north
+                                              strip
+``cand_valid``, ``cand_data``  out     470    100 skew, 300 wire to the north strip, 30
+                                              setup, 40 spare
+``edge_*_in``                  in      520    half of the pair's share, see below
+``edge_*_out``                 out     520    half of the pair's share, see below
+scan in ``func``               both    470    as the north strip
+scan in ``shift``              both    5,000  half of the shift period
+=============================  ======  =====  ==============================================
+
+An edge bus leaves one partition and enters its neighbour, so the two
+budgets share one period. With output budget O at the sender and input
+budget I at the receiver, both insides fit in the period when
+O + I >= 913 + 100 + C, where C is the channel's own delay. Twelve
+microns and one repeater take about 15 ps, so O + I must reach 1,028 ps.
+The budgets of 520 ps each give 1,040 ps, and leave each partition 393 ps
+inside. The sender spends them on clock-to-output and the route to its
+pin, and the receiver on the route from its pin and the setup.
+
+For hold, the sender holds its data past the skew, so partition inputs
+have a minimum of 0. The edge outputs have a minimum of
+-100 ps, so that a neighbour clocked up to 100 ps later still holds, since
+the 12 um channel leaves the top no room for hold buffers. The ``cand_``
+outputs have a minimum of 0, and the top repairs their hold on its own
+route to the north strip.
+
+5 Exceptions
+============
+
+Each exception stands in the SDC with its reason right above it. There is
+no clock group and no false path but for hold.
+
+=======================================  ====================================================
+Exception                                Reason
+=======================================  ====================================================
+``scan_en`` at 0 in ``func``             Functional mode holds scan shift off.
+``scan_en`` at 1 in ``shift``            Shift mode shifts every chain and forces every
+                                         clock gate on.
+Maximum delay, ``reg_clk`` to ``clk``    Address and write data are held while the request
+                                         level passes a two-stage synchronizer, so they
+                                         settle within 941 ps, one ``clk`` period, before
+                                         they are taken.
+Maximum delay, ``clk`` to ``reg_clk``    Read data is held while the acknowledge level
+                                         passes a two-stage synchronizer back into
+                                         ``reg_clk``. The same 941 ps bound applies.
+No hold between ``clk`` and ``reg_clk``  The clocks are asynchronous, so the crossing has
+                                         no hold relation.
+Maximum delay from the resets            ``rst_n`` and ``reg_rst_n`` are asynchronous at the
+                                         pins and feed only the first stage of their reset
+                                         synchronizers. The 941 ps bound keeps each
+                                         synchronizer close to its pin.
+No hold from the resets                  An asynchronous reset has no hold relation to its
+                                         synchronizer's clock.
+=======================================  ====================================================
+
+The maximum delays ignore clock latency, and the hold exceptions are
+``set_false_path -hold`` in both directions and from both reset pins.
+
+The sign-off configurations list the same crossings. The resets take the
+scheme ``reset`` in functional mode. Shift mode selects the scan input of
+every swapped flop, so its reset paths are not the functional ones, and
+the resets are listed there as ``other``. The
+request and acknowledge levels are synchroniser crossings, and the held
+address, write data and read data are qualified by them.
+
+6 Modes and the flow
+====================
+
+The scan ports stand in the RTL, with ``scan_out`` tied low until layout
+swaps in scan flops and stitches the chains. The sign-off configurations
+list them as inserted at layout, with ``scan_en`` held at 0 for the
+functional comparison.
+
+Two variables change what the SDC does, and neither is set at sign-off:
+
+==================  ==============================================================
+Variable            Effect
+==================  ==============================================================
+``scan_en_free``    The functional SDC leaves ``scan_en`` live, so that placement
+                    and repair also time the shift paths and repair their hold.
+``timing_views``    The clock ports get no driving cell, for writing the
+                    partition's timing views, into whose every arc the clock
+                    driver would otherwise be counted.
+==================  ==============================================================
+
+With the ICG's test enable held at 1 in shift mode, OpenSTA passes no
+rising edge through the clock gate, so a plain timer leaves the gated
+registers untimed there. The sign-off run times them.
