@@ -1,0 +1,13 @@
+# ============================================================================
+# pnr.mk
+# Place-and-route command for the layout stages
+# ============================================================================
+
+PNR := laypnr
+
+# PNR_STAGE OUT SCRIPT: run one stage script, its log and time under OUT
+define PNR_STAGE
+	/usr/bin/time -f %e -o $(1)/time.txt \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit -log $(1)/stage.log $(2) \
+	  > $(1)/stdout.log 2>&1 || { tail -30 $(1)/stage.log; exit 1; }
+endef
