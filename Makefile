@@ -15,3 +15,33 @@ all: cases bench
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+SIGNOFF     ?= signoff
+
+.PHONY: signoff-bench-top signoff-bench-part early-part early-top
+signoff-bench-top:
+	$(SIGNOFF) run signoff/lrp_top.toml --only lock,design,bench
+
+signoff-bench-part:
+	$(SIGNOFF) run signoff/lrp_part.toml --only lock,design,bench
+
+early-part: $(BUILD)/lrp_part/place/placed.def
+	$(SIGNOFF) run signoff/lrp_part.toml --early $<
+
+early-top: $(BUILD)/lrp_top/synth/netlist.v
+	$(SIGNOFF) run signoff/lrp_top.toml --early $<
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_STEPS    := model-test signoff-bench-top signoff-bench-part ci-flow \
+               ci-equiv early-part early-top check-floorplan
+
+.PHONY: ci
+ci:
+	scripts/ci.sh $(CI_STEPS)

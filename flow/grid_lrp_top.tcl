@@ -1,0 +1,170 @@
+# ============================================================================
+# grid_lrp_top.tcl
+# Top grid: M8/M9 mesh, strip straps, via stacks onto the partitions
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# ----------------------------------------------------------------------------
+# Partition supply straps
+# ----------------------------------------------------------------------------
+
+# The M6 pin straps of each placed partition, in top coordinates
+proc partition_straps {} {
+  set straps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(PART_NAME)} {
+      continue
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "M6"} {
+            continue
+          }
+          lappend straps [list $inst [$mterm getSigType] \
+            [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+            [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  return $straps
+}
+
+set straps [partition_straps]
+if {[llength $straps] == 0} {
+  fail "the partitions show no M6 supply straps"
+}
+
+# The M8 pair repeats at the partition's M6 pitch, centred on its straps
+set power_centres {}
+set ground_centres {}
+foreach strap $straps {
+  lassign $strap inst type low_x low_y high_x high_y
+  set centre [expr {($low_y + $high_y) / 2}]
+  if {$type eq "POWER"} {
+    lappend power_centres $centre
+  } else {
+    lappend ground_centres $centre
+  }
+}
+set power_centres [lsort -integer -unique $power_centres]
+set ground_centres [lsort -integer -unique $ground_centres]
+set pitch [expr {[lindex $power_centres 1] - [lindex $power_centres 0]}]
+
+set m8_width  1.6
+set m8_pitch  [expr {double($pitch) / $dbu}]
+set m8_space  [expr {double([lindex $ground_centres 0] - [lindex $power_centres 0]) / $dbu - $m8_width}]
+if {$m8_space < 0} {
+  set m8_space [expr {$m8_space + $m8_pitch}]
+}
+set first     [expr {double([lindex $power_centres 0] - [$core yMin]) / $dbu - $m8_width / 2}]
+set m8_offset [expr {$first - floor($first / $m8_pitch) * $m8_pitch}]
+
+# The strips' M6 straps lie under the M8 straps, as the partitions' do
+set m6_width  0.544
+set m6_offset [expr {$m8_offset + ($m8_width - $m6_width) / 2}]
+set m6_space  [expr {$m8_space + $m8_width - $m6_width}]
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_space -pitch $m8_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_space -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The partition's M6 pins and the M8 straps run the same way, so upright M7
+# straps over the partition cross both where they overlap and stack the vias.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(PART_NAME) \
+  -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.078 0.078}
+
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $::env(RAM_NAME) \
+  -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Via stacks on every partition strap
+# ----------------------------------------------------------------------------
+
+set cuts [dict create V6 {} V7 {}]
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      set layers {}
+      foreach via_box [$via getBoxes] {
+        set layer [[$via_box getTechLayer] getName]
+        if {[dict exists $cuts $layer] && $layer ni $layers} {
+          lappend layers $layer
+          dict lappend cuts $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+}
+
+proc covered {cut_boxes low_x low_y high_x high_y} {
+  foreach cut $cut_boxes {
+    lassign $cut cut_low_x cut_low_y cut_high_x cut_high_y
+    if {$cut_low_x < $high_x && $low_x < $cut_high_x && $cut_low_y < $high_y && $low_y < $cut_high_y} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set bare 0
+foreach strap $straps {
+  lassign $strap inst type low_x low_y high_x high_y
+  foreach layer {V6 V7} {
+    if {![covered [dict get $cuts $layer] $low_x $low_y $high_x $high_y]} {
+      incr bare
+      puts "no $layer via on the $type strap of [$inst getName] at y [expr {double($low_y) / $dbu}]"
+      break
+    }
+  }
+}
+puts "partition supply straps: [llength $straps], without a via stack: $bare"
+if {$bare > 0} {
+  fail "$bare partition supply straps have no via stack from M8"
+}

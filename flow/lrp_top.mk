@@ -1,0 +1,117 @@
+# ============================================================================
+# lrp_top.mk
+# Synthesis and layout settings of the top level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+lrp_top.DESIGN_TOP  := lrp_top
+lrp_top.RTL_FILES   ?= rtl/lrp_pkg.sv \
+                       $(wildcard $(addprefix rtl/,lrp_top.sv lrp_ev_land.sv lrp_gate.sv lrp_dmi.sv \
+                         lrp_predict.sv lrp_collect.sv lrp_score.sv lrp_emit.sv lrp_regs.sv \
+                         lrp_reg_if.sv lrp_part.sv lrp_sram_32x46.sv lrp_clock_gate.sv lrp_sync.sv \
+                         lrp_reset_sync.sv))
+lrp_top.SDC         ?= constraints/lrp_top_func.sdc
+lrp_top.BLACKBOXES  := lrp_part
+lrp_top.PART_NAME   := lrp_part
+lrp_top.RAM_NAME    := fakeram_32x46
+lrp_top.MACRO_NAMES := fakeram_32x46 lrp_part
+lrp_top.MACRO_LIBS  := $(LIB_DIR)/fakeram_32x46.lib $(BUILD)/lrp_part/abstract/lrp_part.lib
+lrp_top.MACRO_LEFS  := $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(BUILD)/lrp_part/abstract/lrp_part.lef
+lrp_top.VIEWS       := $(BUILD)/lrp_part/abstract/lrp_part.lef $(BUILD)/lrp_part/abstract/lrp_part.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Event-bus landing flops in the south strip, the register block in the west
+# strip, ring memories and scorer in the north strip, and channels between
+# the partitions. Strip sizes are whole rows and sites.
+lrp_top.STRIP_SOUTH  := 8.10
+lrp_top.STRIP_NORTH  := 20.25
+lrp_top.STRIP_WEST   := 16.20
+lrp_top.STRIP_EAST   := 2.16
+lrp_top.PART_CHANNEL := 11.88
+lrp_top.PART_WIDTH   := ($(lrp_part.CORE_WIDTH) + 2 * $(lrp_part.CORE_MARGIN))
+lrp_top.PART_HEIGHT  := ($(lrp_part.CORE_HEIGHT) + 2 * $(lrp_part.CORE_MARGIN))
+lrp_top.CORE_WIDTH   := $(lrp_top.STRIP_WEST) + 4 * $(lrp_top.PART_WIDTH) + 3 * $(lrp_top.PART_CHANNEL) + $(lrp_top.STRIP_EAST)
+lrp_top.CORE_HEIGHT  := $(lrp_top.STRIP_SOUTH) + $(lrp_top.PART_HEIGHT) + $(lrp_top.STRIP_NORTH)
+lrp_top.CORE_MARGIN  := 1.080
+lrp_top.MIN_ROUTING_LAYER := M2
+lrp_top.MAX_ROUTING_LAYER := M7
+lrp_top.MIN_CLOCK_LAYER   := M4
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+lrp_top.MACRO_PLAN       := top
+lrp_top.MACRO_COUNT      := 12
+lrp_top.MACRO_ROW_REGEXP := ([0-9]+)
+lrp_top.MACRO_ORIENT     := R0
+lrp_top.MACRO_GRID_X     := 0.054
+lrp_top.MACRO_GRID_Y     := 0.048
+lrp_top.PART_GRID_Y      := 0.54
+lrp_top.MACRO_HALO_X     := 1.080
+lrp_top.MACRO_HALO_Y     := 1.080
+lrp_top.RAM_CHANNEL      := 6.00
+lrp_top.SCORER_GAP       := 24.00
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+lrp_top.PIN_LAYER_H    := M4
+lrp_top.PIN_LAYER_V    := M5
+lrp_top.PIN_WIDTH      := 0.024
+lrp_top.PIN_DEPTH      := 0.192
+lrp_top.PIN_TRACK_STEP := 2
+
+# Each partition's event lanes and scan ports lie right under it
+lrp_top.PIN_PLAN := \
+  {south 0.50 0.50 clk} \
+  {south u_part0 - {ev_data[0:63] scan_in[0:23] scan_out[0:23]}} \
+  {south u_part1 - {ev_data[64:127] scan_in[24:47] scan_out[24:47]}} \
+  {south u_part2 - {ev_data[128:191] scan_in[48:71] scan_out[48:71]}} \
+  {south u_part3 - {ev_data[192:255] scan_in[72:95] scan_out[72:95]}} \
+  {south 0.44 0.56 {ev_valid ev_ready ev_last ev_sof ev_eof scan_en}} \
+  {north 0.25 0.75 {dmi_* dmo_* pt_*}} \
+  {west  0.20 0.80 {reg_* rst_n}} \
+  {east  0.30 0.70 {scan_in[96:116] scan_out[96:116]}}
+
+# ----------------------------------------------------------------------------
+# Taps and grid
+# ----------------------------------------------------------------------------
+
+lrp_top.TAP_CELL     := TAPCELL_ASAP7_75t_R
+lrp_top.TAP_DISTANCE := 25
+lrp_top.GRID_SCRIPT  := flow/grid_lrp_top.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+lrp_top.SCAN_ENABLE     := scan_en
+lrp_top.SCAN_IN         := scan_in
+lrp_top.SCAN_OUT        := scan_out
+lrp_top.SCAN_DOMAINS    := {clk 96 20} {reg_clk 116 1}
+lrp_top.SCAN_MAX_LENGTH := 300
+lrp_top.SCAN_BAND       := 4.86
+lrp_top.SCAN_BAND_AXIS  := rows
+lrp_top.SCAN_NO_END     := *stage1*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+lrp_top.PLACE_DENSITY            := 0.60
+lrp_top.PLACE_TIMING_DRIVEN      := 1
+lrp_top.PLACE_ROUTABILITY_DRIVEN := 0
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+lrp_top.PICTURE_RESOLUTION := 0.80
