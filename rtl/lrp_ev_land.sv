@@ -34,9 +34,8 @@ module lrp_ev_land
   output logic [8*ROWS-1:0]        bin_data
 );
 
-  localparam int DEPTH   = 4;
-  localparam int ENTRY_W = 8 * ROWS + 2;
-  localparam int LAST    = EVENT_BEATS - 1;
+  localparam int DEPTH = 4;
+  localparam int LAST  = EVENT_BEATS - 1;
 
   typedef enum logic [2:0] {
     O_IDLE,
@@ -211,18 +210,17 @@ module lrp_ev_land
   // Beat queue
   // ==========================================================================
 
-  logic [ENTRY_W-1:0]  fifo_mem [DEPTH];
+  logic [1:0]          ctrl_mem [DEPTH];
   logic [1:0]          wr_ptr;
   logic [1:0]          rd_ptr;
-  logic [ENTRY_W-1:0]  head;
+  logic [1:0]          head_ctrl;
   logic                head_valid;
-  logic [8*ROWS-1:0]   head_data;
   logic                head_sof;
   logic                head_ends;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      fifo_mem[wr_ptr] <= {land_sof, land_parse.ends_frame, land_data};
+      ctrl_mem[wr_ptr] <= {land_sof, land_parse.ends_frame};
     end
   end
 
@@ -240,11 +238,10 @@ module lrp_ev_land
     end
   end
 
-  assign head       = fifo_mem[rd_ptr];
+  assign head_ctrl  = ctrl_mem[rd_ptr];
   assign head_valid = fifo_count != 3'd0;
-  assign head_data  = head[8*ROWS-1:0];
-  assign head_ends  = head[8*ROWS];
-  assign head_sof   = head[8*ROWS+1];
+  assign head_ends  = head_ctrl[0];
+  assign head_sof   = head_ctrl[1];
 
   // ==========================================================================
   // Output side: events, padding and the frame-end pass
@@ -256,7 +253,6 @@ module lrp_ev_land
   logic                end_request;
   logic                send;
   logic                send_first;
-  logic                send_zero;
   logic [2:0]          send_cols;
   logic                event_start_next;
   logic                frame_start_next;
@@ -273,7 +269,6 @@ module lrp_ev_land
     pop              = 1'b0;
     send             = 1'b0;
     send_first       = 1'b0;
-    send_zero        = 1'b0;
     send_cols        = {events_seen[1], events_seen != 2'd0, 1'b1};
     event_start_next = 1'b0;
     frame_start_next = 1'b0;
@@ -325,7 +320,6 @@ module lrp_ev_land
       end
       O_PAD: begin
         send           = 1'b1;
-        send_zero      = 1'b1;
         out_index_next = out_index + 11'd1;
         if (out_index == 11'(LAST)) begin
           out_index_next = '0;
@@ -340,7 +334,6 @@ module lrp_ev_land
       end
       O_PASS: begin
         send           = 1'b1;
-        send_zero      = 1'b1;
         send_first     = out_index == 11'd0;
         send_cols      = {events_seen[1], events_seen != 2'd0, 1'b0};
         out_index_next = out_index + 11'd1;
@@ -408,22 +401,74 @@ module lrp_ev_land
   assign first_reached = reach_delay[1];
 
   // ==========================================================================
-  // Broadcast registers, one set under each partition
+  // Lane queues and broadcast registers, one set under each partition
   // ==========================================================================
 
+  // Each partition's 64 lanes have their own copy of the queue control, so
+  // that no control flop drives lanes across the die. The copies follow the
+  // central pointers, ready and framing state exactly.
+  logic send_zero_next;
+
+  assign send_zero_next = state_next == O_PAD || state_next == O_PASS;
+
   for (genvar p = 0; p < PARTS; p++) begin : g_bcast
+    logic              ready_copy;
+    logic              seen_copy;
+    logic              frame_copy;
+    logic              push_copy;
+    logic [DEPTH-1:0]  write_select;
+    logic [DEPTH-1:0]  read_select;
+    logic              zero_copy;
+    logic [63:0]       lane_mem [DEPTH];
+    logic [63:0]       lane_head;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        ready_copy   <= 1'b0;
+        seen_copy    <= 1'b0;
+        frame_copy   <= 1'b0;
+        write_select <= DEPTH'(1);
+        read_select  <= DEPTH'(1);
+        zero_copy    <= 1'b0;
         bin_valid[p] <= 1'b0;
       end else begin
+        ready_copy   <= ready_next;
+        seen_copy    <= ready_copy;
+        frame_copy   <= bus_next.in_frame;
+        if (push_copy) begin
+          write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+        end
+        if (pop) begin
+          read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        end
+        zero_copy    <= send_zero_next;
         bin_valid[p] <= send;
+      end
+    end
+
+    assign push_copy = land_valid && seen_copy && (land_sof || frame_copy);
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (push_copy && write_select[e]) begin
+          lane_mem[e] <= land_data[64*p +: 64];
+        end
+      end
+    end
+
+    always_comb begin
+      lane_head = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (read_select[e]) begin
+          lane_head = lane_head | lane_mem[e];
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       bin_first[p]         <= send_first;
       bin_cols[3*p +: 3]   <= send_cols;
-      bin_data[64*p +: 64] <= send_zero ? '0 : head_data[64*p +: 64];
+      bin_data[64*p +: 64] <= zero_copy ? '0 : lane_head;
     end
   end
 

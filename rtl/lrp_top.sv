@@ -55,10 +55,18 @@ module lrp_top
   // Resets
   // ==========================================================================
 
-  logic core_rst_sync_n;
-  logic core_rst_n;
-  logic reg_rst_sync_n;
-  logic reg_side_rst_n;
+  logic             core_rst_sync_n;
+  logic             regs_rst_n;
+  logic             land_rst_n;
+  logic             gate_rst_n;
+  logic             dmi_rst_n;
+  logic             predict_rst_n;
+  logic             collect_rst_n;
+  logic             score_rst_n;
+  logic             emit_rst_n;
+  logic [PARTS-1:0] part_rst_n;
+  logic             reg_rst_sync_n;
+  logic             reg_side_rst_n;
 
   lrp_reset_sync u_core_reset (
     .clk       (clk),
@@ -72,8 +80,18 @@ module lrp_top
     .rst_n_out (reg_rst_sync_n)
   );
 
+  // One reset register for each block and partition, so that no single
+  // flop drives the synchronous resets across the whole die
   always_ff @(posedge clk) begin
-    core_rst_n <= core_rst_sync_n;
+    regs_rst_n    <= core_rst_sync_n;
+    land_rst_n    <= core_rst_sync_n;
+    gate_rst_n    <= core_rst_sync_n;
+    dmi_rst_n     <= core_rst_sync_n;
+    predict_rst_n <= core_rst_sync_n;
+    collect_rst_n <= core_rst_sync_n;
+    score_rst_n   <= core_rst_sync_n;
+    emit_rst_n    <= core_rst_sync_n;
+    part_rst_n    <= {PARTS{core_rst_sync_n}};
   end
 
   always_ff @(posedge reg_clk) begin
@@ -121,7 +139,7 @@ module lrp_top
 
   lrp_regs u_regs (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (regs_rst_n),
     .req_level     (req_level),
     .access_we     (access_we),
     .access_addr   (access_addr),
@@ -176,7 +194,7 @@ module lrp_top
 
   lrp_ev_land u_ev_land (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (land_rst_n),
     .ev_valid      (ev_valid),
     .ev_ready      (ev_ready),
     .ev_data       (ev_data),
@@ -199,7 +217,7 @@ module lrp_top
 
   lrp_gate u_gate (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (gate_rst_n),
     .frame_start   (frame_start),
     .event_start   (event_start),
     .first_reached (first_reached),
@@ -291,7 +309,7 @@ module lrp_top
 
   lrp_dmi u_dmi (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (dmi_rst_n),
     .dmi_tvalid (dmi_tvalid),
     .dmi_tready (dmi_tready),
     .dmi_tdata  (dmi_tdata),
@@ -311,7 +329,7 @@ module lrp_top
 
   lrp_predict u_predict (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (predict_rst_n),
     .predict_go   (predict_go),
     .predict_done (predict_done),
     .cfg_ks_slope (cfg_ks_slope),
@@ -346,7 +364,7 @@ module lrp_top
 
   lrp_collect u_collect (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (collect_rst_n),
     .scan_en      (scan_en),
     .collect_go   (collect_go),
     .collect_slot (collect_slot),
@@ -365,7 +383,7 @@ module lrp_top
 
   lrp_score u_score (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (score_rst_n),
     .score_go        (score_go),
     .score_slot      (score_slot),
     .score_bank      (score_slot[0]),
@@ -396,7 +414,7 @@ module lrp_top
 
   lrp_emit u_emit (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (emit_rst_n),
     .frame_start     (frame_start),
     .res_valid       (res_valid),
     .res_point_valid (res_point_valid),
@@ -433,7 +451,7 @@ module lrp_top
 
   lrp_part u_part0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[0]),
     .part_index   (2'd0),
     .bin_valid    (bin_valid[0]),
     .bin_first    (bin_first[0]),
@@ -459,7 +477,7 @@ module lrp_top
 
   lrp_part u_part1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[1]),
     .part_index   (2'd1),
     .bin_valid    (bin_valid[1]),
     .bin_first    (bin_first[1]),
@@ -485,7 +503,7 @@ module lrp_top
 
   lrp_part u_part2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[2]),
     .part_index   (2'd2),
     .bin_valid    (bin_valid[2]),
     .bin_first    (bin_first[2]),
@@ -511,7 +529,7 @@ module lrp_top
 
   lrp_part u_part3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[3]),
     .part_index   (2'd3),
     .bin_valid    (bin_valid[3]),
     .bin_first    (bin_first[3]),
