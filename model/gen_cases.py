@@ -197,6 +197,57 @@ def street_scene(seed, columns):
     ])
 
 
+@dataclass
+class AdmissionScene(Scene):
+    """Header totals set against each frame's ECHO_MIN and AMB_TOL."""
+    limits: tuple = ()
+
+    def render(self, frame, columns):
+        events = super().render(frame, columns)
+        random = np.random.default_rng([self.seed, frame + 2000])
+        echo_min, amb_tol = self.limits[frame]
+        echo_steps = np.array([-0x10000, -0x100, -1, 0, 0, 1, 0xFF, 0x100, 0x10000, 0x50000])
+
+        for c in range(columns):
+            if frame == 0:
+                # Neighbours one step apart differ by AMB_TOL less 1 to 255 and
+                # are admitted, or now and then by a little more and are not.
+                # Stripes and checks come first, so that every neighbour place
+                # sees a step up, then random steps.
+                patterns = ((1, 0, 0), (0, 1, 0), (0, 1, 1), (1, 1, 0))
+                if c // 4 < len(patterns):
+                    a, b, shift = patterns[c // 4]
+                    steps = (a * c + b * np.arange(lrp.ROWS) + shift) % 2
+                else:
+                    steps = random.integers(0, 2, size=lrp.ROWS)
+                fine = random.integers(0, 0x80, size=lrp.ROWS)
+                past = random.random(lrp.ROWS) < 0.25
+                fine[past] = random.integers(0x80, 0x180, size=past.sum())
+                amb = 0x10000 - amb_tol + steps * (amb_tol - 0x80) + fine
+            else:
+                # Mostly dim pixels with bright ones whose totals reach the upper
+                # bits, and a few full-scale ones whose level saturates
+                amb = random.integers(0, 0x4000, size=lrp.ROWS)
+                bright = random.random(lrp.ROWS) < 0.25
+                amb[bright] = random.integers(1 << 18, 3 << 19, size=bright.sum())
+                full = random.random(lrp.ROWS) < 0.05
+                amb[full] = random.choice([0x7FFFFF, 0xC00000, 0xFFFFFF], size=full.sum())
+            echo = np.clip(echo_min + random.choice(echo_steps, size=lrp.ROWS), 0, 0xFFFFFF)
+            counts = events[c, lrp.HEADER_BEATS:].T.copy()
+            set_column(events[c], counts, amb, echo)
+        return events
+
+
+def admission_scene(seed, columns, limits):
+    last = columns - 1
+    return AdmissionScene(seed=seed, limits=limits, targets=[
+        Target(rows=(0, 31), cols=(0, last), range_bin=230, amplitude=250, per_column=3, per_frame=2),
+        Target(rows=(0, 15), cols=(0, last), range_bin=610, amplitude=180, sigma=1.0, per_column=-5),
+        Target(rows=(12, 31), cols=(0, last), range_bin=905, amplitude=220, sigma=1.5, per_column=4),
+        Target(rows=(4, 27), cols=(1, last), range_bin=70, amplitude=120, per_frame=6),
+    ])
+
+
 def crossing_scene(seed, columns):
     last = columns - 1
     return Scene(seed=seed, ambient=(1.0, 5.0), targets=[
@@ -235,6 +286,13 @@ def case_regs_mid(candidates):
     during = regs_list(ctrl=1, echo_min=96, peak_min=20, ks_slope=5, ks_min=3, kp_slope=4)
     during = [write for write in during if write[0] != lrp.REG_AMB_TOL]
     return chained_case(street_scene(61, 5), [5, 5], regs_list(ctrl=0), during, candidates)
+
+
+def case_admission(candidates):
+    limits = ((0x018040, 0x0054FF), (0x0040FF, 0x3FFFFF))
+    before = regs_list(ctrl=0, echo_min=limits[0][0], amb_tol=limits[0][1])
+    during = regs_list(ctrl=1, echo_min=limits[1][0], amb_tol=limits[1][1], peak_min=20)
+    return chained_case(admission_scene(101, 24, limits), [24, 6], before, during, candidates)
 
 
 def case_dmi_offset(candidates):
@@ -278,6 +336,14 @@ def case_framing(candidates):
     data, flags = beats(4, 2)
     flags[-1] &= ~lrp.FLAG_EOF
     stimulus.add(data, flags)
+
+    # one-beat frame with ev_sof and ev_last together
+    data, flags = beats(6, 1)
+    stimulus.add(data[:1], [lrp.FLAG_SOF | lrp.FLAG_LAST])
+
+    # one-beat second event
+    data, flags = beats(7, 2)
+    stimulus.add(data[:lrp.EVENT_BEATS + 1], np.r_[flags[:lrp.EVENT_BEATS], lrp.FLAG_LAST])
 
     data, flags = beats(5, 3)
     stimulus.add(data, flags)
@@ -434,7 +500,7 @@ def check_case(name, result):
 
     if name == "framing":
         need(result.status & 1, "FRAME_ERR not set")
-        need(stats["frames"] == 6, f"{stats['frames']} frames, 6 wanted")
+        need(stats["frames"] == 8, f"{stats['frames']} frames, 8 wanted")
         need(stats["discarded"] > 0, "no beats discarded")
     else:
         need(result.status & 1 == 0, "FRAME_ERR set")
@@ -508,6 +574,7 @@ CASES = {
     "widths":     case_widths,
     "regs_mid":   case_regs_mid,
     "dmi_offset": case_dmi_offset,
+    "admission":  case_admission,
     "directed":   case_directed,
 }
 

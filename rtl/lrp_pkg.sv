@@ -9,7 +9,7 @@ package lrp_pkg;
   // Sizing
   // ==========================================================================
 
-  localparam int CANDIDATES      = 4;
+  localparam int CANDIDATES      = 3;
   localparam int WINDOWS         = CANDIDATES - 2;
 
   localparam int ROWS            = 32;
