@@ -49,10 +49,10 @@ set_output_delay {*}$core -min   0 [get_ports {pt_tvalid pt_tdata* pt_tlast}]
 # Scan chains of the partitions and of the top's clk registers. The chip
 # keeps these pins static in functional mode, so a short outside share
 # leaves the route to each partition's own scan budget most of the period.
-set_input_delay  {*}$core -max 100 [get_ports {scan_en scan_in[115:0]}]
-set_input_delay  {*}$core -min   0 [get_ports {scan_en scan_in[115:0]}]
-set_output_delay {*}$core -max 100 [get_ports {scan_out[115:0]}]
-set_output_delay {*}$core -min   0 [get_ports {scan_out[115:0]}]
+set_input_delay  {*}$core -max 100 [get_ports {scan_en scan_in[135:0]}]
+set_input_delay  {*}$core -min   0 [get_ports {scan_en scan_in[135:0]}]
+set_output_delay {*}$core -max 100 [get_ports {scan_out[135:0]}]
+set_output_delay {*}$core -min   0 [get_ports {scan_out[135:0]}]
 
 # ----------------------------------------------------------------------------
 # Register clock ports
@@ -65,10 +65,10 @@ set_input_delay  {*}$register -min    0 [get_ports {reg_req reg_we reg_addr* reg
 set_output_delay {*}$register -max 5000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register -min    0 [get_ports {reg_ack reg_rdata*}]
 
-set_input_delay  {*}$register -max 5000 [get_ports {scan_in[116]}]
-set_input_delay  {*}$register -min    0 [get_ports {scan_in[116]}]
-set_output_delay {*}$register -max 5000 [get_ports {scan_out[116]}]
-set_output_delay {*}$register -min    0 [get_ports {scan_out[116]}]
+set_input_delay  {*}$register -max 5000 [get_ports {scan_in[136]}]
+set_input_delay  {*}$register -min    0 [get_ports {scan_in[136]}]
+set_output_delay {*}$register -max 5000 [get_ports {scan_out[136]}]
+set_output_delay {*}$register -min    0 [get_ports {scan_out[136]}]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and reg_clk

@@ -55,8 +55,8 @@ Port               Dir    Width  Clock      Function
 ``reg_wdata``      in     32     ``reg_clk``  write data
 ``reg_rdata``      out    32     ``reg_clk``  read data, valid with ``reg_ack``
 ``scan_en``        in     1                 scan shift enable
-``scan_in``        in     117               scan chain inputs
-``scan_out``       out    117               scan chain outputs
+``scan_in``        in     137               scan chain inputs
+``scan_out``       out    137               scan chain outputs
 =================  =====  =====  =========  ==================================
 
 A transfer on a valid/ready pair takes place on a rising clock edge at
@@ -323,7 +323,7 @@ Clearing write and a new error together         The error stays set.
 ======
 
 ``scan_en`` high selects scan shift on every chain and forces every clock
-gate on. ``scan_in[95:0]`` and ``scan_out[95:0]`` are the partitions' chains,
-24 for each of ``u_part0`` to ``u_part3`` in that order, ``scan_in[115:96]`` the
-top's ``clk`` chains and ``scan_in[116]`` its ``reg_clk`` chain. No chain holds
+gate on. ``scan_in[111:0]`` and ``scan_out[111:0]`` are the partitions' chains,
+28 for each of ``u_part0`` to ``u_part3`` in that order, ``scan_in[135:112]`` the
+top's ``clk`` chains and ``scan_in[136]`` its ``reg_clk`` chain. No chain holds
 more than 300 flops. In functional mode ``scan_en`` is low.

@@ -271,8 +271,8 @@ Port                    Dir    Width            Function
 ``edge_w_in``           in     24               west neighbour's row 7
 ``edge_e_in``           in     24               east neighbour's row 0
 ``scan_en``             in     1                scan shift, clock gates on
-``scan_in``             in     24               chain inputs
-``scan_out``            out    24               chain outputs
+``scan_in``             in     28               chain inputs
+``scan_out``            out    28               chain outputs
 ======================  =====  ===============  =======================================
 
 Every event that reaches the partitions has exactly 1,030 beats. The top

@@ -33,8 +33,8 @@ package lrp_pkg;
   // Scan
   // ==========================================================================
 
-  localparam int PART_SCAN_CHAINS = 24;
-  localparam int TOP_CLK_CHAINS   = 20;
+  localparam int PART_SCAN_CHAINS = 28;
+  localparam int TOP_CLK_CHAINS   = 24;
   localparam int TOP_REG_CHAINS   = 1;
   localparam int SCAN_CHAINS      = PARTS * PART_SCAN_CHAINS + TOP_CLK_CHAINS + TOP_REG_CHAINS;
 
