@@ -23,24 +23,26 @@ all: cases bench
 SIGNOFF     ?= signoff
 
 .PHONY: signoff-bench-top signoff-bench-part early-part early-top
+SIGNOFF_BENCH := lock,design,bench,mutants
+
 signoff-bench-top:
-	$(SIGNOFF) run signoff/lrp_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/lrp_top.toml --only $(SIGNOFF_BENCH) -j $(THREADS) --out $(BUILD)/signoff/bench_top
 
 signoff-bench-part:
-	$(SIGNOFF) run signoff/lrp_part.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/lrp_part.toml --only $(SIGNOFF_BENCH) -j $(THREADS) --out $(BUILD)/signoff/bench_part
 
 early-part: $(BUILD)/lrp_part/place/placed.def
-	$(SIGNOFF) run signoff/lrp_part.toml --early $<
+	$(SIGNOFF) run signoff/lrp_part.toml --early $< --out $(BUILD)/signoff/early_part
 
 early-top: $(BUILD)/lrp_top/synth/netlist.v
-	$(SIGNOFF) run signoff/lrp_top.toml --early $<
+	$(SIGNOFF) run signoff/lrp_top.toml --early $< --out $(BUILD)/signoff/early_top
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-CI_STEPS    := model-test signoff-bench-top signoff-bench-part ci-flow \
-               ci-equiv early-part early-top check-floorplan
+CI_STEPS    := model-test bench-4state signoff-bench-top signoff-bench-part \
+               ci-flow ci-equiv early-part early-top check-floorplan
 
 .PHONY: ci
 ci:
