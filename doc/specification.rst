@@ -47,8 +47,10 @@ Clock          Period    Mode            Domain
 both           10 ns     ``shift``       scan shift
 =============  ========  ==============  ===================================
 
-``reg_clk`` is asynchronous to ``clk``. Every flop has a synchronous reset,
-so every flop can be a scan flop. ``rst_n`` and ``reg_rst_n`` each pass a
+``reg_clk`` is asynchronous to ``clk``. No flop has an asynchronous reset,
+so every flop can be a scan flop. Control flops reset synchronously, and
+data registers that are always written before they are read have no
+reset. ``rst_n`` and ``reg_rst_n`` each pass a
 two-stage reset synchronizer (``lrp_reset_sync``) in their own domain, and
 each level registers its reset once more before fanning it out. The
 partition's ``rst_n`` port is that registered reset of the top.

@@ -303,7 +303,7 @@ module lrp_part
       .clk             (clk),
       .scan_en         (scan_en),
       .bin_beat        (r2_valid && r2_bin),
-      .bin_pos         (r2_bidx[2:0]),
+      .bin_pos_next    (r1_bidx[2:0]),
       .lane            (r2_data[8*r +: 8]),
       .sram_ce         (sram_ce),
       .sram_we         (sram_we),

@@ -206,7 +206,6 @@ module lrp_part_in
   logic [TOTAL_W-1:0] echo_prev [2][NROWS];
   logic [NROWS-1:0]   echo_ge;
   logic [TOTAL_W-1:0] echo_min_ev;
-  logic [TOTAL_W-1:0] amb_tol_ev;
   logic [2:0]         cols_ev;
 
   for (genvar k = 0; k < HEADER_BEATS; k++) begin : g_head
@@ -230,7 +229,6 @@ module lrp_part_in
     if (k == 0) begin : g_shift
       always_ff @(posedge header_clk) begin
         echo_min_ev  <= echo_min_q;
-        amb_tol_ev   <= amb_tol_q;
         cols_ev      <= cols_q;
         amb_prev[1]  <= amb_prev[0];
         echo_prev[1] <= echo_prev[0];
@@ -255,16 +253,37 @@ module lrp_part_in
 
   // The echo of column c is compared a byte at a time, over beats 3 to 5.
   // Its last byte comes one cycle before the first bin can need the mask,
-  // too late for a compare of the whole word.
+  // too late for a compare of the whole word. The byte of ECHO_MIN that
+  // each beat needs waits in its own register, off the wide compares, and
+  // the last byte goes straight into the mask of column c.
+  logic [7:0] echo_min_byte;
+
+  always_ff @(posedge clk) begin
+    if (r4_hdr_valid) begin
+      case (r4_hbeat)
+        3'd0:    echo_min_byte <= echo_min_q[7:0];
+        3'd3:    echo_min_byte <= echo_min_ev[15:8];
+        3'd4:    echo_min_byte <= echo_min_ev[23:16];
+        default: ;
+      endcase
+    end
+  end
+
+  logic [NROWS-1:0] echo_upper;
+
+  always_comb begin
+    for (int j = 0; j < NROWS; j++) begin
+      echo_upper[j] = r4_hdr_bytes[8*j +: 8] > echo_min_byte
+                   || (r4_hdr_bytes[8*j +: 8] == echo_min_byte && echo_ge[j]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (r4_hdr_valid) begin
       for (int j = 0; j < NROWS; j++) begin
         case (r4_hbeat)
-          3'd3: echo_ge[j] <= r4_hdr_bytes[8*j +: 8] >= echo_min_ev[7:0];
-          3'd4: echo_ge[j] <= r4_hdr_bytes[8*j +: 8] >  echo_min_ev[15:8]
-                          || (r4_hdr_bytes[8*j +: 8] == echo_min_ev[15:8] && echo_ge[j]);
-          3'd5: echo_ge[j] <= r4_hdr_bytes[8*j +: 8] >  echo_min_ev[23:16]
-                          || (r4_hdr_bytes[8*j +: 8] == echo_min_ev[23:16] && echo_ge[j]);
+          3'd3:    echo_ge[j] <= r4_hdr_bytes[8*j +: 8] >= echo_min_byte;
+          3'd4:    echo_ge[j] <= echo_upper[j];
           default: ;
         endcase
       end
@@ -275,19 +294,17 @@ module lrp_part_in
   // Admission
   // ==========================================================================
 
-  // a - b > tol, from the sign of a - b - tol - 1
-  function automatic logic beyond(logic [TOTAL_W-1:0] a, logic [TOTAL_W-1:0] b,
-                                  logic [TOTAL_W-1:0] tol);
-    logic [TOTAL_W+1:0] difference;
-    difference = {2'b00, a} - {2'b00, b} - {2'b00, tol} - 26'd1;
-    return !difference[TOTAL_W+1];
-  endfunction
+  localparam int HALF_W  = TOTAL_W / 2;
+  localparam int LOWER_W = 14;
 
+  logic [NROWS-1:0]   echo_hi_gt [2];
+  logic [NROWS-1:0]   echo_hi_eq [2];
+  logic [NROWS-1:0]   echo_lo_ge [2];
   logic [NROWS-1:0]   echo_ok [2];
   logic [NROWS-1:0]   row_ok;
-  logic [4:0]         older_step;
+  logic [2:0]         older_step;
   logic               distance_step;
-  logic               echo_step;
+  logic               column_step;
   logic               admit_a_clk;
   logic               admit_b_clk;
   logic               admit_c_clk;
@@ -298,20 +315,32 @@ module lrp_part_in
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      older_step  <= '0;
-      echo_step  <= 1'b0;
+      older_step    <= '0;
       distance_step <= 1'b0;
+      column_step   <= 1'b0;
     end else begin
-      older_step  <= {older_step[3:0], r4_hdr_valid && r4_hbeat == 3'd0};
+      older_step    <= {older_step[1:0], r4_hdr_valid && r4_hbeat == 3'd0};
       distance_step <= r4_hdr_valid && r4_hbeat == 3'd2;
-      echo_step  <= r4_hdr_valid && r4_hbeat == 3'd5;
+      column_step   <= distance_step;
+    end
+  end
+
+  // The older echoes are steady from the cycle after beat 0 until the next
+  // event. Their compares with ECHO_MIN run every cycle, a half word each,
+  // and the halves are joined where the admission is registered.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < NROWS; j++) begin
+      for (int col = 0; col < 2; col++) begin
+        echo_hi_gt[col][j] <= echo[col+1][j][TOTAL_W-1:HALF_W] >  echo_min_ev[TOTAL_W-1:HALF_W];
+        echo_hi_eq[col][j] <= echo[col+1][j][TOTAL_W-1:HALF_W] == echo_min_ev[TOTAL_W-1:HALF_W];
+        echo_lo_ge[col][j] <= echo[col+1][j][HALF_W-1:0]       >= echo_min_ev[HALF_W-1:0];
+      end
     end
   end
 
   always_comb begin
-    for (int j = 0; j < NROWS; j++) begin
-      echo_ok[0][j] = echo[1][j] >= echo_min_ev;
-      echo_ok[1][j] = echo[2][j] >= echo_min_ev;
+    for (int col = 0; col < 2; col++) begin
+      echo_ok[col] = echo_hi_gt[col] | (echo_hi_eq[col] & echo_lo_ge[col]);
     end
   end
 
@@ -323,38 +352,86 @@ module lrp_part_in
 
   // Three distance units a pixel take the eight neighbours in three steps:
   // the older columns in the two cycles after the history moves on, and
-  // column c in the cycle after beat 2 completes its ambient total.
+  // column c in the cycle after beat 2 completes its ambient total. A unit
+  // compares a neighbour with the bounds of the centre a half word at a
+  // time, and joins the halves a cycle later, so each admission lands one
+  // cycle after its step.
   lrp_clock_gate u_admit_a_gate (
     .clk         (clk),
-    .enable      (older_step[0]),
+    .enable      (older_step[1]),
     .test_enable (scan_en),
     .gated_clk   (admit_a_clk)
   );
 
   lrp_clock_gate u_admit_b_gate (
     .clk         (clk),
-    .enable      (older_step[1]),
+    .enable      (older_step[2]),
     .test_enable (scan_en),
     .gated_clk   (admit_b_clk)
   );
 
   lrp_clock_gate u_admit_c_gate (
     .clk         (clk),
-    .enable      (distance_step),
+    .enable      (column_step),
     .test_enable (scan_en),
     .gated_clk   (admit_c_clk)
   );
 
   for (genvar r = 0; r < PART_ROWS; r++) begin : g_admit
+    logic [TOTAL_W-1:0] low;
+    logic [TOTAL_W-1:0] high;
     logic [TOTAL_W-1:0] other [3];
+    logic [2:0]         low_hi_gt;
+    logic [2:0]         low_hi_eq;
+    logic [2:0]         low_lo_ge;
+    logic [2:0]         high_hi_lt;
+    logic [2:0]         high_hi_eq;
+    logic [2:0]         high_lo_le;
     logic [2:0]         near;
 
+    // Bounds of the centre, clipped to the totals' range. They are taken at
+    // beat 0 from column c, which becomes column c-1 in the same edge.
+    // AMB_TOL has ridden with the first beat since four cycles before, so
+    // each row keeps its own copy of it, and the lower parts of both bounds
+    // are added a cycle ahead, every cycle.
+    logic [TOTAL_W-1:0]        tolerance;
+    logic [LOWER_W:0]          low_part;
+    logic [LOWER_W:0]          high_part;
+    logic [TOTAL_W-LOWER_W:0]  low_upper;
+    logic [TOTAL_W-LOWER_W:0]  high_upper;
+
+    always_ff @(posedge clk) begin
+      tolerance <= amb_tol_q;
+      low_part  <= {1'b0, amb[0][r+1][LOWER_W-1:0]} - {1'b0, tolerance[LOWER_W-1:0]};
+      high_part <= {1'b0, amb[0][r+1][LOWER_W-1:0]} + {1'b0, tolerance[LOWER_W-1:0]};
+    end
+
+    assign low_upper  = {1'b0, amb[0][r+1][TOTAL_W-1:LOWER_W]} - {1'b0, tolerance[TOTAL_W-1:LOWER_W]}
+                      - (TOTAL_W-LOWER_W+1)'(low_part[LOWER_W]);
+    assign high_upper = {1'b0, amb[0][r+1][TOTAL_W-1:LOWER_W]} + {1'b0, tolerance[TOTAL_W-1:LOWER_W]}
+                      + (TOTAL_W-LOWER_W+1)'(high_part[LOWER_W]);
+
+    always_ff @(posedge g_head[0].header_clk) begin
+      low  <= low_upper[TOTAL_W-LOWER_W]  ? '0 : {low_upper[TOTAL_W-LOWER_W-1:0], low_part[LOWER_W-1:0]};
+      high <= high_upper[TOTAL_W-LOWER_W] ? '1 : {high_upper[TOTAL_W-LOWER_W-1:0], high_part[LOWER_W-1:0]};
+    end
+
+    // Each row keeps its own copy of the first two steps, which select
+    // 72 bits a row
+    logic step_a;
+    logic step_b;
+
+    always_ff @(posedge clk) begin
+      step_a <= r4_hdr_valid && r4_hbeat == 3'd0;
+      step_b <= step_a;
+    end
+
     always_comb begin
-      if (older_step[0]) begin
+      if (step_a) begin
         other[0] = amb[1][r];
         other[1] = amb[2][r];
         other[2] = amb[2][r+1];
-      end else if (older_step[1]) begin
+      end else if (step_b) begin
         other[0] = amb[1][r+2];
         other[1] = amb[2][r+2];
         other[2] = amb[2][r+1];
@@ -363,11 +440,21 @@ module lrp_part_in
         other[1] = amb[0][r+1];
         other[2] = amb[0][r+2];
       end
+    end
+
+    always_ff @(posedge clk) begin
       for (int u = 0; u < 3; u++) begin
-        near[u] = !beyond(other[u], amb[1][r+1], amb_tol_ev)
-               && !beyond(amb[1][r+1], other[u], amb_tol_ev);
+        low_hi_gt[u]  <= other[u][TOTAL_W-1:HALF_W] >  low[TOTAL_W-1:HALF_W];
+        low_hi_eq[u]  <= other[u][TOTAL_W-1:HALF_W] == low[TOTAL_W-1:HALF_W];
+        low_lo_ge[u]  <= other[u][HALF_W-1:0]       >= low[HALF_W-1:0];
+        high_hi_lt[u] <= other[u][TOTAL_W-1:HALF_W] <  high[TOTAL_W-1:HALF_W];
+        high_hi_eq[u] <= other[u][TOTAL_W-1:HALF_W] == high[TOTAL_W-1:HALF_W];
+        high_lo_le[u] <= other[u][HALF_W-1:0]       <= high[HALF_W-1:0];
       end
     end
+
+    assign near = (low_hi_gt | (low_hi_eq & low_lo_ge))
+                & (high_hi_lt | (high_hi_eq & high_lo_le));
 
     always_ff @(posedge admit_a_clk) begin
       admit_a[r][0] <= near[0] && echo_ok[0][r]   && cols_ev[1] && row_ok[r];
@@ -393,11 +480,22 @@ module lrp_part_in
                            admit_a[r][1], admit_a[r][0], admit_c[r][0]};
   end
 
+  // Column c with its echo, at beat 5
+  logic [3*PART_ROWS-1:0] column_mask;
+
+  always_ff @(posedge g_head[5].header_clk) begin
+    for (int r = 0; r < PART_ROWS; r++) begin
+      for (int dr = 0; dr < 3; dr++) begin
+        column_mask[3*r+dr] <= admit_c[r][dr] && echo_upper[r+dr];
+      end
+    end
+  end
+
   always_comb begin
     for (int r = 0; r < PART_ROWS; r++) begin
       mask[9*r +: 9] = admit_pre[r];
       for (int dr = 0; dr < 3; dr++) begin
-        mask[9*r+3*dr] = admit_pre[r][3*dr] && echo_ge[r+dr];
+        mask[9*r+3*dr] = column_mask[3*r+dr];
       end
     end
   end
@@ -406,50 +504,86 @@ module lrp_part_in
   // Ambient level
   // ==========================================================================
 
-  // The admitted totals of columns c-1 and c-2 are added two a cycle, once
-  // their admission is known. Column c follows in the two cycles after
-  // beat 5.
-  logic [TOTAL_W+3:0] amb_sum [PART_ROWS];
-  logic [TOTAL_W-1:0] term_a  [PART_ROWS];
-  logic [TOTAL_W-1:0] term_b  [PART_ROWS];
-  logic [TOTAL_W+3:0] level_sum [PART_ROWS];
+  // The admitted totals are kept as a carry-save pair, three more a step,
+  // so that no step waits on a carry chain: the older columns in the two
+  // cycles after admit_a is known, column c in the cycle after beat 5.
+  // The pair is added into the level a cycle later. Between the steps the
+  // pair takes three zeros, which keeps its sum, so it needs no enable.
+  localparam int LEVEL_W = TOTAL_W + 4;
 
-  always_comb begin
-    for (int r = 0; r < PART_ROWS; r++) begin
-      term_a[r] = '0;
-      term_b[r] = '0;
-      for (int dr = 0; dr < 3; dr++) begin
-        if (older_step[dr+2]) begin
-          term_a[r] = admit_pre[r][3*dr+1] ? amb[1][r+dr] : '0;
-          term_b[r] = admit_pre[r][3*dr+2] ? amb[2][r+dr] : '0;
-        end
+  function automatic logic [2*LEVEL_W-1:0] carry_save(logic [LEVEL_W-1:0] a,
+                                                      logic [LEVEL_W-1:0] b,
+                                                      logic [LEVEL_W-1:0] c);
+    logic [LEVEL_W-1:0] sum;
+    logic [LEVEL_W-1:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  logic [LEVEL_W-1:0] amb_sum   [PART_ROWS];
+  logic [LEVEL_W-1:0] amb_carry [PART_ROWS];
+  logic [LEVEL_W-1:0] level_sum [PART_ROWS];
+
+  for (genvar r = 0; r < PART_ROWS; r++) begin : g_level
+    logic [LEVEL_W-1:0]   held_sum;
+    logic [LEVEL_W-1:0]   held_carry;
+    logic [LEVEL_W-1:0]   term [3];
+    logic [2*LEVEL_W-1:0] first_pair;
+    logic [2*LEVEL_W-1:0] second_pair;
+    logic [2*LEVEL_W-1:0] third_pair;
+
+    // Each row keeps its own copy of the three steps, which select 128 bits
+    // a row
+    logic sum_first;
+    logic sum_second;
+    logic sum_third;
+
+    always_ff @(posedge clk) begin
+      sum_first  <= older_step[1];
+      sum_second <= sum_first;
+      sum_third  <= r4_hdr_valid && r4_hbeat == 3'd5;
+    end
+
+    assign held_sum   = sum_first ? '0 : amb_sum[r];
+    assign held_carry = sum_first ? '0 : amb_carry[r];
+
+    always_comb begin
+      for (int u = 0; u < 3; u++) begin
+        term[u] = '0;
       end
-      if (echo_step) begin
-        term_a[r] = mask[9*r]   ? amb[0][r]   : '0;
-        term_b[r] = mask[9*r+3] ? amb[0][r+1] : '0;
+      if (sum_first) begin
+        term[0] = admit_pre[r][1] ? LEVEL_W'(amb[1][r])   : '0;
+        term[1] = admit_pre[r][2] ? LEVEL_W'(amb[2][r])   : '0;
+        term[2] = admit_pre[r][4] ? LEVEL_W'(amb[1][r+1]) : '0;
+      end
+      if (sum_second) begin
+        term[0] = admit_pre[r][5] ? LEVEL_W'(amb[2][r+1]) : '0;
+        term[1] = admit_pre[r][7] ? LEVEL_W'(amb[1][r+2]) : '0;
+        term[2] = admit_pre[r][8] ? LEVEL_W'(amb[2][r+2]) : '0;
+      end
+      if (sum_third) begin
+        term[0] = mask[9*r]   ? LEVEL_W'(amb[0][r])   : '0;
+        term[1] = mask[9*r+3] ? LEVEL_W'(amb[0][r+1]) : '0;
+        term[2] = mask[9*r+6] ? LEVEL_W'(amb[0][r+2]) : '0;
       end
     end
+
+    assign first_pair  = carry_save(held_sum, held_carry, term[0]);
+    assign second_pair = carry_save(first_pair[LEVEL_W-1:0], first_pair[2*LEVEL_W-1:LEVEL_W], term[1]);
+    assign third_pair  = carry_save(second_pair[LEVEL_W-1:0], second_pair[2*LEVEL_W-1:LEVEL_W], term[2]);
+
+    always_ff @(posedge clk) begin
+      amb_sum[r]   <= third_pair[LEVEL_W-1:0];
+      amb_carry[r] <= third_pair[2*LEVEL_W-1:LEVEL_W];
+    end
+
+    assign level_sum[r] = amb_sum[r] + amb_carry[r];
   end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < PART_ROWS; r++) begin
-      if (older_step[2]) begin
-        amb_sum[r] <= 28'(term_a[r]) + 28'(term_b[r]);
-      end else if (older_step[3] || older_step[4] || echo_step) begin
-        amb_sum[r] <= amb_sum[r] + 28'(term_a[r]) + 28'(term_b[r]);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int r = 0; r < PART_ROWS; r++) begin
-      level_sum[r] = amb_sum[r] + (mask[9*r+6] ? 28'(amb[0][r+2]) : '0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < PART_ROWS; r++) begin
-      if (|level_sum[r][TOTAL_W+3:22]) begin
+      if (|level_sum[r][LEVEL_W-1:22]) begin
         level[INT_W*r +: INT_W] <= '1;
       end else begin
         level[INT_W*r +: INT_W] <= level_sum[r][21:10];

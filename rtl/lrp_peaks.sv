@@ -41,7 +41,6 @@ module lrp_peaks
   logic               peak;
   logic               peak_q;
   logic [INT_W-1:0]   peak_int;
-  logic [WINDOWS-1:0] peak_inwin;
 
   always_ff @(posedge clk) begin
     if (excess_valid) begin
@@ -57,9 +56,8 @@ module lrp_peaks
                     && excess_cur >= peak_min;
 
   always_ff @(posedge clk) begin
-    peak_q     <= peak;
-    peak_int   <= excess_cur;
-    peak_inwin <= test_inwin;
+    peak_q   <= peak;
+    peak_int <= excess_cur;
   end
 
   // ==========================================================================
@@ -84,13 +82,15 @@ module lrp_peaks
     .gated_clk   (track_clk)
   );
 
-  assign peak_entry   = {peak_bin, peak_int};
-  assign above_first  = peak_int > first[INT_W-1:0];
-  assign above_second = peak_int > second[INT_W-1:0];
+  assign peak_entry = {peak_bin, peak_int};
 
-  always_comb begin
+  // Bin b+1 cannot be a peak when bin b is, so the trackers have taken the
+  // last peak before the next test, and the compares run in the test cycle
+  always_ff @(posedge clk) begin
+    above_first  <= excess_cur > first[INT_W-1:0];
+    above_second <= excess_cur > second[INT_W-1:0];
     for (int w = 0; w < WINDOWS; w++) begin
-      above_window[w] = peak_inwin[w] && peak_int > window[w][INT_W-1:0];
+      above_window[w] <= test_inwin[w] && excess_cur > window[w][INT_W-1:0];
     end
   end
 

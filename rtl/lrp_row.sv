@@ -7,9 +7,9 @@ module lrp_row (
   input  logic        clk,
   input  logic        scan_en,
 
-  // Beat at stage 2
+  // Beat at stage 2, bin position at stage 1
   input  logic        bin_beat,
-  input  logic [2:0]  bin_pos,
+  input  logic [2:0]  bin_pos_next,
   input  logic [7:0]  lane,
 
   // Shared SRAM schedule
@@ -23,6 +23,17 @@ module lrp_row (
   // Columns c-2, c-1, c at stage 3
   output logic [23:0] column_bins
 );
+
+  // ==========================================================================
+  // Bin position
+  // ==========================================================================
+
+  // Each row registers its own copy, which selects 128 bits of the row
+  logic [2:0] bin_pos;
+
+  always_ff @(posedge clk) begin
+    bin_pos <= bin_pos_next;
+  end
 
   // ==========================================================================
   // Row SRAM
