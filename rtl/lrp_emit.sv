@@ -146,6 +146,18 @@ module lrp_emit
   assign beat     = {record, column == '0, column, half};
   assign dmo_load = dmo_count != 2'd0 && (!dmo_tvalid || dmo_tready);
 
+  // dmo_tready arrives late in the cycle, so the control flops take both
+  // outcomes made ahead and let it pick only at the end
+  logic       load_ready;
+  logic       load_held;
+  logic [1:0] count_ready;
+  logic [1:0] count_held;
+
+  assign load_ready  = dmo_count != 2'd0;
+  assign load_held   = dmo_count != 2'd0 && !dmo_tvalid;
+  assign count_ready = dmo_count + 2'(dmo_push) - 2'(load_ready);
+  assign count_held  = dmo_count + 2'(dmo_push) - 2'(load_held);
+
   always_ff @(posedge clk) begin
     if (res_valid && !row[0]) begin
       half <= record;
@@ -164,21 +176,23 @@ module lrp_emit
       dmo_beats  <= '0;
       dmo_tlast  <= 1'b0;
     end else begin
-      dmo_wr    <= dmo_wr ^ dmo_push;
-      dmo_rd    <= dmo_rd ^ dmo_load;
-      if (dmo_push && !dmo_load) begin
-        dmo_count <= dmo_count + 2'd1;
-      end else if (dmo_load && !dmo_push) begin
-        dmo_count <= dmo_count - 2'd1;
-      end
-      if (dmo_load) begin
-        dmo_beats <= dmo_beats + 4'd1;
-      end
-      if (dmo_load) begin
-        dmo_tvalid <= 1'b1;
-        dmo_tlast  <= dmo_beats == 4'd15;
-      end else if (dmo_tready) begin
-        dmo_tvalid <= 1'b0;
+      dmo_wr <= dmo_wr ^ dmo_push;
+      if (dmo_tready) begin
+        dmo_rd     <= dmo_rd ^ load_ready;
+        dmo_count  <= count_ready;
+        dmo_beats  <= dmo_beats + 4'(load_ready);
+        dmo_tvalid <= load_ready;
+        if (load_ready) begin
+          dmo_tlast <= dmo_beats == 4'd15;
+        end
+      end else begin
+        dmo_rd     <= dmo_rd ^ load_held;
+        dmo_count  <= count_held;
+        dmo_beats  <= dmo_beats + 4'(load_held);
+        dmo_tvalid <= dmo_tvalid || load_held;
+        if (load_held) begin
+          dmo_tlast <= dmo_beats == 4'd15;
+        end
       end
     end
   end

@@ -21,6 +21,7 @@ module lrp_ev_land
   input  logic                     admit_ok,
   input  logic                     frame_busy,
   output logic                     frame_start,
+  output logic                     cfg_load,
   output logic                     event_start,
   output logic                     first_reached,
   output logic                     frame_end,
@@ -124,6 +125,21 @@ module lrp_ev_land
   end
 
   // ==========================================================================
+  // Schedule state, landed beside the framing logic
+  // ==========================================================================
+
+  // The schedule's admit and busy flags are seen late. Both only rise while
+  // no decision waits on them, and each later fall is seen before the next
+  // decision that reads it, so the late view only holds a start back.
+  logic                admit_seen;
+  logic                busy_seen;
+
+  always_ff @(posedge clk) begin
+    admit_seen <= admit_ok;
+    busy_seen  <= frame_busy;
+  end
+
+  // ==========================================================================
   // Bus-side framing and ready
   // ==========================================================================
 
@@ -150,8 +166,10 @@ module lrp_ev_land
   assign land_parse = parse(bus, land_sof, land_last, land_eof);
   assign push       = taken && land_parse.keep;
 
+  // A waiting beat means nothing was taken, so the waiting cases below read
+  // the bus state straight from its flops
   assign bus_after_land = taken ? land_parse.next : bus;
-  assign flight_parse   = parse(bus_after_land, land_sof, land_last, land_eof);
+  assign flight_parse   = parse(bus, land_sof, land_last, land_eof);
 
   assign room       = (3'(fifo_count) + 3'(push) + 3'(ev_ready)) <= 3'd3;
   assign no_pending = (pending_starts == 3'd0) && !(taken && land_sof);
@@ -168,14 +186,14 @@ module lrp_ev_land
       ready_next = bus_after_land.in_frame && bus_after_land.index != 11'd0
                    && bus_after_land.index != 11'(LAST) && room && no_pending;
     end else if (waiting) begin
-      if (bus_after_land.in_frame && bus_after_land.index == 11'd0) begin
+      if (bus.in_frame && bus.index == 11'd0) begin
         if (land_sof) begin
           peek_end          = 1'b1;
           bus_next.in_frame = 1'b0;
         end else begin
-          ready_next = admit_ok && room && no_pending;
+          ready_next = admit_seen && room && no_pending;
         end
-      end else if (bus_after_land.in_frame) begin
+      end else if (bus.in_frame) begin
         ready_next = room && no_pending;
       end else if (land_sof) begin
         ready_next = start_ok;
@@ -261,7 +279,7 @@ module lrp_ev_land
   out_state_t          state_next;
   logic [10:0]         out_index_next;
 
-  assign start_ok = !frame_busy && state == O_IDLE && fifo_count == 3'd0 && !push;
+  assign start_ok = !busy_seen && state == O_IDLE && fifo_count == 3'd0 && !push;
 
   always_comb begin
     state_next       = state;
@@ -276,7 +294,7 @@ module lrp_ev_land
     pass_done_next   = 1'b0;
     case (state)
       O_IDLE: begin
-        if (head_valid && !frame_busy) begin
+        if (head_valid && !busy_seen) begin
           pop = 1'b1;
           if (head_sof) begin
             send             = 1'b1;
@@ -328,7 +346,7 @@ module lrp_ev_land
         end
       end
       O_PASS_WAIT: begin
-        if (admit_ok) begin
+        if (admit_seen) begin
           state_next = O_PASS;
         end
       end
@@ -344,7 +362,7 @@ module lrp_ev_land
         end
       end
       O_DRAIN: begin
-        if (!frame_busy) begin
+        if (!busy_seen) begin
           state_next = O_IDLE;
         end
       end
@@ -400,6 +418,12 @@ module lrp_ev_land
 
   assign first_reached = reach_delay[1];
 
+  // Copy of frame_start for the register block. No start is made while the
+  // block is in reset, so the copy needs no reset of its own.
+  always_ff @(posedge clk) begin
+    cfg_load <= frame_start_next;
+  end
+
   // ==========================================================================
   // Lane queues and broadcast registers, one set under each partition
   // ==========================================================================
@@ -416,6 +440,8 @@ module lrp_ev_land
     logic              seen_copy;
     logic              frame_copy;
     logic              push_copy;
+    logic              pop_copy;
+    logic [1:0]        head_copy;
     logic [DEPTH-1:0]  write_select;
     logic [DEPTH-1:0]  read_select;
     logic              zero_copy;
@@ -438,7 +464,7 @@ module lrp_ev_land
         if (push_copy) begin
           write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
         end
-        if (pop) begin
+        if (pop_copy) begin
           read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
         end
         zero_copy    <= send_zero_next;
@@ -447,6 +473,29 @@ module lrp_ev_land
     end
 
     assign push_copy = land_valid && seen_copy && (land_sof || frame_copy);
+
+    // Pop rebuilt from the queue and state flops, with the head read
+    // through this copy's own select
+    always_comb begin
+      head_copy = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (read_select[e]) begin
+          head_copy = head_copy | ctrl_mem[e];
+        end
+      end
+    end
+
+    always_comb begin
+      pop_copy = 1'b0;
+      if (fifo_count != 3'd0) begin
+        case (state)
+          O_IDLE:  pop_copy = !busy_seen;
+          O_WAIT:  pop_copy = !end_request && !head_copy[1];
+          O_EVENT: pop_copy = !head_copy[1];
+          default: pop_copy = 1'b0;
+        endcase
+      end
+    end
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       always_ff @(posedge clk) begin

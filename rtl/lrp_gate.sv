@@ -50,6 +50,13 @@ module lrp_gate
   logic [CNT_W-1:0] predicted;
   logic [CNT_W-1:0] collected;
   logic [CNT_W-1:0] scored;
+  logic [CNT_W-1:0] started_up;
+  logic [CNT_W-1:0] predict_lead;
+  logic [CNT_W-1:0] predict_down;
+  logic [CNT_W-1:0] collect_lead;
+  logic [CNT_W-1:0] collect_down;
+  logic [CNT_W-1:0] predict_base [3];
+  logic [CNT_W-1:0] collect_base [3];
   logic             ended;
   logic             passed;
   logic             prep_busy;
@@ -57,6 +64,8 @@ module lrp_gate
   logic             collect_busy;
   logic             score_busy;
   logic             last_scored;
+  logic             frame_done;
+  logic             frame_over;
   logic             next_is_last;
   logic             any_scored;
   logic             read_ready;
@@ -76,9 +85,7 @@ module lrp_gate
   // ==========================================================================
 
   assign next_is_last = ended && (started == scored + CNT_W'(1));
-
-  assign admit_ok = frame_busy && at_least(predicted, started)
-                    && at_least(collected + CNT_W'(1), started);
+  assign admit_ok     = frame_busy && !predict_lead[CNT_W-1] && !collect_lead[CNT_W-1];
 
   assign read_ready = frame_busy && !prep_busy && !read_go
                       && at_least(reached, read + CNT_W'(1))
@@ -103,19 +110,41 @@ module lrp_gate
   assign predict_go  = predicting;
 
   assign last_scored = ended && passed && scored == started;
+  assign frame_done  = frame_busy && last_scored && out_idle;
+
+  always_ff @(posedge clk) begin
+    frame_over <= frame_done;
+  end
 
   // ==========================================================================
   // Counters
   // ==========================================================================
 
+  // The counts clear a cycle after a frame finishes, so that the next
+  // frame's start, which arrives from across the die, drives none of them.
+  // The next start comes cycles later than the clear. The event start
+  // only picks between sums made ahead from flops: each count keeps its
+  // neighbour value beside it, started + 1 and each admission margin - 1.
+  assign predict_base[0] = predict_done ? predict_lead + CNT_W'(1) : predict_lead;
+  assign predict_base[1] = predict_done ? predict_lead : predict_down;
+  assign predict_base[2] = predict_done ? predict_down : predict_down - CNT_W'(1);
+  assign collect_base[0] = collect_done ? collect_lead + CNT_W'(1) : collect_lead;
+  assign collect_base[1] = collect_done ? collect_lead : collect_down;
+  assign collect_base[2] = collect_done ? collect_down : collect_down - CNT_W'(1);
+
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
-      started      <= CNT_W'(event_start);
+    if (!rst_n || frame_over) begin
+      started      <= '0;
+      started_up   <= CNT_W'(1);
       reached      <= '0;
       read         <= '0;
       predicted    <= '0;
       collected    <= '0;
       scored       <= '0;
+      predict_lead <= '0;
+      predict_down <= -CNT_W'(1);
+      collect_lead <= CNT_W'(1);
+      collect_down <= '0;
       ended        <= 1'b0;
       passed       <= 1'b0;
       any_scored   <= 1'b0;
@@ -124,12 +153,21 @@ module lrp_gate
       collect_busy <= 1'b0;
       score_busy   <= 1'b0;
     end else begin
-      started   <= started + CNT_W'(event_start);
-      reached   <= reached + CNT_W'(first_reached);
-      read      <= read + CNT_W'(read_done);
-      predicted <= predicted + CNT_W'(predict_done);
-      collected <= collected + CNT_W'(collect_done);
-      scored    <= scored + CNT_W'(score_done);
+      started    <= event_start ? started_up : started;
+      started_up <= event_start ? started_up + CNT_W'(1) : started_up;
+      reached    <= reached + CNT_W'(first_reached);
+      read       <= read + CNT_W'(read_done);
+      predicted  <= predicted + CNT_W'(predict_done);
+      collected  <= collected + CNT_W'(collect_done);
+      scored     <= scored + CNT_W'(score_done);
+
+      // Admission margins kept as differences, so that admit_ok comes
+      // straight from flops
+      predict_lead <= event_start ? predict_base[1] : predict_base[0];
+      predict_down <= event_start ? predict_base[2] : predict_base[1];
+      collect_lead <= event_start ? collect_base[1] : collect_base[0];
+      collect_down <= event_start ? collect_base[2] : collect_base[1];
+
       if (frame_end) begin
         ended <= 1'b1;
       end
@@ -159,9 +197,9 @@ module lrp_gate
   end
 
   // Start pulses come from flops, and each unit's busy flag follows its
-  // pulse, so no condition is seen twice
+  // pulse, so no condition is seen twice. No condition holds between frames.
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
+    if (!rst_n) begin
       read_go    <= 1'b0;
       collect_go <= 1'b0;
       score_go   <= 1'b0;
@@ -179,7 +217,7 @@ module lrp_gate
       frame_base <= '0;
     end else if (frame_start) begin
       frame_busy <= 1'b1;
-    end else if (frame_busy && last_scored && out_idle) begin
+    end else if (frame_done) begin
       frame_busy <= 1'b0;
       frame_base <= frame_base + started[1:0];
     end

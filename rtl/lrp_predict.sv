@@ -29,6 +29,18 @@ module lrp_predict
   output logic [PARTS*WINDOWS*WIN_W-1:0] win_data
 );
 
+  // Range settings copied beside the arithmetic. They change only at a
+  // frame start, cycles before this unit's first use of them.
+  logic [5:0] ks_slope;
+  logic [5:0] ks_min;
+  logic [3:0] kp_slope;
+
+  always_ff @(posedge clk) begin
+    ks_slope <= cfg_ks_slope;
+    ks_min   <= cfg_ks_min;
+    kp_slope <= cfg_kp_slope;
+  end
+
   typedef struct packed {
     logic               valid;
     logic [SCORE_W-1:0] score;
@@ -117,9 +129,9 @@ module lrp_predict
   assign read_range      = record[REC_RANGE_LSB +: RANGE_W];
   assign read_motion     = record[REC_MOTION_LSB +: MOTION_W];
   assign read_motion_abs = read_motion[MOTION_W-1] ? MOTION_W'(-read_motion) : read_motion;
-  assign ks_high_product = read_range * cfg_ks_slope[5:3];
-  assign ks_low_product  = read_range * cfg_ks_slope[2:0];
-  assign kp_product      = cfg_kp_slope * read_motion_abs;
+  assign ks_high_product = read_range * ks_slope[5:3];
+  assign ks_low_product  = read_range * ks_slope[2:0];
+  assign kp_product      = kp_slope * read_motion_abs;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,7 +161,7 @@ module lrp_predict
   // The range product is split in two halves across the stages
   assign ks_product = {calc_ks_high, 3'b000} + 16'(calc_ks_low);
   assign calc_ks    = ks_product[15:8];
-  assign ks_next    = (calc_ks > 8'(cfg_ks_min)) ? calc_ks : 8'(cfg_ks_min);
+  assign ks_next    = (calc_ks > 8'(ks_min)) ? calc_ks : 8'(ks_min);
 
   logic                width_valid;
   logic                width_record;
@@ -208,21 +220,21 @@ module lrp_predict
       own         <= '0;
       down        <= '0;
       shifts      <= '0;
+      choose_up   <= 1'b0;
     end else begin
       entry_valid <= width_valid;
       if (width_valid) begin
-        up     <= own;
-        own    <= down;
-        down   <= entry_new;
-        shifts <= shifts + 6'd1;
+        up        <= own;
+        own       <= down;
+        down      <= entry_new;
+        shifts    <= shifts + 6'd1;
+        choose_up <= own.valid && (!entry_new.valid || own.score >= entry_new.score);
       end
     end
   end
 
   assign emit     = entry_valid && shifts >= 6'd2;
   assign emit_row = 5'(shifts - 6'd2);
-
-  assign choose_up = up.valid && (!down.valid || up.score >= down.score);
 
   always_comb begin
     list = '0;

@@ -49,6 +49,18 @@ module lrp_score
   localparam int SQ_W  = 22;
   localparam int ROW_W = WINDOWS * CAND_W;
 
+  // Range settings copied beside the arithmetic. They change only at a
+  // frame start, cycles before this unit's first use of them.
+  logic [5:0] ks_slope;
+  logic [5:0] ks_min;
+  logic [3:0] kp_slope;
+
+  always_ff @(posedge clk) begin
+    ks_slope <= cfg_ks_slope;
+    ks_min   <= cfg_ks_min;
+    kp_slope <= cfg_kp_slope;
+  end
+
   typedef struct packed {
     logic       own;
     logic [2:0] index;
@@ -199,7 +211,10 @@ module lrp_score
   logic [PAIR_W-1:0]   own_pair;
   cand_t               r_cand;
   logic [CAND_W-1:0]   r_cand_word;
-  logic [ROW_W-1:0]    r_bank_row;
+  logic [2*ROW_W-1:0]  bank_head_q;
+  logic [ROW_W-1:0]    i_bank_row;
+  logic [CAND_W-1:0]   i_bank_word;
+  logic [CAND_W-1:0]   r_bank_word;
   logic [15:0]         r_ks_product;
   logic                r_differs;
 
@@ -224,15 +239,30 @@ module lrp_score
     end
   end
 
-  assign r_bank_row = bank_head[bank*ROW_W +: ROW_W];
+  // Bank heads are copied beside the scorer and the word is picked at issue.
+  // A head shifts only after the last candidate's first neighbour, many
+  // items before the next candidate that reads it, so both copies are current.
+  always_ff @(posedge clk) begin
+    bank_head_q <= bank_head;
+  end
+
+  assign i_bank_row = bank_head_q[bank*ROW_W +: ROW_W];
 
   always_comb begin
-    r_cand_word = r_bank_row[0 +: CAND_W];
+    i_bank_word = i_bank_row[0 +: CAND_W];
     for (int a = 2; a < CANDIDATES; a++) begin
-      if (r_item.index == 3'(a)) begin
-        r_cand_word = r_bank_row[(a-2)*CAND_W +: CAND_W];
+      if (index == 3'(a)) begin
+        i_bank_word = i_bank_row[(a-2)*CAND_W +: CAND_W];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    r_bank_word <= i_bank_word;
+  end
+
+  always_comb begin
+    r_cand_word = r_bank_word;
     if (r_item.index == 3'd0) begin
       r_cand_word = own_pair[CAND_W +: CAND_W];
     end else if (r_item.index == 3'd1) begin
@@ -244,7 +274,7 @@ module lrp_score
   assign r_cand.range     = r_cand_word[CAND_RANGE_LSB +: RANGE_W];
   assign r_cand.intensity = r_cand_word[CAND_INT_LSB +: INT_W];
 
-  assign r_ks_product = r_cand.range * cfg_ks_slope;
+  assign r_ks_product = r_cand.range * ks_slope;
   assign r_differs    = !(own_pair[PAIR_W-1] && own_pair[CAND_W+CAND_RANGE_LSB +: RANGE_W] == r_cand.range)
                         && !(own_pair[CAND_VALID] && own_pair[CAND_RANGE_LSB +: RANGE_W] == r_cand.range);
 
@@ -292,15 +322,15 @@ module lrp_score
     end
   end
 
-  assign q_ks = (q_ks_raw > 8'(cfg_ks_min)) ? q_ks_raw : 8'(cfg_ks_min);
+  assign q_ks = (q_ks_raw > 8'(ks_min)) ? q_ks_raw : 8'(ks_min);
 
   // Window half-width terms of the neighbour's record
   assign q_rec_range      = q_rec[REC_RANGE_LSB +: RANGE_W];
   assign q_rec_motion     = q_rec[REC_MOTION_LSB +: MOTION_W];
   assign q_rec_motion_abs = q_rec_motion[MOTION_W-1] ? MOTION_W'(-q_rec_motion) : q_rec_motion;
-  assign q_ks_high        = q_rec_range * cfg_ks_slope[5:3];
-  assign q_ks_low         = q_rec_range * cfg_ks_slope[2:0];
-  assign q_kp_product     = cfg_kp_slope * q_rec_motion_abs;
+  assign q_ks_high        = q_rec_range * ks_slope[5:3];
+  assign q_ks_low         = q_rec_range * ks_slope[2:0];
+  assign q_kp_product     = kp_slope * q_rec_motion_abs;
 
   cand_t               cur;
   logic signed [11:0]  cur_low;
@@ -357,6 +387,7 @@ module lrp_score
   logic [RANGE_W-1:0]        c_rec_range;
   logic signed [MOTION_W-1:0] c_rec_motion;
   logic [15:0]               c_ks_product;
+  logic [7:0]                c_ks;
   logic [INT_W-1:0]          c_rec_int;
   logic signed [12:0]        c_diff;
   logic [10:0]               c_sq_in [4];
@@ -379,6 +410,7 @@ module lrp_score
   assign c_rec_motion     = c_rec[REC_MOTION_LSB +: MOTION_W];
   assign c_rec_int        = c_rec[REC_INT_LSB +: INT_W];
   assign c_ks_product     = {c_ks_high, 3'b000} + 16'(c_ks_low);
+  assign c_ks             = (c_ks_product[15:8] > 8'(ks_min)) ? c_ks_product[15:8] : 8'(ks_min);
   assign c_diff           = $signed({3'b000, cur.range}) - $signed({3'b000, c_rec_range})
                             - 13'(c_rec_motion);
 
@@ -408,7 +440,7 @@ module lrp_score
   logic                d_rec_valid;
   logic                d_confirmed;
   logic [RANGE_W-1:0]  d_rec_range;
-  logic [7:0]          d_ks_raw;
+  logic [7:0]          d_ks;
   logic [9:0]          d_kp_motion;
   logic signed [12:0]  d_diff;
   logic [9:0]          d_hh [4];
@@ -432,7 +464,7 @@ module lrp_score
     d_rec_valid <= c_rec_valid;
     d_confirmed <= c_rec[REC_CONFIRMED];
     d_rec_range <= c_rec_range;
-    d_ks_raw    <= c_ks_product[15:8];
+    d_ks        <= c_ks;
     d_kp_motion <= c_kp_motion;
     d_diff      <= c_diff;
     d_hh        <= c_hh;
@@ -440,12 +472,10 @@ module lrp_score
     d_ll        <= c_ll;
   end
 
-  logic [7:0]      d_ks;
   logic [10:0]     d_kp;
   logic            d_holds;
   logic [SQ_W-1:0] d_sq [4];
 
-  assign d_ks    = (d_ks_raw > 8'(cfg_ks_min)) ? d_ks_raw : 8'(cfg_ks_min);
   assign d_kp    = 11'(d_ks) + 11'(d_kp_motion);
   assign d_holds = d_rec_valid && d_diff <= $signed({2'b00, d_kp}) && d_diff >= -$signed({2'b00, d_kp});
 

@@ -116,8 +116,10 @@ module lrp_top
   logic [5:0]         cfg_ks_min;
   logic [3:0]         cfg_kp_slope;
   logic               frame_start;
+  logic               cfg_load;
   logic               frame_busy;
   logic               frame_err;
+  logic               frame_err_set;
   logic               dmi_err;
 
   lrp_reg_if u_reg_if (
@@ -146,9 +148,9 @@ module lrp_top
     .access_wdata  (access_wdata),
     .ack_level     (ack_level),
     .access_rdata  (access_rdata),
-    .frame_start   (frame_start),
+    .frame_start   (cfg_load),
     .frame_active  (frame_busy),
-    .frame_err_set (frame_err),
+    .frame_err_set (frame_err_set),
     .dmi_err_set   (dmi_err),
     .cfg_prior_en  (cfg_prior_en),
     .cfg_echo_min  (cfg_echo_min),
@@ -204,6 +206,7 @@ module lrp_top
     .admit_ok      (admit_ok),
     .frame_busy    (frame_busy),
     .frame_start   (frame_start),
+    .cfg_load      (cfg_load),
     .event_start   (event_start),
     .first_reached (first_reached),
     .frame_end     (frame_end),
@@ -215,11 +218,27 @@ module lrp_top
     .bin_data      (bin_data)
   );
 
+  // Framing errors reach the status register a cycle late: the landing
+  // block lies across the die from the register block
+  always_ff @(posedge clk) begin
+    frame_err_set <= frame_err;
+  end
+
+  // Frame and event starts reach the schedule a cycle late, both together.
+  // Its first decision on a new column comes cycles after either.
+  logic gate_frame_start;
+  logic gate_event_start;
+
+  always_ff @(posedge clk) begin
+    gate_frame_start <= frame_start;
+    gate_event_start <= event_start;
+  end
+
   lrp_gate u_gate (
     .clk           (clk),
     .rst_n         (gate_rst_n),
-    .frame_start   (frame_start),
-    .event_start   (event_start),
+    .frame_start   (gate_frame_start),
+    .event_start   (gate_event_start),
     .first_reached (first_reached),
     .frame_end     (frame_end),
     .pass_done     (pass_done),
@@ -268,21 +287,40 @@ module lrp_top
   logic [4*REC_W-1:0]     rec_rdata;
 
   for (genvar s = 0; s < 4; s++) begin : g_ring
-    logic             pair_write;
-    logic             rec_write;
-    logic             rec_predict;
-    logic [REC_W-1:0] rec_word;
+    logic [1:0]        pair_write;
+    logic [4:0]        pair_addr [2];
+    logic [PAIR_W-1:0] pair_wdata [2];
+    logic              rec_write;
+    logic              rec_predict;
+    logic [REC_W-1:0]  rec_word;
 
-    assign pair_write  = collect_we && collect_ring_slot == 2'(s);
+    // Pair writes cross the die in two register steps of their own. A
+    // column is scored only after its collection is counted, which is later
+    // than its last write.
+    always_ff @(posedge clk) begin
+      if (!collect_rst_n) begin
+        pair_write <= '0;
+      end else begin
+        pair_write <= {pair_write[0], collect_we && collect_ring_slot == 2'(s)};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pair_addr[0]  <= collect_addr;
+      pair_addr[1]  <= pair_addr[0];
+      pair_wdata[0] <= collect_wdata;
+      pair_wdata[1] <= pair_wdata[0];
+    end
+
     assign rec_write   = dmi_we && dmi_slot == 2'(s);
     assign rec_predict = predict_ce && dmi_slot == 2'(s);
 
     lrp_sram_32x46 u_pair_ram (
       .clk   (clk),
-      .ce    (pair_write || score_pair_ce[s]),
-      .we    (pair_write),
-      .addr  (pair_write ? collect_addr : score_addr),
-      .wdata (collect_wdata),
+      .ce    (pair_write[1] || score_pair_ce[s]),
+      .we    (pair_write[1]),
+      .addr  (pair_write[1] ? pair_addr[1] : score_addr),
+      .wdata (pair_wdata[1]),
       .rdata (pair_rdata[s*PAIR_W +: PAIR_W])
     );
 
@@ -412,10 +450,18 @@ module lrp_top
     .res_motion      (res_motion)
   );
 
+  // The output block clears its column count two cycles after the frame
+  // starts, long before the frame's first result
+  logic emit_frame_start;
+
+  always_ff @(posedge clk) begin
+    emit_frame_start <= gate_frame_start;
+  end
+
   lrp_emit u_emit (
     .clk             (clk),
     .rst_n           (emit_rst_n),
-    .frame_start     (frame_start),
+    .frame_start     (emit_frame_start),
     .res_valid       (res_valid),
     .res_point_valid (res_point_valid),
     .res_index       (res_index),
