@@ -4,7 +4,8 @@
 # ============================================================================
 
 FLOW_LEVELS := lrp_part lrp_top
-FLOW_STAGES := floorplan macros pins taps pdn scan_swap global_place scan_stitch detail_place
+FLOW_STAGES := floorplan macros pins taps pdn scan_swap global_place scan_stitch place_repair \
+               detail_place cts cts_repair global_route detail_route fill final
 FLOW_COMMON := flow/util.tcl flow/flow.mk
 OPENROAD    ?= openroad
 
@@ -28,6 +29,14 @@ CELL_LIBS     := $(foreach vt,$(CELL_VTS), \
                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+CORNER_LIBS    = $(foreach vt,$(CELL_VTS), \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+TYPICAL_LIBS  := $(call CORNER_LIBS,TT)
+FAST_LIBS     := $(call CORNER_LIBS,FF)
 CELL_LEFS     := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -39,8 +48,23 @@ SCAN_TO          := SDF\1x\2_
 CLOCK_GATE_CELLS := ICG*
 TIE_CELLS        := TIE*
 
-FLOW_KIT_VARS := PLATFORM_DIR TECH_LEF PLACE_SITE CELL_LIBS CELL_LEFS \
-                 SCAN_FROM SCAN_TO CLOCK_GATE_CELLS TIE_CELLS THREADS
+# Repairs and the clock tree keep to what synthesis may use, and add no
+# sequential cells of their own
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* DHLx* DLLx* ICG* \
+            SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
+
+FILL_CELLS    := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                   DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+CLOCK_BUFFERS := BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+CLOCK_ROOT    := BUFx24_ASAP7_75t_R
+EXTRACTION    := $(PLATFORM_DIR)/rcx_patterns.rules
+
+FLOW_KIT_VARS := PLATFORM_DIR TECH_LEF PLACE_SITE CELL_LIBS TYPICAL_LIBS FAST_LIBS CELL_LEFS \
+                 SCAN_FROM SCAN_TO CLOCK_GATE_CELLS TIE_CELLS DONT_USE FILL_CELLS \
+                 CLOCK_BUFFERS CLOCK_ROOT EXTRACTION THREADS
+
+PART_VIEWS    := $(BUILD)/lrp_part/views
 
 include flow/lrp_part.mk
 include flow/lrp_top.mk
@@ -105,17 +129,61 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_CHAIN,$(level),$(BUILD)/$(level)/synth/netlist.v,$(FLOW_STAGES))))
 
-# The partition's abstract and timing view, from its placed layout
-$(eval $(call FLOW_STAGE,lrp_part,abstract,$(BUILD)/lrp_part/detail_place/detail_place.odb))
-PART_VIEW_LEF := $(BUILD)/lrp_part/abstract/lrp_part.lef
-PART_VIEW_LIB := $(BUILD)/lrp_part/abstract/lrp_part.lib
-$(PART_VIEW_LEF) $(PART_VIEW_LIB): $(BUILD)/lrp_part/abstract/abstract.odb
+# ============================================================================
+# Stream and views
+# ============================================================================
+
+KLAYOUT      ?= klayout
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+
+# FLOW_STREAM LEVEL: the final DEF merged with the cells' layouts. The
+# technology file names its LEFs relative to the DEF's folder, so it is
+# written there. Memories have no layout and stay empty cells.
+define FLOW_STREAM
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.odb $$($(1).MACRO_GDS)
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(BUILD)/$(1)/final/layout.lyt --reference-dir $(BUILD)/$(1)/final \
+	  --use-relative-paths --lef-files $(TECH_LEF) $(CELL_LEFS) $$($(1).MACRO_LEFS) \
+	  > $(BUILD)/$(1)/final/stream.log 2>&1
+	@rm -f $$@
+	@GDS_ALLOW_EMPTY='$$($(1).EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=$$($(1).DESIGN_TOP) \
+	  -rd in_def=$(BUILD)/$(1)/final/final.def -rd in_files="$(CELL_GDS) $$($(1).MACRO_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/$(1)/final/layout.lyt \
+	  -rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/final/stream.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/final/stream.log; rm -f $$@; exit 1; }
+	@echo "stream $$@"
+
+.PHONY: $(1)-final
+$(1)-final: $(BUILD)/$(1)/final/final.gds
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_STREAM,$(level))))
+
+# The partition's views for the top, from its routed layout: each timing
+# view in a session with only its corner loaded
+VIEW_CORNERS := ss tt ff
+
+$(PART_VIEWS)/inputs.sha: $(BUILD)/lrp_part/final/final.odb FORCE
+	$(call FLOW_STAMP,$(BUILD)/lrp_part/final/final.odb flow/views.tcl $(lrp_part.SDC) $(FLOW_COMMON) flow/lrp_part.mk tools/pnr.mk,lrp_part)
+
+$(PART_VIEWS)/lrp_part_%.lib: $(PART_VIEWS)/inputs.sha
+	@echo "lrp_part: views at $*"
+	@mkdir -p $(PART_VIEWS)/$*
+	@env $(call FLOW_SETTINGS,lrp_part) FLOW_LEVEL=lrp_part FLOW_STAGE=views VIEW_CORNER=$* \
+	  FLOW_IN=$(BUILD)/lrp_part/final/final.odb FLOW_OUT=$(PART_VIEWS) \
+	  $(call PNR_STAGE,$(PART_VIEWS)/$*,flow/views.tcl)
+
+$(PART_VIEWS)/lrp_part.lef $(PART_VIEWS)/lrp_part.v: $(PART_VIEWS)/lrp_part_ss.lib
+
+.PHONY: lrp_part-views
+lrp_part-views: $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/lrp_part_$(corner).lib)
 
 .PHONY: lrp_part-synth lrp_top-synth flow-lrp_part flow-lrp_top flow
 lrp_part-synth: $(BUILD)/lrp_part/synth/netlist.v
 lrp_top-synth:  $(BUILD)/lrp_top/synth/netlist.v
-flow-lrp_part:  $(BUILD)/lrp_part/abstract/abstract.odb
-flow-lrp_top:   $(BUILD)/lrp_top/detail_place/detail_place.odb
+flow-lrp_part:  lrp_part-final lrp_part-views
+flow-lrp_top:   lrp_top-final
 flow: flow-lrp_part flow-lrp_top
 
 # ============================================================================
@@ -136,17 +204,19 @@ ci-flow: $(BUILD)/lrp_part/place/placed.def
 # Pictures
 # ============================================================================
 
-PICTURE_STAGES := pdn detail_place
+PICTURE_STAGES := pdn detail_place cts final
+PICTURE_WIDTH  := 800
 
 # FLOW_PICTURE LEVEL STAGE: the stage's DEF drawn off screen, with the grid
-# on the floorplan only
+# on the floorplan only, and scaled to the picture width
 define FLOW_PICTURE
 $(BUILD)/$(1)/pictures/$(2).png: $(BUILD)/$(1)/$(2)/$(2).odb flow/picture.tcl
 	@mkdir -p $$(@D) && rm -f $$@
-	@env $(call FLOW_SETTINGS,$(1)) PICTURE_DEF=$(BUILD)/$(1)/$(2)/$(2).def PICTURE_PNG=$$@ \
+	@env $(call FLOW_SETTINGS,$(1)) PICTURE_DEF=$(BUILD)/$(1)/$(2)/$(2).def PICTURE_PNG=$$(@D)/$(2)_full.png \
 	  PICTURE_GRID=$(if $(filter pdn,$(2)),1,0) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	  > $(BUILD)/$(1)/pictures/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/pictures/$(2).log; exit 1; }
+	@convert $$(@D)/$(2)_full.png -resize $(PICTURE_WIDTH)x -colors 32 -strip PNG8:$$@ && rm -f $$(@D)/$(2)_full.png
 	@echo "picture $$@"
 endef
 

@@ -16,7 +16,4 @@ if {$::env(PLACE_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$options
 
-estimate_parasitics -placement
-repair_design
-
 save_stage -placed -open_scan_inputs

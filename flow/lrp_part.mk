@@ -16,6 +16,8 @@ lrp_part.SDC         ?= constraints/lrp_part_func.sdc
 lrp_part.BLACKBOXES  :=
 lrp_part.MACRO_NAMES := fakeram_256x64
 lrp_part.MACRO_LIBS  := $(LIB_DIR)/fakeram_256x64.lib
+lrp_part.MACRO_LIBS_TT := $(lrp_part.MACRO_LIBS)
+lrp_part.MACRO_LIBS_FF := $(lrp_part.MACRO_LIBS)
 lrp_part.MACRO_LEFS  := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 # ----------------------------------------------------------------------------
@@ -85,7 +87,7 @@ lrp_part.GRID_SCRIPT  := flow/grid_lrp_part.tcl
 lrp_part.SCAN_ENABLE     := scan_en
 lrp_part.SCAN_IN         := scan_in
 lrp_part.SCAN_OUT        := scan_out
-lrp_part.SCAN_DOMAINS    := {clk 0 24}
+lrp_part.SCAN_DOMAINS    := {clk 0 28}
 lrp_part.SCAN_MAX_LENGTH := 300
 lrp_part.SCAN_BAND       := 2.64
 lrp_part.SCAN_BAND_AXIS  := columns
@@ -100,7 +102,30 @@ lrp_part.PLACE_TIMING_DRIVEN      := 1
 lrp_part.PLACE_ROUTABILITY_DRIVEN := 0
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+lrp_part.SRAM_NAME              := fakeram_256x64
+lrp_part.SRAM_CLOCK_PIN         := clk
+lrp_part.CLOCK_TRUNK_LAYERS     := M5-M6
+lrp_part.CLOCK_TRUNK_LAYER_LIST := M5 M6
+lrp_part.CLOCK_WIRE_LAYER       := M5
+lrp_part.CTS_MAX_SKEW           := 80
+lrp_part.CTS_MAX_SLEW           := 50
+lrp_part.CTS_CLUSTER_SIZE       := 32
+
+# ----------------------------------------------------------------------------
+# Repair and routing
+# ----------------------------------------------------------------------------
+
+lrp_part.SETUP_MARGIN      := 10
+lrp_part.HOLD_MARGIN       := 15
+lrp_part.ROUTE_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15
+lrp_part.ROUTE_TIME_LIMIT  := 3600
+lrp_part.EMPTY_CELLS       := fakeram.*
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
-lrp_part.PICTURE_RESOLUTION := 0.25
+lrp_part.PICTURE_RESOLUTION := 0.10

@@ -18,9 +18,13 @@ lrp_top.BLACKBOXES  := lrp_part
 lrp_top.PART_NAME   := lrp_part
 lrp_top.RAM_NAME    := fakeram_32x46
 lrp_top.MACRO_NAMES := fakeram_32x46 lrp_part
-lrp_top.MACRO_LIBS  := $(LIB_DIR)/fakeram_32x46.lib $(BUILD)/lrp_part/abstract/lrp_part.lib
-lrp_top.MACRO_LEFS  := $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(BUILD)/lrp_part/abstract/lrp_part.lef
-lrp_top.VIEWS       := $(BUILD)/lrp_part/abstract/lrp_part.lef $(BUILD)/lrp_part/abstract/lrp_part.lib
+lrp_top.MACRO_LIBS  := $(LIB_DIR)/fakeram_32x46.lib $(PART_VIEWS)/lrp_part_ss.lib
+lrp_top.MACRO_LIBS_TT := $(LIB_DIR)/fakeram_32x46.lib $(PART_VIEWS)/lrp_part_tt.lib
+lrp_top.MACRO_LIBS_FF := $(LIB_DIR)/fakeram_32x46.lib $(PART_VIEWS)/lrp_part_ff.lib
+lrp_top.MACRO_LEFS  := $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PART_VIEWS)/lrp_part.lef
+lrp_top.MACRO_GDS   := $(BUILD)/lrp_part/final/final.gds
+lrp_top.VIEWS       := $(PART_VIEWS)/lrp_part.lef $(PART_VIEWS)/lrp_part_ss.lib \
+                       $(PART_VIEWS)/lrp_part_tt.lib $(PART_VIEWS)/lrp_part_ff.lib
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -72,14 +76,14 @@ lrp_top.PIN_TRACK_STEP := 2
 # Each partition's event lanes and scan ports lie right under it
 lrp_top.PIN_PLAN := \
   {south 0.50 0.50 clk} \
-  {south u_part0 - {ev_data[0:63] scan_in[0:23] scan_out[0:23]}} \
-  {south u_part1 - {ev_data[64:127] scan_in[24:47] scan_out[24:47]}} \
-  {south u_part2 - {ev_data[128:191] scan_in[48:71] scan_out[48:71]}} \
-  {south u_part3 - {ev_data[192:255] scan_in[72:95] scan_out[72:95]}} \
+  {south u_part0 - {ev_data[0:63] scan_in[0:27] scan_out[0:27]}} \
+  {south u_part1 - {ev_data[64:127] scan_in[28:55] scan_out[28:55]}} \
+  {south u_part2 - {ev_data[128:191] scan_in[56:83] scan_out[56:83]}} \
+  {south u_part3 - {ev_data[192:255] scan_in[84:111] scan_out[84:111]}} \
   {south 0.44 0.56 {ev_valid ev_ready ev_last ev_sof ev_eof scan_en}} \
   {north 0.25 0.75 {dmi_* dmo_* pt_*}} \
   {west  0.20 0.80 {reg_* rst_n}} \
-  {east  0.30 0.70 {scan_in[96:116] scan_out[96:116]}}
+  {east  0.30 0.70 {scan_in[112:136] scan_out[112:136]}}
 
 # ----------------------------------------------------------------------------
 # Taps and grid
@@ -96,7 +100,7 @@ lrp_top.GRID_SCRIPT  := flow/grid_lrp_top.tcl
 lrp_top.SCAN_ENABLE     := scan_en
 lrp_top.SCAN_IN         := scan_in
 lrp_top.SCAN_OUT        := scan_out
-lrp_top.SCAN_DOMAINS    := {clk 96 20} {reg_clk 116 1}
+lrp_top.SCAN_DOMAINS    := {clk 112 24} {reg_clk 136 1}
 lrp_top.SCAN_MAX_LENGTH := 300
 lrp_top.SCAN_BAND       := 4.86
 lrp_top.SCAN_BAND_AXIS  := rows
@@ -111,7 +115,30 @@ lrp_top.PLACE_TIMING_DRIVEN      := 1
 lrp_top.PLACE_ROUTABILITY_DRIVEN := 0
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+lrp_top.SRAM_NAME              := fakeram_32x46
+lrp_top.SRAM_CLOCK_PIN         := clk
+lrp_top.CLOCK_TRUNK_LAYERS     := M6-M7
+lrp_top.CLOCK_TRUNK_LAYER_LIST := M6 M7
+lrp_top.CLOCK_WIRE_LAYER       := M6
+lrp_top.CTS_MAX_SKEW           := 80
+lrp_top.CTS_MAX_SLEW           := 50
+lrp_top.CTS_CLUSTER_SIZE       := 32
+
+# ----------------------------------------------------------------------------
+# Repair and routing
+# ----------------------------------------------------------------------------
+
+lrp_top.SETUP_MARGIN      := 10
+lrp_top.HOLD_MARGIN       := 10
+lrp_top.ROUTE_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15
+lrp_top.ROUTE_TIME_LIMIT  := 3600
+lrp_top.EMPTY_CELLS       := fakeram.*
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
-lrp_top.PICTURE_RESOLUTION := 0.80
+lrp_top.PICTURE_RESOLUTION := 0.20

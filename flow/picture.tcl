@@ -8,7 +8,9 @@ source flow/util.tcl
 read_physical
 read_def $::env(PICTURE_DEF)
 
-# The grid would hide the cells, so it is drawn only where asked
+# Cells under about a pixel are not drawn, so the picture is drawn finely
+# and scaled down afterwards. The grid would hide the cells and is drawn
+# only where asked.
 set options {}
 if {!$::env(PICTURE_GRID)} {
   foreach control {{Nets/Power false} {Nets/Ground false}} {

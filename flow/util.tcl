@@ -7,9 +7,28 @@
 # Libraries
 # ----------------------------------------------------------------------------
 
-proc read_libraries {} {
-  foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# One corner, SS, unless the stage names more
+proc read_libraries {{corners ss}} {
+  if {$corners eq "ss"} {
+    foreach lib [corner_libs ss] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc corner_libs {corner} {
+  switch $corner {
+    ss      { return [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] }
+    tt      { return [concat $::env(TYPICAL_LIBS) $::env(MACRO_LIBS_TT)] }
+    ff      { return [concat $::env(FAST_LIBS) $::env(MACRO_LIBS_FF)] }
+    default { fail "unknown corner $corner" }
   }
 }
 
@@ -60,12 +79,14 @@ proc read_constraints {} {
 # Loading a checkpoint
 # ----------------------------------------------------------------------------
 
-proc load_stage {} {
-  read_libraries
+proc load_stage {{corners ss}} {
+  read_libraries $corners
   read_db $::env(FLOW_IN)
   read_constraints
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_dont_use $::env(DONT_USE)
 }
 
 proc fail {message} {
@@ -92,9 +113,22 @@ proc check_constrained {file skip_scan_inputs} {
     if {$skip_scan_inputs && [string match */SI $pin]} {
       continue
     }
+    if {[unloaded_input $pin]} {
+      continue
+    }
     incr count
   }
   return $count
+}
+
+# An input port that the design leaves unread has no path to constrain
+proc unloaded_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
 }
 
 # ----------------------------------------------------------------------------
@@ -124,6 +158,8 @@ proc save_stage {args} {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* [$master getName]]} {
+      continue
     } else {
       set std_area [expr {$std_area + $area}]
     }
@@ -136,8 +172,16 @@ proc save_stage {args} {
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set util [expr {100.0 * ($std_area + $macro_area) / $core_area}]
 
+  if {[lsearch $args -routed] >= 0} {
+    estimate_parasitics -global_routing
+  }
+  if {[lsearch $args -extracted] >= 0} {
+    extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION)
+  }
   set wns [sta::worst_slack_cmd max]
   set tns [sta::total_negative_slack_cmd max]
+  set hold_wns [sta::worst_slack_cmd min]
+  set hold_tns [sta::total_negative_slack_cmd min]
   set open_ends [check_constrained $out/$stage.unconstrained.rpt [expr {[lsearch $args -open_scan_inputs] >= 0}]]
 
   set report [open $out/$stage.rpt w]
@@ -151,13 +195,134 @@ proc save_stage {args} {
   puts $report [format "%-24s %.1f" setup_wns_ps [expr {min($wns, 0.0) * 1e12}]]
   puts $report [format "%-24s %.1f" setup_worst_slack_ps [expr {$wns * 1e12}]]
   puts $report [format "%-24s %.1f" setup_tns_ps [expr {$tns * 1e12}]]
+  puts $report [format "%-24s %.1f" hold_worst_slack_ps [expr {$hold_wns * 1e12}]]
+  puts $report [format "%-24s %.1f" hold_tns_ps [expr {$hold_tns * 1e12}]]
+  puts $report [format "%-24s %s" corners [lmap scene [sta::scenes] {$scene name}]]
   puts $report [format "%-24s %d" unconstrained_endpoints $open_ends]
   close $report
 
-  report_checks -path_delay max -group_path_count 5 -fields {fanout} > $out/$stage.paths.rpt
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout slew cap} \
+    > $out/$stage.paths.rpt
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {fanout slew} \
+    > $out/$stage.hold_paths.rpt
   puts [exec cat $out/$stage.rpt]
 
   if {$open_ends > 0} {
     fail "$open_ends endpoints are unconstrained, listed in $out/$stage.unconstrained.rpt"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# Buffers and levels between the scan enable port and the scan flops, and
+# the worst transition at their SE pins
+proc report_scan_enable_tree {file} {
+  set block [ord::get_db_block]
+  set port  [$block findBTerm $::env(SCAN_ENABLE)]
+  set nets  [list [$port getNet]]
+  set buffers 0
+  set levels 0
+  set sinks {}
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+          continue
+        }
+        if {[string match *BUF* [[$inst getMaster] getName]] || [string match *INV* [[$inst getMaster] getName]]} {
+          incr buffers
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+    if {[llength $next] > 0} {
+      incr levels
+    }
+  }
+  set worst 0.0
+  foreach pin $sinks {
+    set slew [get_property [get_pins $pin] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  set channel [open $file w]
+  puts $channel [format "%-24s %d" scan_enable_sinks [llength $sinks]]
+  puts $channel [format "%-24s %d" scan_enable_buffers $buffers]
+  puts $channel [format "%-24s %d" scan_enable_levels $levels]
+  puts $channel [format "%-24s %.1f" scan_enable_worst_slew $worst]
+  close $channel
+  puts [exec cat $file]
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree figures
+# ----------------------------------------------------------------------------
+
+# Insertion and skew at the register clock pins of each clock and corner,
+# the memories' clock pins and the partitions' clock pins beside them
+proc report_clock_tree {file} {
+  set channel [open $file w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach scene [sta::scenes] {
+      set scene_name [$scene name]
+      set registers {}
+      set macros {}
+      set pins [all_registers -clock $clock -clock_pins]
+      if {[info exists ::env(SRAM_NAME)]} {
+        set memory_cells [get_cells -quiet -hierarchical -filter "ref_name == $::env(SRAM_NAME)"]
+        if {[llength $memory_cells]} {
+          set pins [concat $pins [get_pins -of_objects $memory_cells -filter "name == $::env(SRAM_CLOCK_PIN)"]]
+        }
+      }
+      foreach pin [lsort -unique $pins] {
+        set arrival [clock_pin_arrival $pin $scene_name]
+        if {$arrival eq ""} {
+          continue
+        }
+        if {[get_property [$pin instance] is_macro]} {
+          lappend macros [list [get_full_name $pin] $arrival]
+        } else {
+          lappend registers $arrival
+        }
+      }
+      if {[llength $registers] == 0} {
+        continue
+      }
+      set low  [tcl::mathfunc::min {*}$registers]
+      set high [tcl::mathfunc::max {*}$registers]
+      set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+      puts $channel [format "%-8s %-8s registers %6d  insertion min %6.1f mean %6.1f max %6.1f  skew %6.1f ps" \
+        $name $scene_name [llength $registers] $low $mean $high [expr {$high - $low}]]
+      foreach macro $macros {
+        puts $channel [format "%-8s %-8s   %-48s %6.1f ps" $name $scene_name {*}$macro]
+      }
+    }
+  }
+  close $channel
+  puts [exec cat $file]
+}
+
+# Latency of a clock pin's rising edge in ps, midway between early and late
+proc clock_pin_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  if {[regexp {\(clk[^)]*\^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  if {[regexp {\^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
 }

@@ -1,0 +1,144 @@
+# ============================================================================
+# cts.tcl
+# Clock tree with its trunk on the upper layers
+# ============================================================================
+
+source flow/util.tcl
+
+set ::scan_en_free 1
+load_stage {ss ff}
+
+# The platform's clock wire value is far above that of the trunk layers
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Memories off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the memories on a tree of their own, clocked
+# well before the registers. Their clock pins leave the clock net here and
+# join the nearest leaf of the register tree once it is built.
+set block [ord::get_db_block]
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_NAME)} {
+    continue
+  }
+  set iterm [$inst findITerm $::env(SRAM_CLOCK_PIN)]
+  lappend memory_pins [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_TRUNK_LAYERS)
+
+clock_tree_synthesis \
+  -buf_list             $::env(CLOCK_BUFFERS) \
+  -root_buf             $::env(CLOCK_ROOT) \
+  -max_skew             $::env(CTS_MAX_SKEW) \
+  -max_slew             $::env(CTS_MAX_SLEW) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -apply_ndr            root_only
+
+# ----------------------------------------------------------------------------
+# Memories onto the register tree
+# ----------------------------------------------------------------------------
+
+# A leaf net drives register clock pins; the memory takes the one whose
+# driver stands nearest to its clock pin
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] &&
+          ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend leaves $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The net above the tree's buffers: the clock port's net or a clock gate's
+proc tree_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} {
+      return [$net getName]
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+}
+
+set leaves [leaf_nets]
+if {[llength $leaves] == 0} {
+  fail "the tree has no leaf nets"
+}
+foreach entry $memory_pins {
+  lassign $entry iterm old_net
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    if {[tree_root $net] ne $old_net} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    fail "no leaf of $old_net for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName] clocked from [$best getName], [expr {$best_distance / 1000.0}] um away"
+}
+
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  fail "placement is not legal after the tree: $message"
+}
+
+# Port budgets follow the built tree from here on
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+report_cts -out_file $::env(FLOW_OUT)/cts.rpt
+report_clock_tree $::env(FLOW_OUT)/clock_tree.rpt
+
+save_stage -placed

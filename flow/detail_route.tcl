@@ -1,0 +1,46 @@
+# ============================================================================
+# detail_route.tcl
+# Detailed routes, repair on extracted wires, rule check
+# ============================================================================
+
+source flow/util.tcl
+
+set ::scan_en_free 1
+set ::clock_tree_built 1
+load_stage {ss ff}
+
+set out $::env(FLOW_OUT)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_TRUNK_LAYERS)
+
+set route_options [list \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+  -droute_time_limit    $::env(ROUTE_TIME_LIMIT)]
+
+detailed_route -output_drc $out/route_drc.rpt {*}$route_options
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+repair_routed_timing \
+  -setup_margin 0 \
+  -hold_margin  $::env(HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(EXTRACTION)] \
+  -route_args   $route_options
+
+# ----------------------------------------------------------------------------
+# Rule check
+# ----------------------------------------------------------------------------
+
+detailed_route -check_only -output_drc $out/route_check.rpt {*}$route_options
+set markers [regexp -all -line {^\s*violation type} [exec cat $out/route_check.rpt]]
+set antennas [check_antennas -report_file $out/antenna.rpt]
+puts "router markers: $markers, antenna violations: $antennas"
+
+if {[catch {check_placement -verbose} message]} {
+  fail "placement is not legal after repair: $message"
+}
+
+save_stage -extracted
