@@ -27,6 +27,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "lrp_part"
+lef  = "build/lrp_part/views/lrp_part.lef"
+gds  = "build/lrp_part/final/final.gds"
+lib  = { slow = "build/lrp_part/views/lrp_part_ss.lib", typical = "build/lrp_part/views/lrp_part_tt.lib", fast = "build/lrp_part/views/lrp_part_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Port budgets in shift, where functional ports keep their functional
