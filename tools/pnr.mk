@@ -11,3 +11,7 @@ define PNR_STAGE
 	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit -log $(1)/stage.log $(2) \
 	  > $(1)/stdout.log 2>&1 || { tail -30 $(1)/stage.log; exit 1; }
 endef
+
+# Hook of the layout tool's own repair on extracted wires, sourced by the
+# detailed-route stage
+export ROUTED_REPAIR_HOOK := $(abspath tools/hooks/routed_repair.tcl)
