@@ -88,6 +88,14 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks r
 # clk and reg_clk are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
+if {[info exists ::scan_en_free] && $::scan_en_free} {
+    # scan_en changes only while the clocks stand between shift and capture,
+    # and the reg_clk chain shifts on the 10 ns register clock. Half of that
+    # period, the shift budget of the scan ports, bounds the enable's way to
+    # the chain's SE pins in place of the 941 ps crossing bound.
+    set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
+}
+
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------

@@ -28,14 +28,14 @@ global placement and then fixed in whole sites and rows.
 ==============================  ===================  ========================
 Quantity                        Value                Derivation
 ==============================  ===================  ========================
-Cells and taps                  5,213 um2            first global placement
+Cells and taps                  4,936 um2            first global placement
 Memories                        5,618 um2            8 x 16.72 x 42.0
-Core                            126.63 x 164.70      2,345 sites x 610 rows
-Core area                       20,856 um2           (5,213 + 5,618) / 0.52
+Core                            124.90 x 162.54      2,313 sites x 602 rows
+Core area                       20,301 um2           (4,936 + 5,618) / 0.52
 Aspect (height / width)         1.301
-Utilization                     51.9%                target 52 +- 1
+Utilization                     52.0%                target 52 +- 1
 Core margin                     1.08                 4 rows on each side
-Die                             128.79 x 166.86      core + 2 x 1.08
+Die                             127.06 x 164.70      core + 2 x 1.08
 ==============================  ===================  ========================
 
 1.2 Memories and channels
@@ -44,7 +44,7 @@ Die                             128.79 x 166.86      core + 2 x 1.08
 The eight ``fakeram_256x64`` stand in four columns of two, in orientation R0,
 with their pins on the west edge on M4. Column k holds local row 2k at the
 south and row 2k+1 at the north, and column 0 is the westmost. Each column
-is a quarter of the core wide (31.66), and its memories sit at its east
+is a quarter of the core wide (31.23), and its memories sit at its east
 side, so that the logic channel of the column lies west of the memories,
 next to their pins. That channel holds the staging, sums and peak trackers
 of the column's two rows.
@@ -52,11 +52,11 @@ of the column's two rows.
 ==============================  ===================  ========================
 Quantity                        Value                Derivation
 ==============================  ===================  ========================
-Column pitch                    31.66                126.63 / 4
-Channel west of each column     14.90 to 14.98       31.66 - 16.72, snapped
+Column pitch                    31.23                124.90 / 4
+Channel west of each column     14.46 to 14.50       31.23 - 16.72, snapped
 South memories, lower edge      y = 7.536            core edge + 6.48
-North memories, upper edge      y = 159.264          core edge - 6.48
-Band between the memories       67.73                164.70 - 2 x (42.0 + 6.48)
+North memories, upper edge      y = 157.104          core edge - 6.48
+Band between the memories       65.58                162.54 - 2 x (42.0 + 6.48)
 Keep-out around each memory     1.08 on all sides    rows cut by the tap step
 ==============================  ===================  ========================
 
@@ -110,24 +110,77 @@ M8 strap over each of them.
 --------------
 
 ``clk`` enters at the middle of the south edge. The placement stages time
-with an ideal clock. The tree, built at a later stage, starts at that pin,
-with the memories' clock pins hung on the register tree rather than on a
-tree of their own. The clock gates of the row staging, the peak trackers
-and the candidate buffer are instances of ``lrp_clock_gate``, whose test
-enable is ``scan_en``.
+with an ideal clock. The tree, built after detailed placement, starts at
+that pin and runs its trunk on M5 and M6. The clock gates of the row
+staging, the peak trackers and the candidate buffer are instances of
+``lrp_clock_gate``, whose test enable is ``scan_en``.
+
+================================  =============================================
+Setting                           Value
+================================  =============================================
+Buffers                           BUFx12f, BUFx16f, BUFx24 (root), all RVT
+Sinks per leaf                    up to 64
+Slew aim at the registers         55 ps, under the 60 ps clock limit
+Skew bound of the tree builder    40 ps
+Wire estimate                     M5's resistance and capacitance
+Trunk layers                      M5 and M6
+Memory clock pins                 one BUFx12f each, on the parent net of a leaf
+                                  whose registers lie within 10 ps of the mean
+================================  =============================================
+
+The tree builder would give the memories a tree of their own, clocked well
+before the registers. Their clock pins leave the clock net before the tree
+is built. Each then gets a leaf buffer of its own, on the same parent net
+as a nearby leaf of the register tree, so that it is clocked with the
+registers.
+
+The routed tree, from extracted wires with one corner loaded at a time, as
+the partition's timing views see it:
+
+======  ===========  ===========  ===========  ===========  ===================
+Corner  Insertion    Insertion    Insertion    Skew         Registers and
+        min          mean         max                       memories
+======  ===========  ===========  ===========  ===========  ===================
+SS      276.6        286.3        303.4        26.7         8,097
+FF      156.9        163.8        177.0        20.1         8,097
+======  ===========  ===========  ===========  ===========  ===================
+
+The tree has 116 trunk nets, the nets that drive no register. All of them
+have some wire off M5 and M6, 106 um in all and at most 14.7 um on one net.
+These are the pin stubs of the tree's own buffers and of the clock gates'
+outputs, which reach the trunk through M2 to M4.
 
 1.6 Scan
 --------
 
 Every flop is replaced by its scan twin after the floorplan (``DFFHQNx*`` by
 ``SDFHx*``), with ``SE`` on ``scan_en``. After the first global placement
-the flops are stitched by location into 24 chains on ``scan_in[23:0]`` and
-``scan_out[23:0]``, all on ``clk``. The order runs over upright bands of
-2.64, half a chain's share of the width, so that each chain runs north and
-back and starts and ends near its ports on the south edge. The chains are
-balanced to one flop, and none ends on a synchronizer's first stage. The
-present RTL has 7,540 flops, which gives chains of 314 and 315 flops,
-above the limit of 300.
+the flops are stitched by location into 28 chains on ``scan_in[27:0]`` and
+``scan_out[27:0]``, all on ``clk``. The order runs over upright bands of
+2.64, so that each chain runs north and back and starts and ends near its
+ports on the south edge. The chains are balanced to one flop, and none
+ends on a synchronizer's first stage. The present RTL has 8,089 flops,
+which gives chains of 288 and 289 flops, under the limit of 300.
+
+``scan_en`` drives its own buffer tree, built right after the chains and
+before any repair. The loads are split by location, each group halved
+across its longer side, and each driver stands at the load nearest to the
+middle of its group.
+
+=====  ==============  ========  ===========  ================================
+Level  Cell            Loads     Span         Count in the present layout
+=====  ==============  ========  ===========  ================================
+0      BUFx6f          16        30           509 leaves
+1      BUFx12f         8         60           64
+2      BUFx12f         8         160          8
+3      BUFx16f         all       whole core   1 root
+=====  ==============  ========  ===========  ================================
+
+Levels 0 and 1 are marked dont_touch, so that repair does not rebuild the
+8,140 loads as a chain. The upper levels' few long nets stay open to
+repair, which puts repeaters on the port's wire and on the root's net. The
+present layout has 599 buffers on the enable, at most ten from the port to
+a scan pin, and a worst transition of 78 ps at the scan pins.
 
 2 Top ``lrp_top``
 =================
@@ -143,18 +196,53 @@ register block takes a strip at the west end, next to the register pins.
 Quantity                        Value                Derivation
 ==============================  ===================  ==============================
 West strip (registers)          16.20                300 sites
-Partition die                   128.79 x 166.86      section 1.1
+Partition die                   127.06 x 164.70      section 1.1
 Channel between partitions      11.88 set, at most   220 sites
                                 11.90 placed
 East strip                      2.16                 40 sites
 South strip (landing flops)     8.10                 30 rows
-North strip (memories, scorer)  20.25                75 rows
-Core width                      569.16               16.20 + 4 x 128.79 + 3 x 11.88
+North strip (memories, scorer)  28.35                105 rows, see below
+Core width                      562.25               16.20 + 4 x 127.06 + 3 x 11.88
                                                      + 2.16
-Core height                     195.21               8.10 + 166.86 + 20.25
+Core height                     201.15               8.10 + 164.70 + 28.35
 Core margin                     1.08
-Die                             571.32 x 197.37
+Die                             564.41 x 203.31
 ==============================  ===================  ==============================
+
+The partitions block M2 to M6 and the top routes no signal above M7, so
+every horizontal wire of the top runs in the strips. The north strip
+carries the partitions' ``cand_``, ``win_`` and ``cfg_`` buses along to the
+scorer, the predictor and the register block, over the ring memories,
+which block M1 to M4. At the planned 75 rows, global routing left 3,364
+gcell edges over their capacity by 5,273 tracks, all of them horizontal and
+all between x = 240 and 340, above the memories and the middle channel.
+Each of those edges carried up to 30 tracks against 21. The strip was
+widened in steps and judged at global routing, with the partition's
+earlier outline of 128.79 x 166.86 but for the last two rows, which have
+the present outline of section 1.1.
+
+=================  ===================  ===================  =======  ===========
+North strip        Ring memories        Adjustment M2/M4/M6  Density  Edges over
+=================  ===================  ===================  =======  ===========
+20.25 (75 rows)    centred              0.50 / 0.20 / 0.15   0.60     3,364
+27.00 (100 rows)   centred              0.50 / 0.20 / 0.15   0.60     23
+28.35 (105 rows)   centred              0.50 / 0.20 / 0.15   0.60     2 to 13
+28.35              at the north edge    0.45 / 0.15 / 0.10   0.60     3
+29.70 (110 rows)   at the north edge    0.45 / 0.15 / 0.10   0.60     1 to 2
+28.35              at the north edge    0.40 / 0.10 / 0.10   0.60     2
+28.35              at the north edge    0.40 / 0.10 / 0.10   0.45     none
+28.35, present     at the north edge    0.40 / 0.10 / 0.10   0.45     1 after repair
+28.35, present     at the north edge    0.35 / 0.10 / 0.10   0.45     none
+=================  ===================  ===================  =======  ===========
+
+The last edges sat where the middle channel meets the strip, right above
+the partitions, and moved with each placement. A wider strip did not take
+them out. Lighter adjustments on the three horizontal layers and a
+placement density of 0.45, which spreads the scorer and the landing flops
+over the strips' free room, did. The memories stand at the north edge of
+the strip, so that the band right above the partitions, where the buses
+run, is free on M2 to M4. The strip of 105 rows costs 8.1 um of die
+height over the plan.
 
 2.2 Macros
 ----------
@@ -162,15 +250,15 @@ Die                             571.32 x 197.37
 ==========================  =========================  ===================================
 Macro                       Place (lower left)         Rule
 ==========================  =========================  ===================================
-``u_part0`` .. ``u_part3``  x = 17.28, 157.97,         R0, west to east, 8.10 above the
-                            298.66, 439.30; y = 9.22   core edge, moved by up to 0.04
+``u_part0`` .. ``u_part3``  x = 17.28, 156.24,         R0, west to east, 8.10 above the
+                            295.20, 434.11; y = 9.22   core edge, moved by up to 0.04
                                                        as the macro placer puts their
                                                        pins on the routing grid
-Eight ``fakeram_32x46``     y = 180.53                 R0, centred in the north strip,
-                                                       four on each side of a 24.0 gap
-                                                       at the middle for the scorer,
-                                                       pitch 12.08 with a 6.0 pin
-                                                       channel west of each
+Eight ``fakeram_32x46``     y = 188.83                 R0, 2.16 under the core's north
+                                                       edge, four on each side of a 24.0
+                                                       gap at the middle for the
+                                                       scorer, pitch 12.08 with a 6.0
+                                                       pin channel west of each
 ==========================  =========================  ===================================
 
 Each partition's 64 event lanes enter right under it, so its landing flops
@@ -185,12 +273,12 @@ Side   Ports, in order                                   Span of the edge
 =====  ================================================  ===========================
 South  ``clk``                                           middle
 South  ``ev_data[64p+63:64p]``, ``scan_in`` and          under partition p
-       ``scan_out[24p+23:24p]``
+       ``scan_out[28p+27:28p]``
 South  ``ev_valid``, ``ev_ready``, ``ev_last``,          44% to 56%
        ``ev_sof``, ``ev_eof``, ``scan_en``
 North  ``dmi_*``, ``dmo_*``, ``pt_*``                    25% to 75%
 West   ``reg_*``, ``rst_n``                              20% to 80%
-East   ``scan_in[116:96]``, ``scan_out[116:96]``         30% to 70%
+East   ``scan_in[136:112]``, ``scan_out[136:112]``       30% to 70%
 =====  ================================================  ===========================
 
 2.4 Power grid
@@ -212,28 +300,56 @@ The partitions' M6 straps and the M8 straps run the same way, so the upright
 M7 straps cross both where they overlap, and each crossing holds a V6 and a
 V7 via, the M8-M7-M6 stack. The grid script derives the M8 pitch and offset
 from the straps of the placed partitions and stops the flow unless every
-partition supply strap has such a stack. The present layout has 124
+partition supply strap has such a stack. The present layout has 120
 partition straps, all with a stack.
 
 2.5 Clock plan
 --------------
 
-``clk`` enters at the middle of the south edge, under the east end of
-``u_part1``. Its tree will run a balanced trunk from there to the four
-partitions' clock pins at the middle of their south edges and to the
-strips' registers. ``reg_clk`` enters on the west edge with the register
-port and clocks only the register interface.
+``clk`` enters at the middle of the south edge, under the middle channel.
+Its tree runs its trunk on M6 and M7 to the strips' registers and to the
+four partitions' clock pins at the middle of their south edges, with BUFx12f,
+BUFx16f and BUFx24 cells, up to 32 sinks a leaf, a slew aim of 50 ps and a
+skew bound of 80 ps. The partitions' clock pins are clocked about 290 ps
+ahead of the top's registers, the partitions' own insertion. The ring
+memories get leaf buffers of their own, as in the partition. ``reg_clk``
+enters on the west edge with the register port and clocks only the
+register interface.
+
+The routed tree, from extracted wires with both corners loaded:
+
+=========  =========  =========  =========  ======  ==============================
+Corner     Insertion  Insertion  Insertion  Skew    Partition clock pins
+           min        mean       max
+=========  =========  =========  =========  ======  ==============================
+SS         423.3      434.4      453.7      30.4    137.7 to 170.5
+FF         238.3      250.6      266.3      27.9    77.2 to 99.5
+=========  =========  =========  =========  ======  ==============================
+
+With the partition's own mean insertion of 286.3 ps at SS, the partitions'
+registers reach a mean of 424 to 457 ps, within 23 ps of the top's
+registers and 33 ps of each other, inside the 100 ps across the levels.
+The trunk has 93 nets, all with some wire off M6 and M7, 697 um in all and
+at most 37 um on one net.
 
 2.6 Scan
 --------
 
 The partitions' chains pass straight from the south pins under each
-partition to its own scan ports. The top's own flops form 20 chains on
-``clk`` (``scan_in[115:96]``) and one on ``reg_clk`` (``scan_in[116]``), with
-their ports on the east edge. The order runs over horizontal bands of 4.86,
-so that each chain runs west and back to the east edge. The present RTL has
-7,274 flops on ``clk``, which gives chains of 363 and 364 flops, above the
-limit of 300, and 73 on ``reg_clk``.
+partition to its own scan ports. The top's own flops form 24 chains on
+``clk`` (``scan_in[135:112]``) and one on ``reg_clk`` (``scan_in[136]``),
+with their ports on the east edge. The order runs over horizontal bands of
+4.86, so that each chain runs west and back to the east edge. The present
+RTL has 6,165 flops on ``clk``, which gives chains of 256 and 257 flops,
+and 73 on ``reg_clk``.
+
+``scan_en`` gets the partition's tree of section 1.6 over the top's 6,244
+loads, the four partitions' enable pins among them: 450 leaves, 81 and 16
+drivers above them and one root. The spans keep each group to one strip or
+channel. The top's upper nets cross up to 560 um, and repair puts
+repeaters on them, so that the longest way from the port to a scan pin
+passes 16 cells. The worst transition at a scan pin is 97 ps at SS from
+extracted wires.
 
 3 Checks
 ========

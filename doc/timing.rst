@@ -128,21 +128,45 @@ scan in ``func``               both    470    as the north strip
 scan in ``shift``              both    5,000  half of the shift period
 =============================  ======  =====  ==============================================
 
-An edge bus leaves one partition and enters its neighbour, so the two
-budgets share one period. With output budget O at the sender and input
-budget I at the receiver, both insides fit in the period when
-O + I >= 913 + 100 + C, where C is the channel's own delay. Twelve
-microns and one repeater take about 15 ps, so O + I must reach 1,028 ps.
-The budgets of 520 ps each give 1,040 ps, and leave each partition 393 ps
-inside. The sender spends them on clock-to-output and the route to its
-pin, and the receiver on the route from its pin and the setup.
+The edge buses are derived from their physical path. A register at the
+east edge of one partition drives its ``edge_e_out`` pin, the top's wire
+crosses the channel of at most 12 um straight to the facing ``edge_w_in``
+pin, and a register at the west edge of the neighbour takes it. Both
+partitions hang on the one top tree, whose partition clock pins differ by
+at most K = 100 ps, the skew across the levels. Each partition times its
+side from its own mean arrival, so K is all that the two sides must share.
 
-For hold, the sender holds its data past the skew, so partition inputs
-have a minimum of 0. The edge outputs have a minimum of
--100 ps, so that a neighbour clocked up to 100 ps later still holds, since
-the 12 um channel leaves the top no room for hold buffers. The ``cand_``
-outputs have a minimum of 0, and the top repairs their hold on its own
-route to the north strip.
+For setup, with output budget O at the sender and input budget I at the
+receiver, the sender's inside takes 913 - O and the receiver's 913 - I.
+The whole path fits in the period when both insides, the channel C and the
+skew K do, so O + I >= 913 + C + K. Twelve microns and one repeater take
+about C = 15 ps, so O + I must reach 1,028 ps. Budgets of 520 ps on each
+side give 1,040 ps, and leave each partition 393 ps inside.
+
+For hold, with minimum output delay m_o and minimum input delay m_i, the
+sender's own check keeps its inside at least 10 - m_o and the receiver's
+check keeps its inside at least h + 10 - m_i, where h is the register's
+hold time and 10 ps the hold uncertainty. The path across holds when the
+two together reach K + h + 10 with no help from the channel, which needs
+m_o + m_i <= 10 - K = -90 ps. A minimum of -50 ps on each side gives
+-100 ps and shares the delay that the skew asks for between sender and
+receiver. Each side's minimum path then needs about 60 ps at FF, which
+hold repair gives for some 150 ps at SS. The sender spends about 70 ps of
+its 393 ps on the launch and 20 ps on the route, the receiver 20 ps on the
+route and 30 ps on the setup, so each keeps over 100 ps in hand. With the
+whole -100 ps on the sender, its minimum path had to reach about 140 ps at
+FF, and the padding took it past its 393 ps at SS.
+
+=================  ======  ======  ======  ================================
+Ports              Dir     Min     Max     Sign-off entry, in ns
+=================  ======  ======  ======  ================================
+``edge_*_in``      in      -50     520     ``input_ns = [-0.050, 0.520]``
+``edge_*_out``     out     -50     520     ``output_ns = [-0.050, 0.520]``
+=================  ======  ======  ======  ================================
+
+The other partition inputs have a minimum of 0, since a sender at the top
+holds its data past the skew. The ``cand_`` outputs have a minimum of 0,
+and the top repairs their hold on its own route to the north strip.
 
 5 Exceptions
 ============
@@ -171,6 +195,20 @@ Maximum delay from the resets            ``rst_n`` and ``reg_rst_n`` are asynchr
                                          synchronizer close to its pin.
 No hold from the resets                  An asynchronous reset has no hold relation to its
                                          synchronizer's clock.
+Maximum delay 5,000 ps, ``scan_en`` to   Only where ``scan_en_free`` is set (section 6).
+the partition's clock gates              The gates stand at the head of the tree, some
+                                         200 ps before the registers whose mean arrival
+                                         the port budget counts from. Their test enable
+                                         changes only while the clocks stand between
+                                         shift and capture, so half of the 10 ns shift
+                                         period bounds the enable's way to them.
+Maximum delay 5,000 ps, ``scan_en`` to   Only where ``scan_en_free`` is set (section 6).
+``reg_clk``                              ``scan_en`` changes only while the clocks stand
+                                         between shift and capture, and the ``reg_clk``
+                                         chain shifts on the 10 ns register clock. Half
+                                         of that period, the scan ports' shift budget,
+                                         bounds the enable's way to the chain's SE pins in
+                                         place of the 941 ps crossing bound.
 =======================================  ====================================================
 
 The maximum delays ignore clock latency, and the hold exceptions are
@@ -198,6 +236,8 @@ Variable            Effect
 ==================  ==============================================================
 ``scan_en_free``    The functional SDC leaves ``scan_en`` live, so that placement
                     and repair also time the shift paths and repair their hold.
+                    It bounds the enable's way to the partition's clock gates
+                    and to the top's ``reg_clk`` chain by 5,000 ps (section 5).
 ``timing_views``    The clock ports get no driving cell, for writing the
                     partition's timing views, into whose every arc the clock
                     driver would otherwise be counted.

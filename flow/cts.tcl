@@ -38,19 +38,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_TRUNK_LAYERS)
 
 clock_tree_synthesis \
-  -buf_list             $::env(CLOCK_BUFFERS) \
-  -root_buf             $::env(CLOCK_ROOT) \
-  -max_skew             $::env(CTS_MAX_SKEW) \
-  -max_slew             $::env(CTS_MAX_SLEW) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -apply_ndr            root_only
+  -buf_list                 $::env(CLOCK_BUFFERS) \
+  -root_buf                 $::env(CLOCK_ROOT) \
+  -max_skew                 $::env(CTS_MAX_SKEW) \
+  -max_slew                 $::env(CTS_MAX_SLEW) \
+  -sink_clustering_size     $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+  -apply_ndr                root_only
 
 # ----------------------------------------------------------------------------
 # Memories onto the register tree
 # ----------------------------------------------------------------------------
 
-# A leaf net drives register clock pins; the memory takes the one whose
-# driver stands nearest to its clock pin
+# A leaf net drives register clock pins
 proc leaf_nets {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -101,13 +101,38 @@ set leaves [leaf_nets]
 if {[llength $leaves] == 0} {
   fail "the tree has no leaf nets"
 }
+
+# Arrival of each leaf at one of its registers, and their mean
+estimate_parasitics -placement
+set scene [[lindex [sta::scenes] 0] name]
+set leaf_arrivals {}
+foreach net $leaves {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set arrival [clock_pin_arrival [get_pins $pin] $scene]
+      if {$arrival ne ""} {
+        dict set leaf_arrivals $net $arrival
+      }
+      break
+    }
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $leaf_arrivals]] / [dict size $leaf_arrivals]}]
+
+# The memory joins the nearest leaf of its own clock whose registers lie
+# within CLOCK_MEMORY_WINDOW of the mean, so that it is clocked with them
+set memory_index 0
 foreach entry $memory_pins {
   lassign $entry iterm old_net
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
   foreach net $leaves {
-    if {[tree_root $net] ne $old_net} {
+    if {[tree_root $net] ne $old_net || ![dict exists $leaf_arrivals $net]} {
+      continue
+    }
+    if {abs([dict get $leaf_arrivals $net] - $mean_arrival) > $::env(CLOCK_MEMORY_WINDOW)} {
       continue
     }
     set driver [net_driver $net]
@@ -124,8 +149,33 @@ foreach entry $memory_pins {
   if {$best eq ""} {
     fail "no leaf of $old_net for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName] clocked from [$best getName], [expr {$best_distance / 1000.0}] um away"
+
+  # A memory's clock pin weighs as much as a leaf's registers, so it gets a
+  # leaf buffer of its own beside the chosen leaf's, on the same parent net
+  set leaf_buffer [[net_driver $best] getInst]
+  set parent ""
+  foreach input [$leaf_buffer getITerms] {
+    if {[$input isInputSignal]} {
+      set parent [$input getNet]
+    }
+  }
+  set name "clkbuf_memory_[incr memory_index]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_MEMORY_BUFFER)] $name]
+  set memory_net [odb::dbNet_create $block "${name}_net"]
+  $memory_net setSigType CLOCK
+  $buffer setLocation [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y
+  $buffer setPlacementStatus PLACED
+  foreach buffer_pin [$buffer getITerms] {
+    if {[$buffer_pin isInputSignal]} {
+      $buffer_pin connect $parent
+    } elseif {[$buffer_pin isOutputSignal]} {
+      $buffer_pin connect $memory_net
+    }
+  }
+  $iterm connect $memory_net
+  puts [format "%s clocked by %s from %s, beside %s (%.1f ps, mean %.1f ps), %.1f um away" \
+    [[$iterm getInst] getName] $name [$parent getName] [$leaf_buffer getName] \
+    [dict get $leaf_arrivals $best] $mean_arrival [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
 detailed_placement

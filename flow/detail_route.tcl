@@ -24,11 +24,8 @@ detailed_route -output_drc $out/route_drc.rpt {*}$route_options
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-repair_routed_timing \
-  -setup_margin 0 \
-  -hold_margin  $::env(HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(EXTRACTION)] \
-  -route_args   $route_options
+# The repair step is the layout tool's own, so it is kept with the tools
+source $::env(ROUTED_REPAIR_HOOK)
 
 # ----------------------------------------------------------------------------
 # Rule check

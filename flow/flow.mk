@@ -4,7 +4,7 @@
 # ============================================================================
 
 FLOW_LEVELS := lrp_part lrp_top
-FLOW_STAGES := floorplan macros pins taps pdn scan_swap global_place scan_stitch place_repair \
+FLOW_STAGES := floorplan macros pins taps pdn scan_swap global_place scan_stitch scan_enable place_repair \
                detail_place cts cts_repair global_route detail_route fill final
 FLOW_COMMON := flow/util.tcl flow/flow.mk
 OPENROAD    ?= openroad
@@ -107,7 +107,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_SYNTH,$(level))))
 # FLOW_STAGE LEVEL STAGE INPUT
 define FLOW_STAGE
 $(BUILD)/$(1)/$(2)/inputs.sha: $(3) $$($(1).VIEWS) FORCE
-	$$(call FLOW_STAMP,$(3) $$($(1).VIEWS) flow/$(2).tcl $$($(1).SDC) $$($(1).GRID_SCRIPT) $(FLOW_COMMON) flow/$(1).mk tools/pnr.mk,$(1))
+	$$(call FLOW_STAMP,$(3) $$($(1).VIEWS) flow/$(2).tcl $$($(1).SDC) $$($(1).GRID_SCRIPT) $(FLOW_COMMON) flow/$(1).mk tools/pnr.mk $(wildcard tools/hooks/*.tcl),$(1))
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	@echo "$(1): $(2)"

@@ -24,11 +24,11 @@ lrp_part.MACRO_LEFS  := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 2345 sites by 610 rows: 126.63 x 164.70 um, height 1.30 times the width.
-# Sized from the first global placement, 5,226 um2 of cells and taps and
-# 5,618 um2 of memories, to 52% of the core.
-lrp_part.CORE_WIDTH        := 126.630
-lrp_part.CORE_HEIGHT       := 164.700
+# 2313 sites by 602 rows: 124.902 x 162.540 um, height 1.30 times the
+# width. Sized from the first global placement, 4,936 um2 of cells and taps
+# and 5,618 um2 of memories, to 52% of the core.
+lrp_part.CORE_WIDTH        := 124.902
+lrp_part.CORE_HEIGHT       := 162.540
 lrp_part.CORE_MARGIN       := 1.080
 lrp_part.MIN_ROUTING_LAYER := M2
 lrp_part.MAX_ROUTING_LAYER := M6
@@ -93,6 +93,13 @@ lrp_part.SCAN_BAND       := 2.64
 lrp_part.SCAN_BAND_AXIS  := columns
 lrp_part.SCAN_NO_END     := *stage1*
 
+# Enable tree from the leaves up to one root: cells, loads and span in um of
+# each level, and the levels that repairs leave alone
+lrp_part.SCAN_ENABLE_CELLS        := BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+lrp_part.SCAN_ENABLE_FANOUT       := 16 8 8 0
+lrp_part.SCAN_ENABLE_SPAN         := 30 60 160 0
+lrp_part.SCAN_ENABLE_FIXED_LEVELS := 2
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -107,12 +114,15 @@ lrp_part.PLACE_ROUTABILITY_DRIVEN := 0
 
 lrp_part.SRAM_NAME              := fakeram_256x64
 lrp_part.SRAM_CLOCK_PIN         := clk
+lrp_part.CLOCK_MEMORY_BUFFER    := BUFx12f_ASAP7_75t_R
+lrp_part.CLOCK_MEMORY_WINDOW    := 10
 lrp_part.CLOCK_TRUNK_LAYERS     := M5-M6
 lrp_part.CLOCK_TRUNK_LAYER_LIST := M5 M6
 lrp_part.CLOCK_WIRE_LAYER       := M5
-lrp_part.CTS_MAX_SKEW           := 80
-lrp_part.CTS_MAX_SLEW           := 50
-lrp_part.CTS_CLUSTER_SIZE       := 32
+lrp_part.CTS_MAX_SKEW           := 40
+lrp_part.CTS_MAX_SLEW           := 55
+lrp_part.CTS_CLUSTER_SIZE       := 64
+lrp_part.CTS_BUFFER_DISTANCE    := 100
 
 # ----------------------------------------------------------------------------
 # Repair and routing

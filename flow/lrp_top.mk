@@ -34,7 +34,10 @@ lrp_top.VIEWS       := $(PART_VIEWS)/lrp_part.lef $(PART_VIEWS)/lrp_part_ss.lib 
 # strip, ring memories and scorer in the north strip, and channels between
 # the partitions. Strip sizes are whole rows and sites.
 lrp_top.STRIP_SOUTH  := 8.10
-lrp_top.STRIP_NORTH  := 20.25
+# The north strip carries the partitions' north buses along to the middle.
+# At the planned 75 rows its routes overflowed by some 5,000 tracks, and
+# 105 rows leave them room.
+lrp_top.STRIP_NORTH  := 28.35
 lrp_top.STRIP_WEST   := 16.20
 lrp_top.STRIP_EAST   := 2.16
 lrp_top.PART_CHANNEL := 11.88
@@ -61,6 +64,7 @@ lrp_top.PART_GRID_Y      := 0.54
 lrp_top.MACRO_HALO_X     := 1.080
 lrp_top.MACRO_HALO_Y     := 1.080
 lrp_top.RAM_CHANNEL      := 6.00
+lrp_top.RAM_TOP_MARGIN   := 2.16
 lrp_top.SCORER_GAP       := 24.00
 
 # ----------------------------------------------------------------------------
@@ -106,11 +110,20 @@ lrp_top.SCAN_BAND       := 4.86
 lrp_top.SCAN_BAND_AXIS  := rows
 lrp_top.SCAN_NO_END     := *stage1*
 
+# Enable tree from the leaves up to one root: cells, loads and span in um of
+# each level, and the levels that repairs leave alone
+lrp_top.SCAN_ENABLE_CELLS        := BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+lrp_top.SCAN_ENABLE_FANOUT       := 16 8 8 0
+lrp_top.SCAN_ENABLE_SPAN         := 30 60 160 0
+lrp_top.SCAN_ENABLE_FIXED_LEVELS := 2
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-lrp_top.PLACE_DENSITY            := 0.60
+# The scorer and the landing flops spread out over the strips' free room,
+# which takes the last overflow out of the middle channel's mouth
+lrp_top.PLACE_DENSITY            := 0.45
 lrp_top.PLACE_TIMING_DRIVEN      := 1
 lrp_top.PLACE_ROUTABILITY_DRIVEN := 0
 
@@ -120,12 +133,15 @@ lrp_top.PLACE_ROUTABILITY_DRIVEN := 0
 
 lrp_top.SRAM_NAME              := fakeram_32x46
 lrp_top.SRAM_CLOCK_PIN         := clk
+lrp_top.CLOCK_MEMORY_BUFFER    := BUFx12f_ASAP7_75t_R
+lrp_top.CLOCK_MEMORY_WINDOW    := 10
 lrp_top.CLOCK_TRUNK_LAYERS     := M6-M7
 lrp_top.CLOCK_TRUNK_LAYER_LIST := M6 M7
 lrp_top.CLOCK_WIRE_LAYER       := M6
 lrp_top.CTS_MAX_SKEW           := 80
 lrp_top.CTS_MAX_SLEW           := 50
 lrp_top.CTS_CLUSTER_SIZE       := 32
+lrp_top.CTS_BUFFER_DISTANCE    := 100
 
 # ----------------------------------------------------------------------------
 # Repair and routing
@@ -133,7 +149,9 @@ lrp_top.CTS_CLUSTER_SIZE       := 32
 
 lrp_top.SETUP_MARGIN      := 10
 lrp_top.HOLD_MARGIN       := 10
-lrp_top.ROUTE_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15
+# Lighter on M2, M4 and M6 than in the partition, for the horizontal buses
+# at the mouth of the middle channel
+lrp_top.ROUTE_ADJUSTMENTS := M2 0.35 M3 0.3 M4 0.1 M5 0.15 M6 0.1 M7 0.15
 lrp_top.ROUTE_TIME_LIMIT  := 3600
 lrp_top.EMPTY_CELLS       := fakeram.*
 

@@ -98,8 +98,10 @@ switch $::env(MACRO_PLAN) {
       set x [expr {$x + $width + $::env(PART_CHANNEL)}]
     }
 
-    # Ring memories in the north strip, half on each side of the scorer's
-    # gap at the middle, each with its pin channel on its west side
+    # Ring memories along the north edge of the north strip, half on each
+    # side of the scorer's gap at the middle, each with its pin channel on
+    # its west side. The partitions' north pins feed wide buses along the
+    # strip right above them, which keeps the lower part of the strip free.
     set memories [macros_of $::env(RAM_NAME)]
     set half [expr {[llength $memories] / 2}]
     set middle [expr {($core_left + $core_right) / 2}]
@@ -112,7 +114,7 @@ switch $::env(MACRO_PLAN) {
       } else {
         set x [expr {$middle + $::env(SCORER_GAP) / 2 + ($index - $half) * $pitch + $::env(RAM_CHANNEL)}]
       }
-      set y [expr {$core_top - ($::env(STRIP_NORTH) + $height) / 2}]
+      set y [expr {$core_top - $::env(RAM_TOP_MARGIN) - $height}]
       place_macro -macro_name [$inst getName] -location [list [snap $x $grid_x] [snap $y $grid_y]] \
         -orientation $::env(MACRO_ORIENT)
       lappend placed $inst

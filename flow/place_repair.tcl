@@ -13,6 +13,14 @@ load_stage
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port gets its own buffer, so that the block's pins see
+# one known load and drive, whatever logic sits behind them
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
 # Buffer trees and electrical limits
 # ----------------------------------------------------------------------------
 

@@ -42,8 +42,8 @@ output_ns = [0.0, 0.470]
 
 [[timing.port]]
 name      = ["edge_*"]
-input_ns  = [0.0, 0.520]            # the neighbour partition across a channel of 12 um
-output_ns = [-0.100, 0.520]
+input_ns  = [-0.050, 0.520]         # the neighbour partition across a channel of 12 um
+output_ns = [-0.050, 0.520]
 
 [[timing.port]]
 name      = ["scan_en", "scan_in*", "scan_out*"]
