@@ -15,6 +15,7 @@ all: cases bench
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # ============================================================================
 # Sign-off
@@ -23,7 +24,7 @@ all: cases bench
 SIGNOFF     ?= signoff
 
 .PHONY: signoff-bench-top signoff-bench-part early-part early-top
-SIGNOFF_BENCH := lock,design,bench,mutants
+SIGNOFF_BENCH := lock,design,bench,mutants,coverage
 
 signoff-bench-top:
 	$(SIGNOFF) run signoff/lrp_top.toml --only $(SIGNOFF_BENCH) -j $(THREADS) --out $(BUILD)/signoff/bench_top

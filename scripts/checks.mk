@@ -1,0 +1,108 @@
+# ============================================================================
+# checks.mk
+# Project checks of the routed levels beside sign-off
+# ============================================================================
+
+CHECK_OUT     := $(BUILD)/checks
+CHECK_THREADS := 4
+CHECK_LEVELS  := lrp_part lrp_top
+
+# Each check reads what the flow left and fails on a missing input, so no
+# target here depends on a flow stage that make would then rebuild.
+CHECK_ENV = TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(strip $(CELL_LEFS))' EXTRACTION='$(EXTRACTION)' \
+            CHECK_BUILD=$(BUILD) CHECK_OUT=$(CHECK_OUT)
+
+CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(1) -exit
+CHECK_STA      = sta -no_init -no_splash -threads $(1) -exit
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+CHECK_MACRO_LEFS.lrp_part := $(lrp_part.MACRO_LEFS)
+CHECK_MACRO_LEFS.lrp_top  := $(lrp_top.MACRO_LEFS)
+
+# CHECK_SPEF LEVEL: extracted again whenever the routed DEF is newer
+define CHECK_SPEF
+.PHONY: check-spef-$(1)
+check-spef-$(1):
+	@mkdir -p $(CHECK_OUT)
+	@if [ ! -f $(CHECK_OUT)/$(1).spef ] || [ $(BUILD)/$(1)/final/final.def -nt $(CHECK_OUT)/$(1).spef ]; then \
+	  env $(CHECK_ENV) CHECK_LEVEL=$(1) CHECK_MACRO_LEFS='$(strip $(CHECK_MACRO_LEFS.$(1)))' \
+	    $(call CHECK_OPENROAD,$(CHECK_THREADS)) scripts/extract_spef.tcl > $(CHECK_OUT)/$(1).spef.log 2>&1; \
+	  status=$$$$?; grep '^SPEF' $(CHECK_OUT)/$(1).spef.log; exit $$$$status; \
+	fi
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call CHECK_SPEF,$(level))))
+
+# ----------------------------------------------------------------------------
+# Flat timing and clocks
+# ----------------------------------------------------------------------------
+
+CHECK_SLOW_LIBS := $(CELL_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_32x46.lib
+CHECK_FAST_LIBS := $(FAST_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_32x46.lib
+CHECK_FLAT_ENV   = $(CHECK_ENV) CHECK_SLOW_LIBS='$(strip $(CHECK_SLOW_LIBS))' \
+                   CHECK_FAST_LIBS='$(strip $(CHECK_FAST_LIBS))'
+
+# Setup at SS, hold at SS and FF, in both modes. Each mode and corner is a
+# session of its own, because the timer keeps derates per mode.
+CHECK_SESSIONS := func:ss func:ff shift:ss shift:ff
+
+.PHONY: check-flat-timing
+check-flat-timing: check-spef-lrp_part check-spef-lrp_top
+	@status=0; \
+	for session in $(CHECK_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  env $(CHECK_FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    $(call CHECK_STA,1) scripts/flat_timing.tcl > $(CHECK_OUT)/flat_timing_$${mode}_$${corner}.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h '^FLAT' $(foreach session,$(subst :,_,$(CHECK_SESSIONS)),$(CHECK_OUT)/flat_timing_$(session).log); \
+	exit $$status
+
+.PHONY: check-clocks
+check-clocks: check-spef-lrp_part check-spef-lrp_top
+	@env $(CHECK_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=ss \
+	  $(call CHECK_STA,$(CHECK_THREADS)) scripts/clock_report.tcl > $(CHECK_OUT)/clock_report.log 2>&1; \
+	  status=$$?; grep '^CLOCK' $(CHECK_OUT)/clock_report.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Layout figures
+# ----------------------------------------------------------------------------
+
+CHECK_TRUNK_LAYER.lrp_part := M5
+CHECK_TRUNK_LAYER.lrp_top  := M6
+
+.PHONY: check-clock-layers
+check-clock-layers:
+	@mkdir -p $(CHECK_OUT)
+	@$(PYTHON) scripts/clock_layers.py \
+	  $(foreach level,$(CHECK_LEVELS),--level $(level) $(BUILD)/$(level)/final/final.def $(CHECK_TRUNK_LAYER.$(level))) \
+	  --table $(CHECK_OUT)/clock_layers.rpt
+
+.PHONY: check-slvt
+check-slvt:
+	@$(PYTHON) scripts/slvt_share.py --limit $(SLVT_MAX_PCT) \
+	  $(foreach level,$(CHECK_LEVELS),$(level)=$(BUILD)/$(level)/final/netlist.v)
+
+CHECK_TOP_DEF ?= $(BUILD)/lrp_top/final/final.def
+
+.PHONY: check-geometry
+check-geometry:
+	@$(PYTHON) scripts/partition_geometry.py --part-def $(BUILD)/lrp_part/final/final.def \
+	  --top-def $(CHECK_TOP_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(lrp_part.MACRO_LEFS) $(lrp_top.MACRO_LEFS)
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+
+CHECKS := check-flat-timing check-clocks check-clock-layers check-slvt check-geometry
+
+# Every check runs, and the target fails if any of them failed
+.PHONY: checks
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "CHECKS: FAIL,$$failed"; exit 1; fi; \
+	echo "CHECKS: PASS"
