@@ -28,20 +28,33 @@ repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
 
+# The routes after repair are judged. The router keeps its congestion
+# markers in the database and reports them again when a later route stores
+# none (GRT-1279), so the first route's markers are removed before the
+# incremental route, and any marker found afterwards is new.
+proc congestion_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category eq "NULL"} {
+    return 0
+  }
+  return [$category getMarkerCount]
+}
+
+set first_edges [congestion_markers]
+set category [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+  odb::dbMarkerCategory_destroy $category
+}
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt
 
-# The router writes a congestion report only where overflow is left, and
-# detailed routing is not worth starting then
-foreach report [list $out/congestion.rpt $out/congestion_incremental.rpt] {
-  if {[file exists $report]} {
-    set edges [regexp -all -line {^violation type} [exec cat $report]]
-    if {$edges > 0} {
-      fail "global routes overflow on $edges gcell edges, listed in $report"
-    }
-  }
+set last_edges [congestion_markers]
+if {$last_edges > 0} {
+  fail "global routes overflow on $last_edges gcell edges after repair, listed in $out/congestion_incremental.rpt"
 }
+puts "global route overflow: $first_edges gcell edges before repair, none after"
 
 # ----------------------------------------------------------------------------
 # Antennas

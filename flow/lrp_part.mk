@@ -106,7 +106,7 @@ lrp_part.SCAN_ENABLE_FIXED_LEVELS := 2
 
 lrp_part.PLACE_DENSITY            := 0.60
 lrp_part.PLACE_TIMING_DRIVEN      := 1
-lrp_part.PLACE_ROUTABILITY_DRIVEN := 0
+lrp_part.PLACE_ROUTABILITY_DRIVEN := 1
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -130,7 +130,7 @@ lrp_part.CTS_BUFFER_DISTANCE    := 100
 
 lrp_part.SETUP_MARGIN      := 10
 lrp_part.HOLD_MARGIN       := 15
-lrp_part.ROUTE_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15
+lrp_part.ROUTE_ADJUSTMENTS := M2 0.45 M3 0.3 M4 0.15 M5 0.15 M6 0.15
 lrp_part.ROUTE_TIME_LIMIT  := 3600
 lrp_part.EMPTY_CELLS       := fakeram.*
 
