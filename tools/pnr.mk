@@ -15,3 +15,6 @@ endef
 # Hook of the layout tool's own repair on extracted wires, sourced by the
 # detailed-route stage
 export ROUTED_REPAIR_HOOK := $(abspath tools/hooks/routed_repair.tcl)
+
+# Hook of the layout tool's own setup and hold repair in the ECO stage
+export ECO_REPAIR_HOOK := $(abspath tools/hooks/eco_repair.tcl)
