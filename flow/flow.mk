@@ -5,7 +5,7 @@
 
 FLOW_LEVELS := lrp_part lrp_top
 FLOW_STAGES := floorplan macros pins taps pdn scan_swap global_place scan_stitch scan_enable place_repair \
-               detail_place cts cts_repair global_route detail_route fill final
+               detail_place cts cts_repair global_route detail_route eco fill final
 FLOW_COMMON := flow/util.tcl flow/flow.mk
 OPENROAD    ?= openroad
 
@@ -204,7 +204,7 @@ ci-flow: $(BUILD)/lrp_part/place/placed.def
 # Pictures
 # ============================================================================
 
-PICTURE_STAGES := pdn detail_place cts final
+PICTURE_STAGES := pdn detail_place cts eco final
 PICTURE_WIDTH  := 800
 
 # FLOW_PICTURE LEVEL STAGE: the stage's DEF drawn off screen, with the grid

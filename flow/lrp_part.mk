@@ -134,6 +134,10 @@ lrp_part.ROUTE_ADJUSTMENTS := M2 0.45 M3 0.3 M4 0.15 M5 0.15 M6 0.15
 lrp_part.ROUTE_TIME_LIMIT  := 3600
 lrp_part.EMPTY_CELLS       := fakeram.*
 
+# The ECO aims past zero, since the flow's extraction and sign-off's differ
+# by about 2 ps in setup slack
+lrp_part.ECO_SETUP_MARGIN  := 5
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------

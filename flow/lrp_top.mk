@@ -155,6 +155,10 @@ lrp_top.ROUTE_ADJUSTMENTS := M2 0.35 M3 0.3 M4 0.1 M5 0.15 M6 0.1 M7 0.15
 lrp_top.ROUTE_TIME_LIMIT  := 3600
 lrp_top.EMPTY_CELLS       := fakeram.*
 
+# The ECO aims past zero, since the flow's extraction and sign-off's differ
+# by about 2 ps in setup slack
+lrp_top.ECO_SETUP_MARGIN  := 5
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
