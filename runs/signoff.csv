@@ -1,0 +1,15 @@
+name,figure,value
+lrp_part,bench_cycles,32987
+lrp_part,bench_event_cycles,1086
+lrp_part,cell_area_um2,6096.42
+lrp_part,core_area_um2,20301.6
+lrp_part,die_area_um2,20927.1
+lrp_part,excepted_endpoints,0
+lrp_part,exceptions,2
+lrp_part,hold_slack_ns,0.01535
+lrp_part,period_ns,0.941
+lrp_part,power_mw,52.8228
+lrp_part,setup_slack_ns,0.008763
+lrp_part,synth_cells,26267
+lrp_part,timed_endpoints,33918
+lrp_part,wire_length_um,181053
