@@ -93,12 +93,6 @@ modes  = ["func"]
 reason = "asynchronous resets at the pins, each into a two-stage lrp_reset_sync in its own clock domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "shift mode selects the scan input of every swapped flop, so the reset paths there are not the functional ones, whose structure the functional mode checks"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_if.req_level", "u_regs.ack_level"]
 reason = "request and acknowledge levels of the four-phase register handshake, each into a two-stage lrp_sync"
