@@ -182,8 +182,19 @@ module lrp_part_in
     win_active <= win_next;
   end
 
+  // The check starts once this block has been in reset, because its
+  // registers power up in any state and gate-level runs start at random.
+  // Nothing but the assertion reads the flag, so synthesis keeps no cell.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // Active set changes only with an event's first beat
-  assert property (@(posedge clk) disable iff (reset || !rst_n)
+  assert property (@(posedge clk) disable iff (reset || !rst_n || !check_armed)
                    win_active != $past(win_active) |-> $past(in_valid && in_first));
 
   always_ff @(posedge clk) begin
