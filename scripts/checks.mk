@@ -94,10 +94,36 @@ check-geometry:
 	  --top-def $(CHECK_TOP_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(lrp_part.MACRO_LEFS) $(lrp_top.MACRO_LEFS)
 
 # ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+CHECK_SCAN_RECORD = $(BUILD)/$(1)/scan_stitch/chains.txt
+CHECK_SCAN        = $(PYTHON) scripts/scan_shift.py --libs '$(strip $(CELL_LIBS))' \
+                    --simulator icarus --max-length $(lrp_part.SCAN_MAX_LENGTH)
+
+# Icarus keeps X apart from 0 and 1, so a chain fed from an open input
+# fails as X. Each level runs on one thread, and both run side by side.
+# The top runs with the partition's views netlist, the one its layout read.
+.PHONY: check-scan
+check-scan:
+	@mkdir -p $(CHECK_OUT)
+	@status=0; \
+	$(CHECK_SCAN) --level lrp_part --chains 28 --out $(CHECK_OUT)/scan/lrp_part \
+	  --netlist $(BUILD)/lrp_part/final/netlist.v --record $(call CHECK_SCAN_RECORD,lrp_part) \
+	  > $(CHECK_OUT)/scan_lrp_part.log 2>&1 & \
+	$(CHECK_SCAN) --level lrp_top --chains 137 --out $(CHECK_OUT)/scan/lrp_top \
+	  --netlist $(BUILD)/lrp_top/final/netlist.v --netlist $(PART_VIEWS)/lrp_part.v \
+	  --record $(call CHECK_SCAN_RECORD,lrp_top) --part-record $(call CHECK_SCAN_RECORD,lrp_part) \
+	  > $(CHECK_OUT)/scan_lrp_top.log 2>&1 & \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h '^SCAN-SHIFT\|^Build' $(CHECK_OUT)/scan_lrp_part.log $(CHECK_OUT)/scan_lrp_top.log; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
-CHECKS := check-flat-timing check-clocks check-clock-layers check-slvt check-geometry
+CHECKS := check-flat-timing check-clocks check-clock-layers check-slvt check-geometry check-scan
 
 # Every check runs, and the target fails if any of them failed
 .PHONY: checks
