@@ -200,14 +200,15 @@ then scores columns N-3, N-2 and N-1.
 4.2 Throughput
 --------------
 
-Scoring sets the event period. A column takes 32 x (9 x ``CANDIDATES`` + 1)
-cycles of scoring, one neighbour and candidate a cycle and one cycle a
-pixel to read its own peak pair, and about 40 more to collect the next
-column's candidates. At 4 candidates that is 1,184 + 40, about 1,230
-cycles, or 864,000 events a second against the densest scan mode's
-576,000 (at most 1,844 cycles an event). At 6 candidates it is about
-1,800 cycles, which still holds. The bus takes 1,030 beats an event and
-overlaps the scoring.
+Scoring sets the event period once it exceeds the bus. A column takes
+32 x (9 x ``CANDIDATES`` + 1) cycles of scoring, one neighbour and
+candidate a cycle and one cycle a pixel to read its own peak pair, and
+about 40 more to collect the next column's candidates. At 3 candidates
+that is 896 + 40 cycles, below the 1,030 beats of an event, so the bus
+and the gate's first-beat handshake set the period: the workload run
+measures 1,086 cycles an event, 978,000 events a second against the
+densest scan mode's 576,000 (at most 1,844 cycles an event). At 6
+candidates scoring would take about 1,800 cycles, which still holds.
 
 5 Partition
 ===========
@@ -333,3 +334,14 @@ Both       ``lrp_sram_256x64``,   wrappers of the kit's SRAMs, the ICG cell and 
 The window-candidate buffer, the SRAM staging words and the peak trackers
 are clock-gated through ``lrp_clock_gate``. ``scan_en`` forces every clock
 gate on.
+
+7 RTL freeze
+============
+
+The RTL was frozen at commit a627a8e, after the last changes that the
+first whole pass of both levels asked for. A later RTL change needs a
+reason from a sign-off report, a review finding or a failing test, and is
+recorded in the runs. One change has been made since: commit ea8e412
+arms the partition's window-set assertion only after its reset, as the
+top's gate-level runs from random starts asked, and leaves the
+synthesized netlist unchanged.
