@@ -4,9 +4,9 @@
    Findings of the plan's review and their cover
    ===========================================================================
 
-=========================
+==========================
 Kankakee-LRP design review
-=========================
+==========================
 
 The plan was reviewed against the requirements before any design work,
 by reviewers who had no part in it. Each finding below was shown with a
@@ -20,47 +20,47 @@ reference model's (tests/cases).
 
 The table lists every finding with its severity, fix and cover.
 
-====  ======================================  ========  ==============================================  ==============================================
-ID    Failing case                            Severity  Fix                                             Covered by
-====  ======================================  ========  ==============================================  ==============================================
-R1    At the 1,844-cycle event period the     high      Active and next window sets per pixel. The      Bench run ``test=stall`` (case ``stall``,
-      windows of column m+3 replaced the                top loads the next set, which becomes active     moving targets, event period stretched to
-      set in use near beat 455, and an echo             at the next event's first beat.                  1,844 cycles). RTL assertion in the
-      at bin 702 was tested against bin                                                                  partition that the active set changes only
-      296 to 304.                                                                                        at an event's first beat.
-R2    Counting the record slot as the         high      The gate waits only for the next window sets    Bench run ``test=workload``: ``FIGURE
-      event's own write serialized bus and              and empty candidate buffers. Records are         event_cycles`` against the locked goal of
-      scorer: 2,225 cycles an event.                    written as soon as scoring frees their slot.     1,844.
-R3    A window candidate of intensity 170     medium    At j = i a window candidate adds its own        Model test of the worked case (9,725) and
-      with prior support 2,500 scored 2,500             squared intensity unless its range is one of     bench run ``test=directed`` (case
-      against a peak's 8,100.                           the pair's.                                      ``directed``).
-R4    Keeping sum bits 25 to 12 stored        medium    14-bit floating score code that keeps the       Model test of the code over the whole 26-bit
-      3,969 and 400 both as 0.                          order of all 26-bit sums.                        range, and weak targets in every case.
-R5    16-bit totals wrapped an ambient of     medium    24-bit ambient and echo totals in header        Bench run ``test=directed`` (a row at 255
-      80 counts a bin (81,920).                         beats 0 to 5; 1,030-beat events.                 counts a bin, total 261,120).
-R6    A single flush event left columns       high      No flush event. ``ev_eof`` starts a frame-end    Bench run ``test=widths`` (frames of 5, 6, 7
-      unscored and could deadlock the                   pass that completes and scores the rest;         and 8 columns, two 6-column frames then
-      rings for N mod 4 of 1 or 2.                      rings indexed by a running column count.         idle; every point and record checked).
-R7    Framing by beat count never             high      ``ev_last`` delimits events. Framing errors      Bench runs ``test=reset_clk`` and
-      recovered after ``rst_n`` in                      end the frame and discard up to the next         ``test=framing`` (short and long events,
-      mid-event.                                        ``ev_sof``. ``lrp_dmi`` resynchronizes on        ``ev_sof`` inside a frame, a transfer in the
-                                                        ``tlast``.                                       first cycle after each reset).
-R8    ``CTRL`` written at column 200 filed    medium    Configuration takes effect only at              Bench run ``test=regs`` (``CTRL`` written in
-      the DMA's column 0 as column 200.                 ``ev_sof``. DMA beats carry the column index     mid-frame, case ``regs_mid``; a DMA-in stream
-                                                        and a frame-start flag, checked on entry.        one column off, case ``dmi_offset``).
-R9    Partition clock pins balanced as        high      Insertion shared as 300 ps inside a partition   Flat timing across the levels at SS and FF,
-      ordinary sinks put the ``bin_``                   and 250 ps to its pin. The top's tree takes      and the skew and insertion report across
-      registers 280 ps late.                            the partition's measured latency.                levels (layout stage, open).
-R10   The top's M8 straps missed the          medium    The partition's grid script fixes the M6 pin    Check in the top's grid script that every
-      partitions' M6 pin straps.                        pitch and offset, and the top draws M8 on the    partition pin strap has a via stack, and the
-                                                        same grid.                                       partition's drop run with those sources.
-R11   Nine confirmed neighbours at            medium    ``lrp_dmi`` clamps a record's intensity to      Bench run ``test=directed`` (records at
-      intensity 4,095 wrapped the                       2,295 on entry.                                  intensity 4,095).
-      accumulator.
-R12   A descriptor beat the front end         high      The event is the 6 header beats and the 1,024   The bench's event driver, written from the
-      does not send shifted every bin.                  bins. Frame start and end travel as sideband     interface specification, and the framing
-                                                        bits beside ``ev_last``.                         runs of R7.
-R13   A peak at bin 1,020 was decided         medium    Per-event settings travel down the pipeline     Bench run ``test=directed`` (peaks in bins
-      after the next column's windows                   with the event's first beat. Candidates are      1,016 to 1,023 in back-to-back events whose
-      were in force.                                    handed over once the last bin has left.          windows differ).
-====  ======================================  ========  ==============================================  ==============================================
+===  =====================================  ========  =============================================  =============================================
+ID   Failing case                           Severity  Fix                                            Covered by
+===  =====================================  ========  =============================================  =============================================
+R1   At the 1,844-cycle event period the    high      Active and next window sets per pixel. The     Bench run ``test=stall`` (case ``stall``,
+     windows of column m+3 replaced the               top loads the next set, which becomes active   moving targets, event period stretched to
+     set in use near beat 455, and an echo            at the next event's first beat.                1,844 cycles). RTL assertion in the
+     at bin 702 was tested against bin                                                               partition that the active set changes only
+     296 to 304.                                                                                     at an event's first beat.
+R2   Counting the record slot as the        high      The gate waits only for the next window sets   Bench run ``test=workload``: ``FIGURE
+     event's own write serialized bus and             and empty candidate buffers. Records are       event_cycles`` against the locked goal of
+     scorer: 2,225 cycles an event.                   written as soon as scoring frees their slot.   1,844.
+R3   A window candidate of intensity 170    medium    At j = i a window candidate adds its own       Model test of the worked case (9,725) and
+     with prior support 2,500 scored 2,500            squared intensity unless its range is one of   bench run ``test=directed`` (case
+     against a peak's 8,100.                          the pair's.                                    ``directed``).
+R4   Keeping sum bits 25 to 12 stored       medium    14-bit floating score code that keeps the      Model test of the code over the whole 26-bit
+     3,969 and 400 both as 0.                         order of all 26-bit sums.                      range, and weak targets in every case.
+R5   16-bit totals wrapped an ambient of    medium    24-bit ambient and echo totals in header       Bench run ``test=directed`` (a row at 255
+     80 counts a bin (81,920).                        beats 0 to 5; 1,030-beat events.               counts a bin, total 261,120).
+R6   A single flush event left columns      high      No flush event. ``ev_eof`` starts a frame-end  Bench run ``test=widths`` (frames of 5, 6, 7
+     unscored and could deadlock the                  pass that completes and scores the rest;       and 8 columns, two 6-column frames then
+     rings for N mod 4 of 1 or 2.                     rings indexed by a running column count.       idle; every point and record checked).
+R7   Framing by beat count never            high      ``ev_last`` delimits events. Framing errors    Bench runs ``test=reset_clk`` and
+     recovered after ``rst_n`` in                     end the frame and discard up to the next       ``test=framing`` (short and long events,
+     mid-event.                                       ``ev_sof``. ``lrp_dmi`` resynchronizes on      ``ev_sof`` inside a frame, a transfer in the
+                                                      ``tlast``.                                     first cycle after each reset).
+R8   ``CTRL`` written at column 200 filed   medium    Configuration takes effect only at             Bench run ``test=regs`` (``CTRL`` written in
+     the DMA's column 0 as column 200.                ``ev_sof``. DMA beats carry the column index   mid-frame, case ``regs_mid``; a DMA-in stream
+                                                      and a frame-start flag, checked on entry.      one column off, case ``dmi_offset``).
+R9   Partition clock pins balanced as       high      Insertion shared as 300 ps inside a partition  Flat timing across the levels at SS and FF,
+     ordinary sinks put the ``bin_``                  and 250 ps to its pin. The top's tree takes    and the skew and insertion report across
+     registers 280 ps late.                           the partition's measured latency.              levels (layout stage, open).
+R10  The top's M8 straps missed the         medium    The partition's grid script fixes the M6 pin   Check in the top's grid script that every
+     partitions' M6 pin straps.                       pitch and offset, and the top draws M8 on the  partition pin strap has a via stack, and the
+                                                      same grid.                                     partition's drop run with those sources.
+R11  Nine confirmed neighbours at           medium    ``lrp_dmi`` clamps a record's intensity to     Bench run ``test=directed`` (records at
+     intensity 4,095 wrapped the                      2,295 on entry.                                intensity 4,095).
+     accumulator.
+R12  A descriptor beat the front end        high      The event is the 6 header beats and the 1,024  The bench's event driver, written from the
+     does not send shifted every bin.                 bins. Frame start and end travel as sideband   interface specification, and the framing
+                                                      bits beside ``ev_last``.                       runs of R7.
+R13  A peak at bin 1,020 was decided        medium    Per-event settings travel down the pipeline    Bench run ``test=directed`` (peaks in bins
+     after the next column's windows                  with the event's first beat. Candidates are    1,016 to 1,023 in back-to-back events whose
+     were in force.                                   handed over once the last bin has left.        windows differ).
+===  =====================================  ========  =============================================  =============================================

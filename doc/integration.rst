@@ -20,15 +20,15 @@ specification.
 ``make flow`` builds every view below from a clean checkout, in the
 ``final`` and ``views`` stages of each level.
 
-=========================  ======================================  =============================
-View                       lrp_part                                lrp_top
-=========================  ======================================  =============================
-Layout                     ``final/final.gds``                     ``final/final.gds``
-Abstract                   ``views/lrp_part.lef``                  built by the top's views stage
-Timing                     ``views/lrp_part_{ss,tt,ff}.lib``       built by the top's views stage
-Netlist                    ``views/lrp_part.v``                    ``final/netlist.v``
-Constraints                ``constraints/lrp_part_{func,shift}.sdc``  ``constraints/lrp_top_{func,shift}.sdc``
-=========================  ======================================  =============================
+===========  =========================================  ========================================
+View         lrp_part                                   lrp_top
+===========  =========================================  ========================================
+Layout       ``final/final.gds``                        ``final/final.gds``
+Abstract     ``views/lrp_part.lef``                     built by the top's views stage
+Timing       ``views/lrp_part_{ss,tt,ff}.lib``          built by the top's views stage
+Netlist      ``views/lrp_part.v``                       ``final/netlist.v``
+Constraints  ``constraints/lrp_part_{func,shift}.sdc``  ``constraints/lrp_top_{func,shift}.sdc``
+===========  =========================================  ========================================
 
 Paths are below ``build/<level>/``. Each Liberty view is written in a
 session with its corner alone, from constraints without the clock port's
@@ -55,14 +55,14 @@ The budgets below are the time outside the macro, counted from the mean
 clock arrival at the macro's registers. Every input lands in a flop and
 every output comes from a flop.
 
-===================================  =========  ===============
-Ports                                Clock      Outside (ps)
-===================================  =========  ===============
-``ev_*``                             ``clk``    612
-``dmi_*``, ``dmo_*``                 ``clk``    425
-``pt_*``                             ``clk``    375
-``reg_*``                            ``reg_clk``  5,000
-===================================  =========  ===============
+====================  ===========  ============
+Ports                 Clock        Outside (ps)
+====================  ===========  ============
+``ev_*``              ``clk``      612
+``dmi_*``, ``dmo_*``  ``clk``      425
+``pt_*``              ``clk``      375
+``reg_*``             ``reg_clk``  5,000
+====================  ===========  ============
 
 The event-bus pins lie under each partition in lane order, so the
 histogrammer outputs for rows 8p to 8p+7 should be routed to the pins

@@ -23,41 +23,41 @@ The top-level ports of ``lrp_top`` are listed in the table below. Every
 port but the clocks, the resets and the scan ports is synchronous to the
 clock named in its row.
 
-=================  =====  =====  =========  ==================================
-Port               Dir    Width  Clock      Function
-=================  =====  =====  =========  ==================================
-``clk``            in     1                 core clock, 1.0625 GHz
-``rst_n``          in     1                 reset of the ``clk`` domain, low
-``reg_clk``        in     1                 register clock, 100 MHz
-``reg_rst_n``      in     1                 reset of the ``reg_clk`` domain, low
-``ev_valid``       in     1      ``clk``    event beat valid
-``ev_ready``       out    1      ``clk``    event beat accepted
-``ev_data``        in     256    ``clk``    one byte per row, row r in bits 8r+7..8r
-``ev_last``        in     1      ``clk``    last beat of an event
-``ev_sof``         in     1      ``clk``    first beat of a frame
-``ev_eof``         in     1      ``clk``    last beat of a frame
-``dmi_tvalid``     in     1      ``clk``    prior-record stream valid
-``dmi_tready``     out    1      ``clk``    prior-record stream ready
-``dmi_tdata``      in     128    ``clk``    two prior-frame records a beat
-``dmi_tlast``      in     1      ``clk``    last beat of a column
-``dmo_tvalid``     out    1      ``clk``    next-record stream valid
-``dmo_tready``     in     1      ``clk``    next-record stream ready
-``dmo_tdata``      out    128    ``clk``    two next-frame records a beat
-``dmo_tlast``      out    1      ``clk``    last beat of a column
-``pt_tvalid``      out    1      ``clk``    point stream valid
-``pt_tready``      in     1      ``clk``    point stream ready
-``pt_tdata``       out    64     ``clk``    one point a beat
-``pt_tlast``       out    1      ``clk``    last point of a column
-``reg_req``        in     1      ``reg_clk``  access request
-``reg_ack``        out    1      ``reg_clk``  access done
-``reg_we``         in     1      ``reg_clk``  write when high, read when low
-``reg_addr``       in     8      ``reg_clk``  byte address
-``reg_wdata``      in     32     ``reg_clk``  write data
-``reg_rdata``      out    32     ``reg_clk``  read data, valid with ``reg_ack``
-``scan_en``        in     1                 scan shift enable
-``scan_in``        in     137               scan chain inputs
-``scan_out``       out    137               scan chain outputs
-=================  =====  =====  =========  ==================================
+==============  ===  =====  ===========  ========================================
+Port            Dir  Width  Clock        Function
+==============  ===  =====  ===========  ========================================
+``clk``         in   1                   core clock, 1.0625 GHz
+``rst_n``       in   1                   reset of the ``clk`` domain, low
+``reg_clk``     in   1                   register clock, 100 MHz
+``reg_rst_n``   in   1                   reset of the ``reg_clk`` domain, low
+``ev_valid``    in   1      ``clk``      event beat valid
+``ev_ready``    out  1      ``clk``      event beat accepted
+``ev_data``     in   256    ``clk``      one byte per row, row r in bits 8r+7..8r
+``ev_last``     in   1      ``clk``      last beat of an event
+``ev_sof``      in   1      ``clk``      first beat of a frame
+``ev_eof``      in   1      ``clk``      last beat of a frame
+``dmi_tvalid``  in   1      ``clk``      prior-record stream valid
+``dmi_tready``  out  1      ``clk``      prior-record stream ready
+``dmi_tdata``   in   128    ``clk``      two prior-frame records a beat
+``dmi_tlast``   in   1      ``clk``      last beat of a column
+``dmo_tvalid``  out  1      ``clk``      next-record stream valid
+``dmo_tready``  in   1      ``clk``      next-record stream ready
+``dmo_tdata``   out  128    ``clk``      two next-frame records a beat
+``dmo_tlast``   out  1      ``clk``      last beat of a column
+``pt_tvalid``   out  1      ``clk``      point stream valid
+``pt_tready``   in   1      ``clk``      point stream ready
+``pt_tdata``    out  64     ``clk``      one point a beat
+``pt_tlast``    out  1      ``clk``      last point of a column
+``reg_req``     in   1      ``reg_clk``  access request
+``reg_ack``     out  1      ``reg_clk``  access done
+``reg_we``      in   1      ``reg_clk``  write when high, read when low
+``reg_addr``    in   8      ``reg_clk``  byte address
+``reg_wdata``   in   32     ``reg_clk``  write data
+``reg_rdata``   out  32     ``reg_clk``  read data, valid with ``reg_ack``
+``scan_en``     in   1                   scan shift enable
+``scan_in``     in   137                 scan chain inputs
+``scan_out``    out  137                 scan chain outputs
+==============  ===  =====  ===========  ========================================
 
 A transfer on a valid/ready pair takes place on a rising clock edge at
 which both are high. A source holds its data, ``ev_last``, ``ev_sof``,
@@ -75,13 +75,13 @@ An event is one column of 1,030 beats. Lane r (``ev_data[8r+7:8r]``) always
 carries row r. Every total covers the 1,024 bins of its row and is sent
 low byte first.
 
-==========  ==================================================
-Beat        Lane r carries
-==========  ==================================================
-0, 1, 2     ambient total of row r, bits 7..0, 15..8, 23..16
-3, 4, 5     echo total of row r, bits 7..0, 15..8, 23..16
-6 .. 1029   bin 0 .. 1023 of row r, unsigned 8-bit count
-==========  ==================================================
+=========  ================================================
+Beat       Lane r carries
+=========  ================================================
+0, 1, 2    ambient total of row r, bits 7..0, 15..8, 23..16
+3, 4, 5    echo total of row r, bits 7..0, 15..8, 23..16
+6 .. 1029  bin 0 .. 1023 of row r, unsigned 8-bit count
+=========  ================================================
 
 ``ev_last`` is high on beat 1029 and on no other beat. ``ev_sof`` is high
 on beat 0 of a frame's first event. ``ev_eof`` is high together with
@@ -155,16 +155,16 @@ frame once the previous one has been written out.
 
 Prior-frame records and next records share the format below.
 
-=========  =====  ==============================================
-Bits       Field  Meaning
-=========  =====  ==============================================
-45         V      record valid
-44         C      confirmed: the range matched the record before
-43 .. 34   D      range, bin index 0 .. 1023
-33 .. 26   dD     motion, signed, bins per frame
-25 .. 14   I      intensity, 0 .. 2295
-13 .. 0    S      score code (specification, section 3.6)
-=========  =====  ==============================================
+========  =====  ==============================================
+Bits      Field  Meaning
+========  =====  ==============================================
+45        V      record valid
+44        C      confirmed: the range matched the record before
+43 .. 34  D      range, bin index 0 .. 1023
+33 .. 26  dD     motion, signed, bins per frame
+25 .. 14  I      intensity, 0 .. 2295
+13 .. 0   S      score code (specification, section 3.6)
+========  =====  ==============================================
 
 3.2 Stream format
 -----------------
@@ -184,17 +184,17 @@ block reads exactly one column read per column of the frame, in column
 order. A column read takes beats up to and including the first beat with
 ``tlast``, and checks every beat it takes.
 
-=================================================  =========================================
-Seen on a beat of the read of column c             Outcome
-=================================================  =========================================
-column index c, frame flag as above, ``tlast``     The beat's two records are taken. An
-exactly on the 16th beat                           intensity above 2,295 is taken as 2,295.
-column index or frame flag wrong                   ``STATUS.DMI_ERR`` is set, and all 32
-                                                   records of column c are invalid.
-``tlast`` before the 16th beat                     As above; the read ends with that beat.
-no ``tlast`` on the 16th beat                      As above; the read goes on up to and
-                                                   including the next beat with ``tlast``.
-=================================================  =========================================
+==============================================  ========================================
+Seen on a beat of the read of column c          Outcome
+==============================================  ========================================
+column index c, frame flag as above, ``tlast``  The beat's two records are taken. An
+exactly on the 16th beat                        intensity above 2,295 is taken as 2,295.
+column index or frame flag wrong                ``STATUS.DMI_ERR`` is set, and all 32
+                                                records of column c are invalid.
+``tlast`` before the 16th beat                  As above; the read ends with that beat.
+no ``tlast`` on the 16th beat                   As above; the read goes on up to and
+                                                including the next beat with ``tlast``.
+==============================================  ========================================
 
 So a stream that is one column ahead or behind sets ``DMI_ERR`` and
 gives invalid records for every column, and a stream that lost or gained
@@ -215,18 +215,18 @@ records may lead or trail its points by any number of beats.
 The block writes 32 points per column, rows 0 to 31 in order, with
 ``pt_tlast`` on row 31. Columns come in order.
 
-=========  =========  ===============================================
-Bits       Field      Meaning
-=========  =========  ===============================================
-63 .. 55              0
-54         V          point valid: the pixel had a valid candidate
-53 .. 51   A          index of the chosen candidate
-50 .. 37   S          score code of the chosen candidate
-36 .. 25   I          intensity of the chosen candidate
-24 .. 15   D          range of the chosen candidate, bin index
-14 .. 5    column     column index within the frame
-4 .. 0     row        row 0 .. 31
-=========  =========  ===============================================
+========  ======  ============================================
+Bits      Field   Meaning
+========  ======  ============================================
+63 .. 55          0
+54        V       point valid: the pixel had a valid candidate
+53 .. 51  A       index of the chosen candidate
+50 .. 37  S       score code of the chosen candidate
+36 .. 25  I       intensity of the chosen candidate
+24 .. 15  D       range of the chosen candidate, bin index
+14 .. 5   column  column index within the frame
+4 .. 0    row     row 0 .. 31
+========  ======  ============================================
 
 An invalid point has V, A, S, I and D at 0, with its row and column set.
 
@@ -251,17 +251,17 @@ because it crosses to the ``clk`` domain and back.
 Addresses are byte addresses of 32-bit registers. Addresses that are not
 listed read 0 and ignore writes. Bits that are not listed read 0.
 
-=======  ===========  ======  ============  ==============================================
-Address  Name         Access  Reset         Fields
-=======  ===========  ======  ============  ==============================================
-0x00     ID           R       0x4C525031    block identifier
-0x04     CTRL         RW      0x00000000    [0] PRIOR_EN: read prior records from ``dmi_``
-0x08     ECHO_MIN     RW      0x00000100    [23:0] least echo total of an admitted neighbour
-0x0C     AMB_TOL      RW      0x00002000    [23:0] largest ambient-total difference admitted
-0x10     PEAK_MIN     RW      0x00000010    [11:0] least intensity of a peak
-0x14     RANGE_CFG    RW      0x00020203    [5:0] KS_SLOPE, [13:8] KS_MIN, [19:16] KP_SLOPE
-0x18     STATUS       R/W1C   0x00000000    [0] FRAME_ERR, [1] DMI_ERR, [8] FRAME_ACTIVE (R)
-=======  ===========  ======  ============  ==============================================
+=======  =========  ======  ==========  ================================================
+Address  Name       Access  Reset       Fields
+=======  =========  ======  ==========  ================================================
+0x00     ID         R       0x4C525031  block identifier
+0x04     CTRL       RW      0x00000000  [0] PRIOR_EN: read prior records from ``dmi_``
+0x08     ECHO_MIN   RW      0x00000100  [23:0] least echo total of an admitted neighbour
+0x0C     AMB_TOL    RW      0x00002000  [23:0] largest ambient-total difference admitted
+0x10     PEAK_MIN   RW      0x00000010  [11:0] least intensity of a peak
+0x14     RANGE_CFG  RW      0x00020203  [5:0] KS_SLOPE, [13:8] KS_MIN, [19:16] KP_SLOPE
+0x18     STATUS     R/W1C   0x00000000  [0] FRAME_ERR, [1] DMI_ERR, [8] FRAME_ACTIVE (R)
+=======  =========  ======  ==========  ================================================
 
 A read returns the last value written. The processing uses a copy of
 CTRL, ECHO_MIN, AMB_TOL, PEAK_MIN and RANGE_CFG that is taken when a frame
@@ -280,21 +280,21 @@ clock. While a domain is in reset, its inputs accept nothing:
 ``ev_ready`` and ``dmi_tready`` stay low in ``clk`` reset, and ``reg_ack`` stays
 low in ``reg_clk`` reset.
 
-========================  ===================================================
-Reset                     Outcome
-========================  ===================================================
-``rst_n`` alone           Every ``clk`` register returns to its reset value,
-                          the registers of section 5.2 included. ``pt_tvalid``
-                          and ``dmo_tvalid`` drop at once, so a column may be cut
-                          short. The block then discards event beats up to the
-                          next ``ev_sof`` and expects the DMA-in stream to start
-                          at column 0 of that frame. An access already
-                          requested on the register port is done after the
-                          reset ends, on the reset register values.
-``reg_rst_n`` alone       ``reg_ack`` drops. An access in progress may or may
-                          not have been done. Event, DMA and point traffic
-                          goes on unchanged.
-========================  ===================================================
+===================  =======================================================
+Reset                Outcome
+===================  =======================================================
+``rst_n`` alone      Every ``clk`` register returns to its reset value,
+                     the registers of section 5.2 included. ``pt_tvalid``
+                     and ``dmo_tvalid`` drop at once, so a column may be cut
+                     short. The block then discards event beats up to the
+                     next ``ev_sof`` and expects the DMA-in stream to start
+                     at column 0 of that frame. An access already
+                     requested on the register port is done after the
+                     reset ends, on the reset register values.
+``reg_rst_n`` alone  ``reg_ack`` drops. An access in progress may or may
+                     not have been done. Event, DMA and point traffic
+                     goes on unchanged.
+===================  =======================================================
 
 The first beat of any stream or access offered in the first cycle after a
 reset ends is taken once the block is ready, and not lost.
@@ -305,19 +305,19 @@ reset ends is taken once the block is ready, and not lost.
 Wherever two requests meet on one resource, the outcome is fixed as below,
 so no outcome depends on timing.
 
-==============================================  ============================================
+==============================================  ==============================================
 Requests                                        Outcome
-==============================================  ============================================
+==============================================  ==============================================
 Register write while a frame is in progress     Takes effect at the next frame start.
 DMA-in write and the scorer on the record ring  Column c is written only after the column
                                                 three before it has been scored, into the
                                                 slot that scoring has freed.
-Back-pressure on ``pt_`` or ``dmo_``             The scorer stops, and the next event waits at
+Back-pressure on ``pt_`` or ``dmo_``            The scorer stops, and the next event waits at
                                                 ``ev_ready``. Nothing is dropped or reordered.
 Next event while the frame-end pass runs        It waits at ``ev_ready`` until the frame has
                                                 been written out.
 Clearing write and a new error together         The error stays set.
-==============================================  ============================================
+==============================================  ==============================================
 
 8 Scan
 ======

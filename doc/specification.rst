@@ -25,12 +25,12 @@ inter-frame smart accumulation (I-SAT).
 The design has two levels. The partition is hardened once and placed four
 times in the top, with no parameter override.
 
-==========  ============  ======================  ===============  ==========================
-Level       Module        Instances               Planned cells    Memories
-==========  ============  ======================  ===============  ==========================
-Partition   ``lrp_part``  ``u_part0`` .. ``u_part3``  24,000 each      8 x ``fakeram_256x64``
-Top         ``lrp_top``   1                       18,000 own       8 x ``fakeram_32x46``
-==========  ============  ======================  ===============  ==========================
+=========  ============  ==========================  =============  ======================
+Level      Module        Instances                   Planned cells  Memories
+=========  ============  ==========================  =============  ======================
+Partition  ``lrp_part``  ``u_part0`` .. ``u_part3``  24,000 each    8 x ``fakeram_256x64``
+Top        ``lrp_top``   1                           18,000 own     8 x ``fakeram_32x46``
+=========  ============  ==========================  =============  ======================
 
 Partition p owns rows 8p to 8p+7 (local rows 0 to 7). The sizing parameter
 ``CANDIDATES`` (``lrp_pkg``, accepted 3 to 6) sets the candidates per pixel:
@@ -39,13 +39,13 @@ the two strongest peaks and ``CANDIDATES - 2`` window maxima.
 2 Clocks and resets
 ===================
 
-=============  ========  ==============  ===================================
-Clock          Period    Mode            Domain
-=============  ========  ==============  ===================================
-``clk``        941 ps    ``func``        all processing, the registers
-``reg_clk``    10 ns     ``func``        register-port handshake only
-both           10 ns     ``shift``       scan shift
-=============  ========  ==============  ===================================
+===========  ======  =========  =============================
+Clock        Period  Mode       Domain
+===========  ======  =========  =============================
+``clk``      941 ps  ``func``   all processing, the registers
+``reg_clk``  10 ns   ``func``   register-port handshake only
+both         10 ns   ``shift``  scan shift
+===========  ======  =========  =============================
 
 ``reg_clk`` is asynchronous to ``clk``. No flop has an asynchronous reset,
 so every flop can be a scan flop. Control flops reset synchronously, and
@@ -170,15 +170,15 @@ near full-scale terms, and saturates.
 Event e of a frame carries column e. Work on column m is spread over four
 event periods.
 
-========  =======================================  =============================================
-Period    Partitions                               Top
-========  =======================================  =============================================
-e         store column e; sum, subtract and        score column e-3; read column e's prior
-          track peaks of centre column e-1; hand   records into the ring slot that this scoring
-          its candidates over at the end           frees; predict column e's windows into the
-                                                   next window sets; collect column e-1's
-                                                   candidates at the end
-========  =======================================  =============================================
+======  ======================================  ============================================
+Period  Partitions                              Top
+======  ======================================  ============================================
+e       store column e; sum, subtract and       score column e-3; read column e's prior
+        track peaks of centre column e-1; hand  records into the ring slot that this scoring
+        its candidates over at the end          frees; predict column e's windows into the
+                                                next window sets; collect column e-1's
+                                                candidates at the end
+======  ======================================  ============================================
 
 The top orders its steps by column, not by time:
 
@@ -250,33 +250,33 @@ left the pipeline, rows 0 to 7 in order on ``cand_``.
 The partition's ports are given in the table below. Every output comes
 from a register and every input goes into one.
 
-======================  =====  ===============  =======================================
-Port                    Dir    Width            Function
-======================  =====  ===============  =======================================
-``clk``, ``rst_n``      in     1                clock, synchronous reset from the top
-``part_index``          in     2                instance index, 0 (west) to 3 (east)
-``bin_valid``           in     1                beat valid
-``bin_first``           in     1                beat 0 of an event or pass
-``bin_cols``            in     3                with ``bin_first``: columns c, c-1, c-2
-                                                are in the frame (bits 0, 1, 2)
-``bin_data``            in     64               lanes of rows 8p .. 8p+7
-``cfg_echo_min``        in     24               ECHO_MIN
-``cfg_amb_tol``         in     24               AMB_TOL
-``cfg_peak_min``        in     12               PEAK_MIN
-``win_we``              in     1                write one row of the next window set
-``win_row``             in     3                local row
-``win_data``            in     21 x (C-2)       window w in bits 21w-1 .. 21(w-1)
-``cand_valid``          out    1                candidates of one row valid
-``cand_ready``          in     1                taken by the top
-``cand_data``           out    23 x C           candidate a in bits 23a+22 .. 23a
-``edge_w_out``          out    24               local row 0 to the west neighbour
-``edge_e_out``          out    24               local row 7 to the east neighbour
-``edge_w_in``           in     24               west neighbour's row 7
-``edge_e_in``           in     24               east neighbour's row 0
-``scan_en``             in     1                scan shift, clock gates on
-``scan_in``             in     28               chain inputs
-``scan_out``            out    28               chain outputs
-======================  =====  ===============  =======================================
+==================  ===  ==========  =======================================
+Port                Dir  Width       Function
+==================  ===  ==========  =======================================
+``clk``, ``rst_n``  in   1           clock, synchronous reset from the top
+``part_index``      in   2           instance index, 0 (west) to 3 (east)
+``bin_valid``       in   1           beat valid
+``bin_first``       in   1           beat 0 of an event or pass
+``bin_cols``        in   3           with ``bin_first``: columns c, c-1, c-2
+                                     are in the frame (bits 0, 1, 2)
+``bin_data``        in   64          lanes of rows 8p .. 8p+7
+``cfg_echo_min``    in   24          ECHO_MIN
+``cfg_amb_tol``     in   24          AMB_TOL
+``cfg_peak_min``    in   12          PEAK_MIN
+``win_we``          in   1           write one row of the next window set
+``win_row``         in   3           local row
+``win_data``        in   21 x (C-2)  window w in bits 21w-1 .. 21(w-1)
+``cand_valid``      out  1           candidates of one row valid
+``cand_ready``      in   1           taken by the top
+``cand_data``       out  23 x C      candidate a in bits 23a+22 .. 23a
+``edge_w_out``      out  24          local row 0 to the west neighbour
+``edge_e_out``      out  24          local row 7 to the east neighbour
+``edge_w_in``       in   24          west neighbour's row 7
+``edge_e_in``       in   24          east neighbour's row 0
+``scan_en``         in   1           scan shift, clock gates on
+``scan_in``         in   28          chain inputs
+``scan_out``        out  28          chain outputs
+==================  ===  ==========  =======================================
 
 Every event that reaches the partitions has exactly 1,030 beats. The top
 raises ``bin_first`` with ``bin_valid`` on beat 0, and the partition counts
@@ -301,35 +301,35 @@ bits 22..0. The window candidates of two columns are kept in registers.
 
 Each unit is one module in one file.
 
-=========  =====================  =========================================================
-Level      Unit                   Function
-=========  =====================  =========================================================
-Top        ``lrp_ev_land``        landing flops at the pins, registered ``ev_ready``, beat
-                                  count, framing checks, padding and frame-end pass beats,
-                                  broadcast to the partitions
-Top        ``lrp_gate``           column schedule: event admission, frame drain, framing
-                                  recovery
-Top        ``lrp_dmi``            DMA-in checks, clamping and record-ring writes
-Top        ``lrp_predict``        windows into the partitions' next sets
-Top        ``lrp_collect``        candidate collection, peak-pair ring writes, window-
-                                  candidate buffer of two columns
-Top        ``lrp_score``          neighbour sequencer, matching, squarers, 26-bit
-                                  accumulator, best-candidate choice
-Top        ``lrp_emit``           point and next-record formats, output buffers
-Top        ``lrp_regs``           register file in ``clk``
-Top        ``lrp_reg_if``         four-phase handshake in ``reg_clk``
-Partition  ``lrp_part_in``        input registers, totals history of three columns,
-                                  admission masks
-Partition  ``lrp_row``            row SRAM schedule and the 24-bit neighbour bins of a row
-Partition  ``lrp_nsum``           admitted 9-input sum and ambient subtraction, one a row
-Partition  ``lrp_peaks``          local maxima, two strongest peaks, window maxima, one a row
-Partition  ``lrp_cand_out``       candidate buffer and handshake to the top
-Both       ``lrp_sram_256x64``,   wrappers of the kit's SRAMs, the ICG cell and the
-           ``lrp_sram_32x46``,    synchronizers
+=========  ====================  ===========================================================
+Level      Unit                  Function
+=========  ====================  ===========================================================
+Top        ``lrp_ev_land``       landing flops at the pins, registered ``ev_ready``, beat
+                                 count, framing checks, padding and frame-end pass beats,
+                                 broadcast to the partitions
+Top        ``lrp_gate``          column schedule: event admission, frame drain, framing
+                                 recovery
+Top        ``lrp_dmi``           DMA-in checks, clamping and record-ring writes
+Top        ``lrp_predict``       windows into the partitions' next sets
+Top        ``lrp_collect``       candidate collection, peak-pair ring writes, window-
+                                 candidate buffer of two columns
+Top        ``lrp_score``         neighbour sequencer, matching, squarers, 26-bit
+                                 accumulator, best-candidate choice
+Top        ``lrp_emit``          point and next-record formats, output buffers
+Top        ``lrp_regs``          register file in ``clk``
+Top        ``lrp_reg_if``        four-phase handshake in ``reg_clk``
+Partition  ``lrp_part_in``       input registers, totals history of three columns,
+                                 admission masks
+Partition  ``lrp_row``           row SRAM schedule and the 24-bit neighbour bins of a row
+Partition  ``lrp_nsum``          admitted 9-input sum and ambient subtraction, one a row
+Partition  ``lrp_peaks``         local maxima, two strongest peaks, window maxima, one a row
+Partition  ``lrp_cand_out``      candidate buffer and handshake to the top
+Both       ``lrp_sram_256x64``,  wrappers of the kit's SRAMs, the ICG cell and the
+           ``lrp_sram_32x46``,   synchronizers
            ``lrp_clock_gate``,
            ``lrp_sync``,
            ``lrp_reset_sync``
-=========  =====================  =========================================================
+=========  ====================  ===========================================================
 
 The window-candidate buffer, the SRAM staging words and the peak trackers
 are clock-gated through ``lrp_clock_gate``. ``scan_en`` forces every clock

@@ -15,14 +15,14 @@ partition instances are not counted.
 
 The counts are given in the table below.
 
-==========  ==========  ==========  ====================  =================
-CANDIDATES  lrp_part    lrp_top     4 x part + top        From 114,000
-==========  ==========  ==========  ====================  =================
-3           27,098      16,527      124,919               +10,919
-4           29,236      20,076      137,020               +23,020
-5           31,617      23,477      149,945               +35,945
-6           33,689      27,082      161,838               +47,838
-==========  ==========  ==========  ====================  =================
+==========  ========  =======  ==============  ============
+CANDIDATES  lrp_part  lrp_top  4 x part + top  From 114,000
+==========  ========  =======  ==============  ============
+3           27,098    16,527   124,919         +10,919
+4           29,236    20,076   137,020         +23,020
+5           31,617    23,477   149,945         +35,945
+6           33,689    27,082   161,838         +47,838
+==========  ========  =======  ==============  ============
 
 Three candidates per pixel come nearest the planned 114,000, so
 ``CANDIDATES`` was set to 3 (commit 1ef5364). Every value is over the

@@ -14,14 +14,14 @@ in, ideal clocks, and no timing repair.
 
 The placed figures at SS are given in the table below.
 
-=========  ===========  ===========  =============  ========================
-Level      WNS (ps)     TNS (ns)     Utilization    Worst path
-=========  ===========  ===========  =============  ========================
-lrp_part   -206.4       -23.0        51.9%          ``u_in.echo_min_ev[1]`` to
-                                                    ``u_in.admit_b[6][0]``
-lrp_top    -794.4       -383.8       81.9%          ``u_ev_land.state[0]`` to
-                                                    ``u_ev_land.bin_data[31]``
-=========  ===========  ===========  =============  ========================
+========  ========  ========  ===========  ==========================
+Level     WNS (ps)  TNS (ns)  Utilization  Worst path
+========  ========  ========  ===========  ==========================
+lrp_part  -206.4    -23.0     51.9%        ``u_in.echo_min_ev[1]`` to
+                                           ``u_in.admit_b[6][0]``
+lrp_top   -794.4    -383.8    81.9%        ``u_ev_land.state[0]`` to
+                                           ``u_ev_land.bin_data[31]``
+========  ========  ========  ===========  ==========================
 
 The top's utilization counts only the rows outside the partitions.
 

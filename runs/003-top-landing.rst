@@ -18,15 +18,15 @@ comes from a flop.
 Old and new RTL were placed with the same flow and measured after slew
 repair on the globally placed design, as the table below shows.
 
-=========================  ===========  ===========
-Figure                     Before       After
-=========================  ===========  ===========
-WNS (ps)                   -784.9       -506.2
-TNS (ns)                   -372.4       -33.2
-Failing endpoints          1,348        264
-Top cells / flops          20,067 /     20,350 /
-                           7,347        7,406
-=========================  ===========  ===========
+=================  ========  ========
+Figure             Before    After
+=================  ========  ========
+WNS (ps)           -784.9    -506.2
+TNS (ns)           -372.4    -33.2
+Failing endpoints  1,348     264
+Top cells / flops  20,067 /  20,350 /
+                   7,347     7,406
+=================  ========  ========
 
 The bench passes all twelve runs, with the same event period. The worst
 endpoints left are the scorer's range-slope product (-506 ps), the write

@@ -19,16 +19,16 @@ Old and new RTL were placed with the same flow at three candidates and
 measured after slew repair on the globally placed design, and in the
 flow's own stages, as the table below shows.
 
-=========================================  ============  ============
-Figure                                     Before        After
-=========================================  ============  ============
-WNS after slew repair (ps)                 -137.1        +29.0
-TNS after slew repair (ps)                 -4,894.7      0
-Failing endpoints                          115           0
-Flow detailed placement, worst slack (ps)  +31.0         +12.1
-Placed flops                               6,818         8,148
-Standard-cell area after repair (um2)      4,995.6       5,339.0
-=========================================  ============  ============
+=========================================  ========  =======
+Figure                                     Before    After
+=========================================  ========  =======
+WNS after slew repair (ps)                 -137.1    +29.0
+TNS after slew repair (ps)                 -4,894.7  0
+Failing endpoints                          115       0
+Flow detailed placement, worst slack (ps)  +31.0     +12.1
+Placed flops                               6,818     8,148
+Standard-cell area after repair (um2)      4,995.6   5,339.0
+=========================================  ========  =======
 
 The flow's setup repair closes both versions at placement, but the old
 one only by sizing and threshold swaps on paths up to 22 cells deep,

@@ -20,16 +20,16 @@ tree, mostly on ``scan_en``, which the repair had buffered as a chain of
 
 Each change below was judged at global route.
 
-==============================================================  ==========================
-Change                                                          Overflowed edges
-==============================================================  ==========================
-North strip 20.25 um, as planned                                3,364
-North strip 27.00 um                                            23
-North strip 28.35 um                                            2 to 13
-Ring memories moved to the strip's north edge, lighter          1 to 3
+======================================================  ================
+Change                                                  Overflowed edges
+======================================================  ================
+North strip 20.25 um, as planned                        3,364
+North strip 27.00 um                                    23
+North strip 28.35 um                                    2 to 13
+Ring memories moved to the strip's north edge, lighter  1 to 3
 layer adjustments
-Top placement density 0.60 to 0.45                              none
-==============================================================  ==========================
+Top placement density 0.60 to 0.45                      none
+======================================================  ================
 
 ``scan_en`` now gets a four-level tree built by location right after
 stitching, and each SRAM clock pin its own leaf buffer. With these

@@ -16,12 +16,12 @@ the whole sign-off command was run with ``--record`` (28 minutes on
 eight cores). The verdict was SIGNOFF FAIL
 with 26 checks passed and one failed.
 
-=============  ===================================================================
-Check          Report line
-=============  ===================================================================
-slack          ``setup/func/SS: -0.000892 ns (at least 0), edge_w_in[20] to
-               rows_q[0][20]$_DFF_P_/D; 2 of 16813 endpoints miss``
-=============  ===================================================================
+=====  ============================================================
+Check  Report line
+=====  ============================================================
+slack  ``setup/func/SS: -0.000892 ns (at least 0), edge_w_in[20] to
+       rows_q[0][20]$_DFF_P_/D; 2 of 16813 endpoints miss``
+=====  ============================================================
 
 The two endpoints are edge inputs, whose path now has a port buffer
 ahead of the first flop. The flow's own extraction put the same path at
@@ -32,18 +32,18 @@ sign-off command's, is the fix.
 The figures are given in the table below, as the sign-off command
 recorded them in runs/signoff.csv.
 
-==========================  ================
-Figure                      Value
-==========================  ================
-Setup slack                 -0.9 ps
-Hold slack                  +12.3 ps
-Cell area                   6,023 um2
-Core area                   20,302 um2
-Die area                    20,927 um2
-Power at the workload       52.8 mW (estimate)
-Synthesized cells           26,267
-Event cycles                1,086
-==========================  ================
+=====================  ==================
+Figure                 Value
+=====================  ==================
+Setup slack            -0.9 ps
+Hold slack             +12.3 ps
+Cell area              6,023 um2
+Core area              20,302 um2
+Die area               20,927 um2
+Power at the workload  52.8 mW (estimate)
+Synthesized cells      26,267
+Event cycles           1,086
+=====================  ==================
 
 Clock slew, port buffers, gate-level simulation from all four starts,
 DRC, LVS, static IR drop, equivalence, coverage and mutants all passed.

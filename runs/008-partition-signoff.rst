@@ -20,24 +20,24 @@ and the whole sign-off command was run on the partition with
 The verdict was SIGNOFF PASS, with 27 checks passed and the rest not
 applicable. The main figures are given in the table below.
 
-==================================  ======================  ==========
-Figure                              Value                   Limit
-==================================  ======================  ==========
-Setup slack, func, SS               +8.8 ps                 0
-Hold slack, func, FF                +15.4 ps                0
-Setup slack, shift, SS              +4,648 ps               0
-Clock latency, mean at SS           296.5 ps
-Clock skew at SS                    33.9 ps                 80 ps
-Port-register spread at SS          18.2 ps                 47 ps
-Clock slew at TT                    38.2 ps                 60 ps
-Static IR drop, VDD and VSS         0.69% and 0.72%         0.8%
-Power at the workload, TT           52.8 mW (estimate)
-Utilization after routing           58.3%
-Die                                 127.06 x 164.70 um
-Router and DRC violations           0 and 0
-Lines and branches covered          100% and 99.2%
-Mutants caught                      29 of 30, 20 of 20
-==================================  ======================  ==========
+===========================  ==================  =====
+Figure                       Value               Limit
+===========================  ==================  =====
+Setup slack, func, SS        +8.8 ps             0
+Hold slack, func, FF         +15.4 ps            0
+Setup slack, shift, SS       +4,648 ps           0
+Clock latency, mean at SS    296.5 ps
+Clock skew at SS             33.9 ps             80 ps
+Port-register spread at SS   18.2 ps             47 ps
+Clock slew at TT             38.2 ps             60 ps
+Static IR drop, VDD and VSS  0.69% and 0.72%     0.8%
+Power at the workload, TT    52.8 mW (estimate)
+Utilization after routing    58.3%
+Die                          127.06 x 164.70 um
+Router and DRC violations    0 and 0
+Lines and branches covered   100% and 99.2%
+Mutants caught               29 of 30, 20 of 20
+===========================  ==================  =====
 
 The power and IR figures are estimates, because the SRAMs have only
 typical views and the SRAM power is taken from the specification's 2.5 mW
