@@ -14,23 +14,26 @@ it reached. Setup slack is the worst at SS and hold slack the worst at FF,
 both with the derates and uncertainty of the constraints. Area is the
 standard-cell area of the level, without memories.
 
-======  =======  =====  =============  ========  ========  =========  ========  ===  ==========
-Run     Commit   Level  Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)
-======  =======  =====  =============  ========  ========  =========  ========  ===  ==========
-001     2901c15  both   synthesis      n/a       n/a       n/a        n/a       n/a  n/a
-002     fcfc0c9  part   placement      -206.4    -23.0     n/a        n/a       n/a  5,213
-002     fcfc0c9  top    placement      -794.4    -383.8    n/a        n/a       n/a  n/a
-003     c6abf6d  top    placement      -506.2    -33.2     n/a        n/a       n/a  n/a
-004     0b81b41  part   placement      +29.0     0         n/a        n/a       n/a  5,339
-005     76d7eee  part   sign-off       +30.5     0         +10.7      0         0    6,206
-006     ca5061e  top    final          0         0         +2.9       0         0    n/a
-007     5e0356b  part   sign-off       -0.9      -0.002    +12.3      0         0    6,023
-RUN008
-RUN009
-======  =======  =====  =============  ========  ========  =========  ========  ===  ==========
+===  =======  =====  =============  ========  ========  =========  ========  ===  ==========
+Run  Commit   Level  Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)
+===  =======  =====  =============  ========  ========  =========  ========  ===  ==========
+001  2901c15  both   synthesis      n/a       n/a       n/a        n/a       n/a  n/a
+002  fcfc0c9  part   placement      -206.4    -23.0     n/a        n/a       n/a  5,213
+002  fcfc0c9  top    placement      -794.4    -383.8    n/a        n/a       n/a  n/a
+003  c6abf6d  top    placement      -506.2    -33.2     n/a        n/a       n/a  n/a
+004  0b81b41  part   placement      +29.0     0         n/a        n/a       n/a  5,339
+005  76d7eee  part   sign-off       +30.5     0         +10.7      0         0    6,206
+006  ca5061e  top    final          0         0         +2.9       0         0    n/a
+007  5e0356b  part   sign-off       -0.9      -0.002    +12.3      0         0    6,023
+008  01c45c4  part   sign-off       +8.8      0         +15.4      0         0    6,096
+009  01c45c4  top    sign-off       n/a       n/a       n/a        0         n/a  n/a
+010  87e0662  part   sign-off       +8.8      0         +15.4      0         0    6,096
+010  87e0662  top    sign-off       +8.5      0         +15.0      0         0    n/a
+===  =======  =====  =============  ========  ========  =========  ========  ===  ==========
 
 Runs 002 to 004 measure placement before any clock tree. Run 003 and 004
 were measured after slew repair on the globally placed design. Runs 005
-and 007 give the sign-off command's own figures, the others the flow's.
+and 007 to 010 give the sign-off command's own figures, the others the
+flow's.
 The sign-off command's figures of the last recorded runs are in
 ``signoff.csv``, which it writes with ``--record``.

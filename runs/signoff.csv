@@ -13,3 +13,18 @@ lrp_part,setup_slack_ns,0.008763
 lrp_part,synth_cells,26267
 lrp_part,timed_endpoints,33918
 lrp_part,wire_length_um,181053
+lrp_top,bench_cycles,32987
+lrp_top,bench_event_cycles,1086
+lrp_top,cell_area_um2,4603.59
+lrp_top,core_area_um2,113096
+lrp_top,die_area_um2,114750
+lrp_top,excepted_endpoints,276
+lrp_top,exceptions,14
+lrp_top,hold_slack_ns,0.015028
+lrp_top,max_delays_ns,0.941
+lrp_top,period_ns,0.941
+lrp_top,power_mw,41.7544
+lrp_top,setup_slack_ns,0.008536
+lrp_top,synth_cells,17886
+lrp_top,timed_endpoints,28198
+lrp_top,wire_length_um,262504
