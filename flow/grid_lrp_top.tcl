@@ -116,9 +116,23 @@ add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 4.856 -pitch 10.
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.078 0.078}
 
+# The memories' supply pins are fourteen M4 bars a rail across the whole
+# width. Fed only by the core's M5 pair (one a memory at 5.4 um), a
+# memory's current ran 7 um along one 0.12 um strap, and the ring
+# memories dropped 3.9% in the sign-off's ir check. The memory grid crosses
+# the bars with an M5 pair every 0.54 um, ties those to M6 straps at
+# 2.16 um, and those to upright M7 straps at 2.16 um that reach the
+# strip's M8 straps. The memories' halo reaches the core's north edge
+# (RAM_TOP_MARGIN), so no row lies above them, cut off from this grid.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $::env(RAM_NAME) \
   -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.15 -pitch 0.54 -offset 0.3
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid memories -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 

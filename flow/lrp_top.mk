@@ -64,7 +64,7 @@ lrp_top.PART_GRID_Y      := 0.54
 lrp_top.MACRO_HALO_X     := 1.080
 lrp_top.MACRO_HALO_Y     := 1.080
 lrp_top.RAM_CHANNEL      := 6.00
-lrp_top.RAM_TOP_MARGIN   := 2.16
+lrp_top.RAM_TOP_MARGIN   := 1.08
 lrp_top.SCORER_GAP       := 24.00
 
 # ----------------------------------------------------------------------------
