@@ -46,7 +46,7 @@ early-top: $(BUILD)/lrp_top/synth/netlist.v
 # signs off the partition and then the top, and runs the project's own checks
 .PHONY: signoff
 signoff:
-	$(MAKE) lrp_part-final lrp_part-views lrp_top-final THREADS=4
+	$(MAKE) flow THREADS=4
 	$(SIGNOFF) run signoff/lrp_part.toml -j $(THREADS) --out $(BUILD)/signoff/lrp_part
 	$(SIGNOFF) run signoff/lrp_top.toml -j $(THREADS) --out $(BUILD)/signoff/lrp_top
 	$(MAKE) bench-4state checks

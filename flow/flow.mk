@@ -160,30 +160,44 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_STREAM,$(level))))
 
-# The partition's views for the top, from its routed layout: each timing
-# view in a session with only its corner loaded
+# Hand-off views of each level, from its routed layout: each timing view in
+# a session with only its corner loaded, each mode's SDC in one of its own.
+# The partition's views are also the top's macro views.
 VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
 
-$(PART_VIEWS)/inputs.sha: $(BUILD)/lrp_part/final/final.odb FORCE
-	$(call FLOW_STAMP,$(BUILD)/lrp_part/final/final.odb flow/views.tcl $(lrp_part.SDC) $(FLOW_COMMON) flow/lrp_part.mk tools/pnr.mk,lrp_part)
+define FLOW_VIEWS
+$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/final.odb FORCE
+	$$(call FLOW_STAMP,$(BUILD)/$(1)/final/final.odb flow/views.tcl $$(wildcard constraints/$(1)_*.sdc) constraints/timing_setup.tcl $(FLOW_COMMON) flow/$(1).mk tools/pnr.mk,$(1))
 
-$(PART_VIEWS)/lrp_part_%.lib: $(PART_VIEWS)/inputs.sha
-	@echo "lrp_part: views at $*"
-	@mkdir -p $(PART_VIEWS)/$*
-	@env $(call FLOW_SETTINGS,lrp_part) FLOW_LEVEL=lrp_part FLOW_STAGE=views VIEW_CORNER=$* \
-	  FLOW_IN=$(BUILD)/lrp_part/final/final.odb FLOW_OUT=$(PART_VIEWS) \
-	  $(call PNR_STAGE,$(PART_VIEWS)/$*,flow/views.tcl)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views/inputs.sha
+	@echo "$(1): views at $$*"
+	@mkdir -p $(BUILD)/$(1)/views/$$*
+	@env $$(call FLOW_SETTINGS,$(1)) FLOW_LEVEL=$(1) FLOW_STAGE=views VIEW_CORNER=$$* \
+	  FLOW_IN=$(BUILD)/$(1)/final/final.odb FLOW_OUT=$(BUILD)/$(1)/views \
+	  $$(call PNR_STAGE,$(BUILD)/$(1)/views/$$*,flow/views.tcl)
 
-$(PART_VIEWS)/lrp_part.lef $(PART_VIEWS)/lrp_part.v: $(PART_VIEWS)/lrp_part_ss.lib
+$(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/views/inputs.sha
+	@echo "$(1): constraints of $$*"
+	@mkdir -p $(BUILD)/$(1)/views/$$*
+	@env $$(call FLOW_SETTINGS,$(1)) FLOW_LEVEL=$(1) FLOW_STAGE=views VIEW_MODE=$$* \
+	  FLOW_IN=$(BUILD)/$(1)/final/final.odb FLOW_OUT=$(BUILD)/$(1)/views \
+	  $$(call PNR_STAGE,$(BUILD)/$(1)/views/$$*,flow/views.tcl)
 
-.PHONY: lrp_part-views
-lrp_part-views: $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/lrp_part_$(corner).lib)
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/views/$(1)_ss.lib
+
+.PHONY: $(1)-views
+$(1)-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
+            $(foreach mode,$(VIEW_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_VIEWS,$(level))))
 
 .PHONY: lrp_part-synth lrp_top-synth flow-lrp_part flow-lrp_top flow
 lrp_part-synth: $(BUILD)/lrp_part/synth/netlist.v
 lrp_top-synth:  $(BUILD)/lrp_top/synth/netlist.v
 flow-lrp_part:  lrp_part-final lrp_part-views
-flow-lrp_top:   lrp_top-final
+flow-lrp_top:   lrp_top-final lrp_top-views
 flow: flow-lrp_part flow-lrp_top
 
 # ============================================================================

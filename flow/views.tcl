@@ -1,30 +1,57 @@
 # ============================================================================
 # views.tcl
-# Partition abstract and timing view of one corner
+# Hand-off views of one level, one corner or mode a session
 # ============================================================================
 
 source flow/util.tcl
+
+set out    $::env(FLOW_OUT)
+set design $::env(DESIGN_TOP)
+set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Constraints of one mode
+# ----------------------------------------------------------------------------
+
+# The hand-off SDC of a mode is the mode's file as the timer reads it on
+# the routed netlist, in a session of its own so that no mode adds to another
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  read_libraries ss
+  read_db $::env(FLOW_IN)
+  read_sdc_strict constraints/${design}_$mode.sdc
+  write_sdc -no_timestamp $out/${design}_$mode.sdc
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing view of one corner
+# ----------------------------------------------------------------------------
 
 # One corner a session, or the fast view would take the slow corner's
 # clock-to-output. The constraints leave out the clock port's driver, which
 # would otherwise be counted into every arc of the view.
 set corner $::env(VIEW_CORNER)
 set ::timing_views 1
-set ::clock_tree_built 1
 read_libraries [list $corner]
 read_db $::env(FLOW_IN)
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION)
-
-set out    $::env(FLOW_OUT)
-set design $::env(DESIGN_TOP)
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+report_clock_tree $out/clock_tree_$corner.rpt
 
-if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
-  write_verilog -remove_cells $::env(FILL_CELLS) $out/$design.v
+if {$corner ne "ss"} {
+  exit
 }
 
-report_clock_tree $out/clock_tree_$corner.rpt
+# ----------------------------------------------------------------------------
+# Abstract, netlist and parasitics
+# ----------------------------------------------------------------------------
+
+# One extraction rule set serves every corner, so one SPEF serves them all
+write_abstract_lef -bloat_occupied_layers $out/$design.lef
+write_verilog -remove_cells $::env(FILL_CELLS) $out/$design.v
+extract_parasitics -ext_model_file $::env(EXTRACTION)
+write_spef $out/$design.spef
