@@ -112,9 +112,15 @@ lrp_part.PLACE_ROUTABILITY_DRIVEN := 1
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The tree builder gives the partition's 8,100 registers a tree seven to
+# eight buffers deep whatever its settings. In the regular flavour that
+# was 335 ps from the clock pin (at most 300), in the super-low one 240 ps
+# at the tree stage, for some 340 cells of leakage.
 lrp_part.SRAM_NAME              := fakeram_256x64
 lrp_part.SRAM_CLOCK_PIN         := clk
-lrp_part.CLOCK_MEMORY_BUFFER    := BUFx12f_ASAP7_75t_R
+lrp_part.CLOCK_BUFFERS          := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+lrp_part.CLOCK_ROOT             := BUFx24_ASAP7_75t_SL
+lrp_part.CLOCK_MEMORY_BUFFER    := BUFx12f_ASAP7_75t_SL
 lrp_part.CLOCK_MEMORY_WINDOW    := 10
 lrp_part.CLOCK_TRUNK_LAYERS     := M5-M6
 lrp_part.CLOCK_TRUNK_LAYER_LIST := M5 M6

@@ -138,7 +138,10 @@ lrp_top.CLOCK_MEMORY_WINDOW    := 10
 lrp_top.CLOCK_TRUNK_LAYERS     := M6-M7
 lrp_top.CLOCK_TRUNK_LAYER_LIST := M6 M7
 lrp_top.CLOCK_WIRE_LAYER       := M6
-lrp_top.CTS_MAX_SKEW           := 80
+# At 80 ps the builder left the partitions' pins 55 ps apart once the
+# partition's own tree got faster, and skew across the levels reached
+# 103 ps in flat timing. At 40 ps they lie within 10 ps at the tree stage.
+lrp_top.CTS_MAX_SKEW           := 40
 lrp_top.CTS_MAX_SLEW           := 50
 lrp_top.CTS_CLUSTER_SIZE       := 32
 lrp_top.CTS_BUFFER_DISTANCE    := 100
@@ -150,8 +153,10 @@ lrp_top.CTS_BUFFER_DISTANCE    := 100
 lrp_top.SETUP_MARGIN      := 10
 lrp_top.HOLD_MARGIN       := 10
 # Lighter on M2, M4 and M6 than in the partition, for the horizontal buses
-# at the mouth of the middle channel
-lrp_top.ROUTE_ADJUSTMENTS := M2 0.35 M3 0.3 M4 0.1 M5 0.15 M6 0.1 M7 0.15
+# at the mouth of the middle channel. With 0.35 and then 0.3 on M2 and 0.1
+# on M6, one or two edges there stayed a track or two over after repair,
+# with free tracks under them, while the top uses 7.4% of its tracks.
+lrp_top.ROUTE_ADJUSTMENTS := M2 0.2 M3 0.3 M4 0.1 M5 0.15 M6 0.05 M7 0.15
 lrp_top.ROUTE_TIME_LIMIT  := 3600
 lrp_top.EMPTY_CELLS       := fakeram.*
 
