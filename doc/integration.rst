@@ -20,19 +20,24 @@ specification.
 ``make flow`` builds every view below from a clean checkout, in the
 ``final`` and ``views`` stages of each level.
 
-===========  =========================================  ========================================
-View         lrp_part                                   lrp_top
-===========  =========================================  ========================================
-Layout       ``final/final.gds``                        ``final/final.gds``
-Abstract     ``views/lrp_part.lef``                     built by the top's views stage
-Timing       ``views/lrp_part_{ss,tt,ff}.lib``          built by the top's views stage
-Netlist      ``views/lrp_part.v``                       ``final/netlist.v``
-Constraints  ``constraints/lrp_part_{func,shift}.sdc``  ``constraints/lrp_top_{func,shift}.sdc``
-===========  =========================================  ========================================
+===========  ===========================================  ==========================================
+View         lrp_part                                     lrp_top
+===========  ===========================================  ==========================================
+Layout       ``final/final.gds``                          ``final/final.gds``
+Abstract     ``views/lrp_part.lef``                       ``views/lrp_top.lef``
+Timing       ``views/lrp_part_{ss,tt,ff}.lib``            ``views/lrp_top_{ss,tt,ff}.lib``
+Netlist      ``views/lrp_part.v``                         ``views/lrp_top.v``
+Parasitics   ``views/lrp_part.spef``                      ``views/lrp_top.spef``
+Constraints  ``views/lrp_part_{func,shift}.sdc``          ``views/lrp_top_{func,shift}.sdc``
+===========  ===========================================  ==========================================
 
 Paths are below ``build/<level>/``. Each Liberty view is written in a
 session with its corner alone, from constraints without the clock port's
 driving cell, so a view's clock-to-output times are its own corner's.
+The SPEF comes from the one set of extraction rules that the kit gives,
+and serves every corner. Each mode's SDC is the mode's source file in
+``constraints/`` as the timer reads it on the routed netlist, written in
+a session of its own.
 
 2 Clocks and resets
 ===================
