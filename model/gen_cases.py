@@ -373,7 +373,7 @@ def finish_isolated(events, counts):
 
 
 def directed_window_frame():
-    """R3 in rows 0 to 11, R13 in rows 16 to 31."""
+    """R3 in rows 0 to 11, D1 in rows 5 and 13, R13 in rows 16 to 31."""
     columns = 4
     events, counts = isolated_event(columns)
     words = [[0] * lrp.ROWS for _ in range(columns)]
@@ -386,6 +386,16 @@ def directed_window_frame():
             counts[c, r, 402] = 170
             words[c][r] = record_word(400 - motion, intensity, motion, confirmed)
         words[c][9] = record_word(700, 50, code=0x0800)
+
+        # Two peaks in the window, the later one weaker in even columns and
+        # equal in odd ones
+        earlier, later = (170, 160) if c % 2 == 0 else (165, 165)
+        for r in (5, 13):
+            counts[c, r, 100] = 180
+            counts[c, r, 700] = 175
+            counts[c, r, 398] = earlier
+            counts[c, r, 402] = later
+            words[c][r] = record_word(400, 200)
 
         for r, intensity in ((17, 400), (20, 60), (23, 400), (26, 60), (29, 400)):
             high = 1016 + (r + c) % 8
@@ -445,6 +455,31 @@ def directed_clamp_frame(scene):
     return events, words
 
 
+def directed_ambient_frame():
+    """D2: ambient totals of 2^20 and more, so that admitted sums cross 2^21."""
+    columns = 5
+    events = np.zeros((columns, lrp.EVENT_BEATS, lrp.ROWS), dtype=np.uint8)
+    random = np.random.default_rng(93)
+
+    # Bright pixels repeat every three rows. Each row then has pixels whose
+    # sum takes a bright total on top of an odd number of bright ones, with
+    # two to four bright neighbours in all, so that the level lies at 2,048
+    # or more or saturates.
+    pattern = np.array([[0, 1, 1, 0, 0],
+                        [0, 1, 0, 0, 0],
+                        [1, 0, 0, 1, 0]], dtype=bool)
+    bright = pattern[np.arange(lrp.ROWS) % 3].T
+
+    for c in range(columns):
+        counts = np.zeros((lrp.ROWS, lrp.BINS), dtype=np.int64)
+        counts[:, 499] = 100
+        counts[:, 500] = 255
+        counts[:, 501] = 100
+        amb = random.integers(0, 0x1000, size=lrp.ROWS) + np.where(bright[c], 0x100000, 0)
+        set_column(events[c], counts, amb, np.full(lrp.ROWS, 0x1000))
+    return events
+
+
 def case_directed(candidates):
     scene = crossing_scene(91, 5)
     first = regs_list(echo_min=16, amb_tol=0, peak_min=8)
@@ -467,6 +502,11 @@ def case_directed(candidates):
     stimulus.add(*frame_beats(events))
     for c in range(events.shape[0]):
         stimulus.add_column_records(words[c], c)
+
+    events = directed_ambient_frame()
+    stimulus.add(*frame_beats(events))
+    for c in range(events.shape[0]):
+        stimulus.add_column_records([0] * lrp.ROWS, c)
     return stimulus
 
 
