@@ -22,14 +22,12 @@ set_max_transition  60 -clock_path [all_clocks]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-# The partition's timing views leave out the clock port's driver, which
-# write_timing_model would otherwise add to every arc of the view.
-if {[info exists ::timing_views] && $::timing_views} {
-    set driven_ports [all_inputs -no_clocks]
-} else {
-    set driven_ports [all_inputs]
+# A level's timing views are written with no driver on any input, which
+# write_timing_model would otherwise add to the arcs of the view. The
+# level that instantiates the view times its own drivers.
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_ports
 set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------------

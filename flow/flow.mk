@@ -6,7 +6,7 @@
 FLOW_LEVELS := lrp_part lrp_top
 FLOW_STAGES := floorplan macros pins taps pdn scan_swap global_place scan_stitch scan_enable place_repair \
                detail_place cts cts_repair global_route detail_route eco fill final
-FLOW_COMMON := flow/util.tcl flow/flow.mk
+FLOW_COMMON := flow/util.tcl flow/flow.mk constraints/timing_setup.tcl
 OPENROAD    ?= openroad
 
 .PHONY: FORCE
@@ -141,7 +141,7 @@ CELL_GDS     := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 # technology file names its LEFs relative to the DEF's folder, so it is
 # written there. Memories have no layout and stay empty cells.
 define FLOW_STREAM
-$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.odb $$($(1).MACRO_GDS)
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.odb $$($(1).MACRO_GDS) flow/gds_dates.py
 	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	  --output $(BUILD)/$(1)/final/layout.lyt --reference-dir $(BUILD)/$(1)/final \
 	  --use-relative-paths --lef-files $(TECH_LEF) $(CELL_LEFS) $$($(1).MACRO_LEFS) \
@@ -151,6 +151,8 @@ $(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.odb $$($(1).MACRO_GDS)
 	  -rd in_def=$(BUILD)/$(1)/final/final.def -rd in_files="$(CELL_GDS) $$($(1).MACRO_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/$(1)/final/layout.lyt \
 	  -rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/final/stream.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/final/stream.log; rm -f $$@; exit 1; }
+	@$(KLAYOUT) -zz -rd gds=$$@ -r flow/gds_dates.py >> $(BUILD)/$(1)/final/stream.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/final/stream.log; rm -f $$@; exit 1; }
 	@echo "stream $$@"
 
