@@ -50,7 +50,7 @@ R8   ``CTRL`` written at column 200 filed   medium    Configuration takes effect
                                                       and a frame-start flag, checked on entry.      one column off, case ``dmi_offset``).
 R9   Partition clock pins balanced as       high      Insertion shared as 300 ps inside a partition  Flat timing across the levels at SS and FF,
      ordinary sinks put the ``bin_``                  and 250 ps to its pin. The top's tree takes    and the skew and insertion report across
-     registers 280 ps late.                           the partition's measured latency.              levels (layout stage, open).
+     registers 280 ps late.                           the partition's measured latency.              levels (own clock report, all met).
 R10  The top's M8 straps missed the         medium    The partition's grid script fixes the M6 pin   Check in the top's grid script that every
      partitions' M6 pin straps.                       pitch and offset, and the top draws M8 on the  partition pin strap has a via stack, and the
                                                       same grid.                                     partition's drop run with those sources.

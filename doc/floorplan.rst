@@ -118,13 +118,13 @@ staging, the peak trackers and the candidate buffer are instances of
 ================================  =============================================
 Setting                           Value
 ================================  =============================================
-Buffers                           BUFx12f, BUFx16f, BUFx24 (root), all RVT
+Buffers                           BUFx12f, BUFx16f, BUFx24 (root), all SLVT
 Sinks per leaf                    up to 64
 Slew aim at the registers         55 ps, under the 60 ps clock limit
 Skew bound of the tree builder    40 ps
 Wire estimate                     M5's resistance and capacitance
 Trunk layers                      M5 and M6
-Memory clock pins                 one BUFx12f each, on the parent net of a leaf
+Memory clock pins                 one SLVT BUFx12f each, on the parent net of a leaf
                                   whose registers lie within 10 ps of the mean
 ================================  =============================================
 
@@ -141,12 +141,17 @@ the partition's timing views see it:
 Corner  Insertion    Insertion    Insertion    Skew         Registers and
         min          mean         max                       memories
 ======  ===========  ===========  ===========  ===========  ===================
-SS      276.6        286.3        303.4        26.7         8,097
-FF      156.9        163.8        177.0        20.1         8,097
+SS      184.0        198.4        218.8        34.7         8,097
+FF      123.2        131.4        142.2        19.1         8,097
 ======  ===========  ===========  ===========  ===========  ===================
 
-The tree has 116 trunk nets, the nets that drive no register. All of them
-have some wire off M5 and M6, 106 um in all and at most 14.7 um on one net.
+The tree builder gives the 8,100 registers a tree seven to eight buffers
+deep, whatever its settings. In RVT buffers it reached 335 to 339 ps from
+the clock pin in flat timing, over the 300 ps budget, and SLVT buffers
+bring it to 241 to 243 ps for some 340 cells.
+
+The tree has 106 trunk nets, the nets that drive no register. All of them
+have some wire off M5 and M6, 86.6 um in all and at most 11.9 um on one net.
 These are the pin stubs of the tree's own buffers and of the clock gates'
 outputs, which reach the trunk through M2 to M4.
 
@@ -254,7 +259,7 @@ Macro                       Place (lower left)         Rule
                             295.20, 434.11; y = 9.22   core edge, moved by up to 0.04
                                                        as the macro placer puts their
                                                        pins on the routing grid
-Eight ``fakeram_32x46``     y = 188.83                 R0, 2.16 under the core's north
+Eight ``fakeram_32x46``     y = 189.94                 R0, 1.08 under the core's north
                                                        edge, four on each side of a 24.0
                                                        gap at the middle for the
                                                        scorer, pitch 12.08 with a 6.0
@@ -288,7 +293,10 @@ East   ``scan_in[136:112]``, ``scan_out[136:112]``       30% to 70%
 Layer       Width   Pitch      Use
 ==========  ======  =========  ==================================================
 M1, M2      0.018   0.54       rails in the strips and channels
-M5          0.120   5.4        straps in the strips, joined to the memories' M4
+M5          0.120   5.4        straps in the strips
+M5          0.120   0.54       pairs over each ring memory, joined to its M4 bars
+M6          0.288   2.16       straps over each ring memory
+M7          0.544   2.16       upright straps over each ring memory, up to M8
 M6          0.544   10.8       straps in the strips, right under the M8 straps
 M7          0.544   10.8       short upright straps over each partition
 M8          1.6     10.8       mesh over the die, each strap right over one of
@@ -303,6 +311,14 @@ from the straps of the placed partitions and stops the flow unless every
 partition supply strap has such a stack. The present layout has 120
 partition straps, all with a stack.
 
+Each ring memory has a grid of its own. Its supply pins are fourteen M4
+bars a rail across its width, and with only the strips' M5 pair over each
+memory its current ran 7 um along one 0.12 um strap, which dropped 3.88%
+at the sign-off's static IR check. The memory grid crosses the bars with
+an M5 pair every 0.54 um and carries them up to the strips' M8 straps
+through M6 and M7. The memories sit so that their keep-out meets the
+core's north edge, and no row lies above them outside this grid.
+
 2.5 Clock plan
 --------------
 
@@ -310,8 +326,9 @@ partition straps, all with a stack.
 Its tree runs its trunk on M6 and M7 to the strips' registers and to the
 four partitions' clock pins at the middle of their south edges, with BUFx12f,
 BUFx16f and BUFx24 cells, up to 32 sinks a leaf, a slew aim of 50 ps and a
-skew bound of 80 ps. The partitions' clock pins are clocked about 290 ps
-ahead of the top's registers, the partitions' own insertion. The ring
+skew bound of 40 ps. The partitions' clock pins are clocked about 200 ps
+ahead of the top's registers, the partitions' own insertion. At a bound of
+80 ps the builder left the partitions' pins 55 ps apart. The ring
 memories get leaf buffers of their own, as in the partition. ``reg_clk``
 enters on the west edge with the register port and clocks only the
 register interface.
@@ -322,15 +339,15 @@ The routed tree, from extracted wires with both corners loaded:
 Corner     Insertion  Insertion  Insertion  Skew    Partition clock pins
            min        mean       max
 =========  =========  =========  =========  ======  ==============================
-SS         423.3      434.4      453.7      30.4    137.7 to 170.5
-FF         238.3      250.6      266.3      27.9    77.2 to 99.5
+SS         371.0      385.1      398.2      27.2    159.0 to 170.3
+FF         210.2      216.8      229.1      18.9    91.6 to 100.3
 =========  =========  =========  =========  ======  ==============================
 
-With the partition's own mean insertion of 286.3 ps at SS, the partitions'
-registers reach a mean of 424 to 457 ps, within 23 ps of the top's
-registers and 33 ps of each other, inside the 100 ps across the levels.
-The trunk has 93 nets, all with some wire off M6 and M7, 697 um in all and
-at most 37 um on one net.
+With the partition's own mean insertion of 198.4 ps at SS, the partitions'
+registers reach a mean of 357 to 369 ps, within 28 ps of the top's
+registers and 12 ps of each other, inside the 100 ps across the levels.
+The trunk has 87 nets, all with some wire off M6 and M7, 64.7 um in all and
+at most 3.5 um on one net.
 
 2.6 Scan
 --------
