@@ -6,6 +6,10 @@
 include = "signoff/lrp_top.limits.toml"
 design  = "design.json"
 
+# The bench's blank frame of 513 columns takes some 250 s a start on the
+# partition's netlist, and the top's flat netlist is four times as large
+patience = 2
+
 [files]
 synth = "build/lrp_top/synth/netlist.v"
 def   = "build/lrp_top/final/final.def"
