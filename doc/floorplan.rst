@@ -299,17 +299,26 @@ M6          0.288   2.16       straps over each ring memory
 M7          0.544   2.16       upright straps over each ring memory, up to M8
 M6          0.544   10.8       straps in the strips, right under the M8 straps
 M7          0.544   10.8       short upright straps over each partition
-M8          1.6     10.8       mesh over the die, each strap right over one of
-                               the partitions' M6 supply straps
+M8          1.6     10.8       mesh over the strips; over each partition, right
+                               on its M6 supply straps of the same net
 M9          1.6     21.6       mesh over the die, supply pins
 ==========  ======  =========  ==================================================
 
 The partitions' M6 straps and the M8 straps run the same way, so the upright
 M7 straps cross both where they overlap, and each crossing holds a V6 and a
-V7 via, the M8-M7-M6 stack. The grid script derives the M8 pitch and offset
-from the straps of the placed partitions and stops the flow unless every
-partition supply strap has such a stack. The present layout has 120
-partition straps, all with a stack.
+V7 via, the M8-M7-M6 stack. Over each partition a grid of its own lays the
+M8 straps, with their pitch and phase taken from the placed partition's
+straps, and the grid script stops the flow unless every partition supply
+strap has a stack of its own net. The present layout has 120 partition
+straps, all with a stack.
+
+At first the strips' M8 phase also served the partitions, and each M8
+strap lay over the other net's partition strap, 0.8 um off. The check then
+counted a cut of either net, and passed. With the partitions' power in the
+sign-off's drop, each partition drew its current through 6 um of M7, and
+the top dropped 1.76% on VDD and 2.17% on VSS at the partitions. The check
+now takes only cuts of the strap's own net, and it failed all 120 straps
+of that grid.
 
 Each ring memory has a grid of its own. Its supply pins are fourteen M4
 bars a rail across its width, and with only the strips' M5 pair over each

@@ -49,7 +49,9 @@ if {[llength $straps] == 0} {
   fail "the partitions show no M6 supply straps"
 }
 
-# The M8 pair repeats at the partition's M6 pitch, centred on its straps
+# In the strips the M8 pair repeats at the partitions' M6 pitch, in the
+# phase at which the strips' drop was judged, with a ground strap along the
+# core's north edge. Over the partitions their own grid lays the M8 straps.
 set power_centres {}
 set ground_centres {}
 foreach strap $straps {
@@ -90,7 +92,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_space -pitch $m8_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_space -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.0
+# M9 repeats every 10.8 um a net, so that the middle of a partition's
+# straps, where the sign-off's drop takes its current, lies within 5.4 um
+# of an M9 strap of each net. At 21.6 um it lay up to 11.4 um away.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 5.0
 
 # M6 and M8 run the same way, and the grid generator stacks no via between
 # parallel straps, so the strips get upright M7 straps as the partitions do.
@@ -112,9 +117,43 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # straps over the partition cross both where they overlap and stack the vias.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(PART_NAME) \
   -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.078 0.078}
+
+# Over each partition the M8 straps lie right on its M6 straps of the same
+# net. The strips' phase put each over the other net's strap, 0.8 um off,
+# and a partition then drew its current through 6 um of M7 (2.2% drop).
+# They are 2.0 um wide, the layer's widest, since each carries a strap's
+# current along the partition to the M9 straps. The grid generator centres
+# a strap at the offset from the macro's edge.
+set part_m8_width 2.0
+set part_inst [lindex [lindex $straps 0] 0]
+lassign [$part_inst getLocation] part_x part_y
+set lowest [expr {min([lindex $power_centres 0], [lindex $ground_centres 0])}]
+set part_first [expr {double($lowest - $part_y) / $dbu}]
+if {$lowest == [lindex $power_centres 0]} {
+  set part_start POWER
+  set part_space [expr {double([lindex $ground_centres 0] - $lowest) / $dbu - $part_m8_width}]
+} else {
+  set part_start GROUND
+  set part_space [expr {double([lindex $power_centres 0] - $lowest) / $dbu - $part_m8_width}]
+}
+add_pdn_stripe -grid partitions -layer M8 -width $part_m8_width -spacing $part_space \
+  -pitch $m8_pitch -offset $part_first -starts_with $part_start
+
+# The sign-off's drop takes a partition's current at the middle of each of
+# its straps. Its M7 straps come in close pairs, one a net, and one pair
+# straddles the middle, so that no strap carries its current far on M6.
+# With the middle 4 um from the nearest ground strap, the partitions
+# dropped 1.74% on VSS.
+set part_middle [expr {double([[$part_inst getBBox] getDX]) / $dbu / 2}]
+set m7_width    0.544
+set m7_space    0.256
+set m7_first    [expr {$part_middle - ($m7_width + $m7_space) / 2}]
+set m7_offset   [expr {$m7_first - floor($m7_first / $m8_pitch) * $m8_pitch}]
+add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing $m7_space \
+  -pitch $m8_pitch -offset $m7_offset -starts_with POWER
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The memories' supply pins are fourteen M4 bars a rail across the whole
 # width. Fed only by the core's M5 pair (one a memory at 5.4 um), a
@@ -140,8 +179,13 @@ pdngen
 # Via stacks on every partition strap
 # ----------------------------------------------------------------------------
 
-set cuts [dict create V6 {} V7 {}]
+# A strap counts only with cuts of its own net: one of the other net that
+# overlaps it, from a strap off by a pitch, is no stack.
+set cuts [dict create]
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach layer {V6 V7} {
+    dict set cuts "[$net getSigType] $layer" {}
+  }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} {
@@ -154,9 +198,10 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
       set layers {}
       foreach via_box [$via getBoxes] {
         set layer [[$via_box getTechLayer] getName]
-        if {[dict exists $cuts $layer] && $layer ni $layers} {
+        set key "[$net getSigType] $layer"
+        if {[dict exists $cuts $key] && $layer ni $layers} {
           lappend layers $layer
-          dict lappend cuts $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          dict lappend cuts $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
     }
@@ -177,7 +222,7 @@ set bare 0
 foreach strap $straps {
   lassign $strap inst type low_x low_y high_x high_y
   foreach layer {V6 V7} {
-    if {![covered [dict get $cuts $layer] $low_x $low_y $high_x $high_y]} {
+    if {![covered [dict get $cuts "$type $layer"] $low_x $low_y $high_x $high_y]} {
       incr bare
       puts "no $layer via on the $type strap of [$inst getName] at y [expr {double($low_y) / $dbu}]"
       break
