@@ -298,10 +298,13 @@ M5          0.120   0.54       pairs over each ring memory, joined to its M4 bar
 M6          0.288   2.16       straps over each ring memory
 M7          0.544   2.16       upright straps over each ring memory, up to M8
 M6          0.544   10.8       straps in the strips, right under the M8 straps
-M7          0.544   10.8       short upright straps over each partition
-M8          1.6     10.8       mesh over the strips; over each partition, right
-                               on its M6 supply straps of the same net
-M9          1.6     21.6       mesh over the die, supply pins
+M7          0.544   10.8       upright straps in the strips
+M7          0.544   10.8       close upright pairs over each partition, one pair
+                               straddling its middle
+M8          1.6     10.8       mesh over the strips
+M8          2.0     10.8       over each partition, right on its M6 supply
+                               straps of the same net
+M9          1.6     10.8       mesh over the die, supply pins
 ==========  ======  =========  ==================================================
 
 The partitions' M6 straps and the M8 straps run the same way, so the upright
@@ -310,7 +313,10 @@ V7 via, the M8-M7-M6 stack. Over each partition a grid of its own lays the
 M8 straps, with their pitch and phase taken from the placed partition's
 straps, and the grid script stops the flow unless every partition supply
 strap has a stack of its own net. The present layout has 120 partition
-straps, all with a stack.
+straps, all with a stack. The sign-off's drop takes a partition's current
+at the middle of each strap, so one pair of M7 straps straddles that
+middle, and M9 repeats every 10.8 um a net, which puts an M9 strap of
+each net within 5.4 um of it.
 
 At first the strips' M8 phase also served the partitions, and each M8
 strap lay over the other net's partition strap, 0.8 um off. The check then

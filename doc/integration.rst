@@ -89,5 +89,7 @@ chain, on the east edge. ``scan_en`` must be low in functional mode.
 The macro's supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh over the
 whole die. The static drop budget of 2% per rail is shared as 0.8% inside
 each partition and 1.2% at the top, at 2.5 mW per 256x64 and 0.8 mW per
-32x46 memory. The SoC's grid should feed the M9 straps with bumps or
-straps no further apart than the top's own analysis assumed.
+32x46 memory. The top's static drop was computed with every M9 strap fed
+along its whole length, 52 straps a net at a 10.8 um pitch, so the SoC's
+grid should feed the M9 straps with bumps or straps no further apart than
+that.
