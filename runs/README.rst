@@ -29,11 +29,13 @@ Run  Commit   Level  Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC
 009  01c45c4  top    sign-off       n/a       n/a       n/a        0         n/a  n/a
 010  87e0662  part   sign-off       +8.8      0         +15.4      0         0    6,096
 010  87e0662  top    sign-off       +8.5      0         +15.0      0         0    n/a
+011  5bb9884  part   sign-off       +5.7      0         +17.0      0         0    6,042
+011  4ba517d  top    sign-off       +8.1      0         +11.7      0         0    n/a
 ===  =======  =====  =============  ========  ========  =========  ========  ===  ==========
 
 Runs 002 to 004 measure placement before any clock tree. Run 003 and 004
 were measured after slew repair on the globally placed design. Runs 005
-and 007 to 010 give the sign-off command's own figures, the others the
+and 007 to 011 give the sign-off command's own figures, the others the
 flow's.
 The sign-off command's figures of the last recorded runs are in
 ``signoff.csv``, which it writes with ``--record``.
