@@ -77,6 +77,40 @@ bench: $(BENCH_BIN)
 	[ $$fails -eq 0 ]
 
 # ----------------------------------------------------------------------------
+# Review cases
+# ----------------------------------------------------------------------------
+
+# Cases from the second review of the plan, outside the signed-off bench.
+# review_3_starve is a listed miss: the block waits for the DMA-in reads of
+# columns that a shortened frame never wrote. It must fail until that is
+# settled, and a pass stops the target so that the list is mended.
+REVIEW_CASES  := review_1_saturate review_2_config review_2_held review_3_padded \
+                 review_3_starve review_4_cut
+REVIEW_MISSES := review_3_starve
+
+.PHONY: bench-review
+bench-review: $(BENCH_BIN)
+	@bad=0; \
+	for name in $(REVIEW_CASES); do \
+	  $(BENCH_BIN) +test=case +case=$$name $(BENCH_LIMIT) +period_ns=0.941 \
+	    > $(BENCH_DIR)/$$name.log 2>&1; \
+	  verdict=$$(grep -vE '^(- |FIGURE )' $(BENCH_DIR)/$$name.log | tail -1); \
+	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $(BENCH_DIR)/$$name.log; then \
+	    result=PASS; \
+	  else \
+	    result=FAIL; \
+	  fi; \
+	  if echo " $(REVIEW_MISSES) " | grep -q " $$name "; then \
+	    if [ $$result = FAIL ]; then note="listed miss"; else note="listed miss passes: mend the list"; bad=$$((bad + 1)); fi; \
+	  else \
+	    note=""; [ $$result = PASS ] || bad=$$((bad + 1)); \
+	  fi; \
+	  printf '%-24s %s  %s\n' "$$name" $$result "$$note"; \
+	done; \
+	echo "bench-review: $$bad unexpected"; \
+	[ $$bad -eq 0 ]
+
+# ----------------------------------------------------------------------------
 # Poppy, four states
 # ----------------------------------------------------------------------------
 
