@@ -64,3 +64,39 @@ R13  A peak at bin 1,020 was decided        medium    Per-event settings travel 
      after the next column's windows                  with the event's first beat. Candidates are    1,016 to 1,023 in back-to-back events whose
      were in force.                                   handed over once the last bin has left.        windows differ).
 ===  =====================================  ========  =============================================  =============================================
+
+2 Second review
+===============
+
+A second review of the plan raised four cases after the RTL freeze. Each
+was tested on the design as it stood, with a case of its own that
+``make bench-review`` runs outside the signed-off bench. One held, and
+stands below as R14. The other three did not hold.
+
+=====  ==============================================================
+Case   Outcome
+=====  ==============================================================
+1      The score code saturates at 0x3FFF for sums of 2^25 and more
+       (specification 3.6), and never wraps. Case
+       ``review_1_saturate`` sums 35,397,675 and gets 0x3FFF.
+2      The settings are copied only when a frame's first event is
+       taken, and that waits until the previous frame is written
+       out (interface 2.4 and 5.2). Cases ``review_2_config`` and
+       ``review_2_held`` change the settings in mid-frame, and the
+       last three columns keep the old frame's.
+4      A short event is padded with zero beats, which overwrite the
+       column's upper words before the end pass reads them
+       (interface 2.4). Case ``review_4_cut`` gives no valid point of
+       the short column above bin 511.
+=====  ==============================================================
+
+===  =====================================  ========  =============================================  =============================================
+ID   Failing case                           Severity  Fix                                            Covered by
+===  =====================================  ========  =============================================  =============================================
+R14  A framing error cut frame F to 4 of    high      Open. The block should go on with invalid      Case ``review_3_starve`` in
+     8 columns, so its next records held              records once the last column that was          ``make bench-review``, a listed miss: the
+     only 4 columns. Frame F+1 waited for             written, flagged in its records, has been      bench's watchdog stops it after frame F+1's
+     column 4's read for good, and only               read, and drop the rest at the frame start.    third column. Case ``review_3_padded`` (a
+     ``rst_n`` ended the wait.                        It needs an RTL change after the freeze,       stream that goes on with wrong columns)
+                                                      with this case as its reason.                  passes.
+===  =====================================  ========  =============================================  =============================================

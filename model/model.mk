@@ -9,9 +9,11 @@ MODEL_BUILD := $(BUILD)/model
 
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/review_cases.py --out tests/cases
 	rm -rf $(MODEL_BUILD)/cases_again
 	mkdir -p $(MODEL_BUILD)
 	$(PYTHON) model/gen_cases.py --out $(MODEL_BUILD)/cases_again --quiet
+	$(PYTHON) model/review_cases.py --out $(MODEL_BUILD)/cases_again
 	diff -r -q -x README.rst tests/cases $(MODEL_BUILD)/cases_again
 
 model-test:

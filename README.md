@@ -45,7 +45,11 @@ at). Three mutants survive the bench, one in the partition's draw and two
 in the top's; run 011 gives why no output at the ports can differ for
 each. The bench takes 30 to 38 s of its 40 s budget, since one run holds
 a 513-column frame. Power and drop are estimates, as the memories have
-only typical views.
+only typical views. Of the four cases of the plan's second review, three
+did not hold and one stands open as R14 of the design review: after a
+framing error shortens a frame, the next frame waits for good on DMA-in
+reads of columns that were never written. Its case is a listed miss of
+`make bench-review`, and its fix needs an RTL change after the freeze.
 
 ## Targets and results
 
@@ -100,7 +104,8 @@ notes and the review table are beside them in `doc/`. The runs are in
 |---|---|
 | `make ci` | The test command: model tests, the four-state run, the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the partition's flow through placement, equivalence of that netlist with the RTL, early sign-off at both levels, and the floorplan check |
 | `make bench` | All twelve bench runs in Verilator, as the sign-off command runs them |
-| `make cases` | Regenerates the bench cases from the reference model |
+| `make cases` | Regenerates the bench cases and the review cases from the reference model |
+| `make bench-review` | The second review's six cases, outside the signed-off bench, with one listed miss |
 | `make flow` | Synthesis and layout of both levels to GDS, and each level's hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
 | `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each, and runs the own checks |
 | `make checks` | The own checks: flat timing, clocks, clock layers, SLVT share, geometry, scan shift |
