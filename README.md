@@ -16,9 +16,11 @@ eight 32x46 SRAMs).
 
 The figures below come from the layouts of commit 5bb9884 (partition)
 and commit 4ba517d (top), at the frozen RTL (RTL freeze at commit
-a627a8e, with one change since, given in the specification, section 7). Both levels were built from
-synthesis to GDS by `make flow` and run whole through the sign-off
-command `signoff`, whose SIGNOFF PASS alone signs a level off.
+a627a8e, with one change since, given in the specification, section 7).
+Both levels were built from synthesis to GDS by `make flow` and run
+whole through the sign-off command `signoff`, whose SIGNOFF PASS alone
+signs a level off. Their figures are in `runs/signoff.csv` from commit
+49bd0a8 on.
 
 | Level | Sign-off verdict | Failing items | Run |
 |---|---|---|---|
@@ -28,8 +30,7 @@ command `signoff`, whose SIGNOFF PASS alone signs a level off.
 **Closed.** Both levels are signed off: each passes every check of the
 sign-off command that applies to it, in `func` and `shift` at SS, TT and
 FF, and the top's `levels` check finds the partition's own run on the
-same GDS and RTL.
-The project's own checks pass flat timing across the levels, every item
+same GDS and RTL. The project's own checks pass flat timing across the levels, every item
 of the clock report (skew, insertion inside a partition, to a partition
 pin and to every register, port spread), the SLVT share, the partition's
 aspect, the channel widths, the four-state run and the scan-shift run of
