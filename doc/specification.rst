@@ -36,6 +36,15 @@ Partition p owns rows 8p to 8p+7 (local rows 0 to 7). The sizing parameter
 ``CANDIDATES`` (``lrp_pkg``, accepted 3 to 6) sets the candidates per pixel:
 the two strongest peaks and ``CANDIDATES - 2`` window maxima.
 
+The partition's outline is sized by its floorplan utilization of 52%: the
+area of the standard cells of the scan-inserted netlist at placement, taps
+included, and of the memories, over the core area. The outline must be
+fixed before the clock tree, hold and ECO cells are known, so those are not
+counted. The routed utilization, with them, is reported beside it and is
+not held to 52%. At RTL freeze this gives a partition die of 127.06 x
+164.70 um and a top die of 564.41 x 203.31 um, which are the outline goals
+of the sign-off (at most 21,000 and 115,000 um2).
+
 2 Clocks and resets
 ===================
 

@@ -89,8 +89,9 @@ check-slvt:
 CHECK_TOP_DEF ?= $(BUILD)/lrp_top/final/final.def
 
 .PHONY: check-geometry
-check-geometry:
-	@$(PYTHON) scripts/partition_geometry.py --part-def $(BUILD)/lrp_part/final/final.def \
+check-geometry: $(BUILD)/lrp_part/place/placed.def
+	@$(PYTHON) scripts/partition_geometry.py --placed-def $(BUILD)/lrp_part/place/placed.def \
+	  --part-def $(BUILD)/lrp_part/final/final.def \
 	  --top-def $(CHECK_TOP_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(lrp_part.MACRO_LEFS) $(lrp_top.MACRO_LEFS)
 
 # ----------------------------------------------------------------------------

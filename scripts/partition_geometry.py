@@ -77,36 +77,53 @@ def site_sizes(paths):
     return sizes
 
 
-def check_partition(path, lefs):
-    if not os.path.isfile(path):
-        print(f"GEOMETRY lrp_part: FAIL, no final DEF {path}")
-        return False
+def cell_area(path, lefs):
     text, dbu, placed = read_def(path)
     sizes = lef_sizes(lefs)
     core = core_box(text, dbu, site_sizes(lefs))
     if core is None or not placed:
-        print(f"GEOMETRY lrp_part: FAIL, no rows or no placed cells in {path}")
-        return False
-
+        return None, f"no rows or no placed cells in {path}"
     missing = sorted({master for master, *_ in placed.values() if master not in sizes})
     if missing:
-        print(f"GEOMETRY lrp_part: FAIL, no LEF size for {', '.join(missing[:5])}")
-        return False
+        return None, f"no LEF size for {', '.join(missing[:5])}"
 
     # Cells, taps and memories count, fillers and decaps do not
     used = sum(sizes[master][0] * sizes[master][1] for master, *_ in placed.values()
                if not master.startswith(PHYSICAL))
+    return (used, core), ""
+
+
+# The outline is sized by the placed utilization: the scan-inserted netlist
+# with its taps and memories. The routed figure adds the tree, hold and ECO
+# cells and is reported beside it.
+def check_partition(placed_path, routed_path, lefs):
+    for path in (placed_path, routed_path):
+        if not os.path.isfile(path):
+            print(f"GEOMETRY lrp_part: FAIL, no DEF {path}")
+            return False
+    placed, message = cell_area(placed_path, lefs)
+    routed, routed_message = cell_area(routed_path, lefs)
+    if placed is None or routed is None:
+        print(f"GEOMETRY lrp_part: FAIL, {message or routed_message}")
+        return False
+    used, core = placed
     width = core[2] - core[0]
     height = core[3] - core[1]
     utilization = 100.0 * used / (width * height)
+    routed_used, routed_core = routed
+    if routed_core != core:
+        print(f"GEOMETRY lrp_part: FAIL, the routed core differs from the placed core")
+        return False
+    routed_utilization = 100.0 * routed_used / (width * height)
     aspect = height / width
 
     low = UTILIZATION_TARGET - UTILIZATION_TOLERANCE
     high = UTILIZATION_TARGET + UTILIZATION_TOLERANCE
     utilization_ok = low <= utilization <= high
-    print(f"GEOMETRY lrp_part utilization: {'PASS' if utilization_ok else 'FAIL'}, {utilization:.1f}% "
+    print(f"GEOMETRY lrp_part utilization: {'PASS' if utilization_ok else 'FAIL'}, placed {utilization:.2f}% "
           f"({used:.0f} um2 over a core of {width:.2f} x {height:.2f}), target {UTILIZATION_TARGET:g} "
-          f"+- {UTILIZATION_TOLERANCE:g}%")
+          f"+- {UTILIZATION_TOLERANCE:g}%; routed {routed_utilization:.2f}% ({routed_used:.0f} um2), "
+          f"reported only")
 
     aspect_ok = abs(aspect / ASPECT_TARGET - 1.0) <= ASPECT_TOLERANCE
     print(f"GEOMETRY lrp_part aspect: {'PASS' if aspect_ok else 'FAIL'}, height / width {aspect:.3f}, "
@@ -151,12 +168,13 @@ def check_channels(path, lefs):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--placed-def", required=True)
     parser.add_argument("--part-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
-    passed = check_partition(args.part_def, args.lef)
+    passed = check_partition(args.placed_def, args.part_def, args.lef)
     passed &= check_channels(args.top_def, args.lef)
     return 0 if passed else 1
 
