@@ -16,6 +16,7 @@ all: cases bench
 -include tb/tb.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 # ============================================================================
 # Sign-off
