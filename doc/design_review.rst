@@ -90,13 +90,76 @@ Case   Outcome
        the short column above bin 511.
 =====  ==============================================================
 
+The first fix of R14 flagged each frame's last column and had a frame's
+first read drop beats up to a frame-start flag. A review of that fix
+raised R15 to R20, each with a case of its own among the frame-tag review
+cases (``model/review_r14_cases.py``). The cases run on the reference
+model, and through the top-level testbench as ``make bench-review`` runs
+its cases, outside the signed-off bench. The frame tag that replaced the
+drop fixes R15 to R19, and R20 stays a listed miss. Case
+``review_r14_reset_discard_tail``, in which the host goes on with its
+stream over ``rst_n``, passed with the first fix and is a listed miss with
+the tag, since the old records carry the tag that frame 0 reads. The
+interface rules out both streams (interface 3.4).
+
+The table lists R14 and the findings of its review.
+
 ===  =====================================  ========  =============================================  =============================================
 ID   Failing case                           Severity  Fix                                            Covered by
 ===  =====================================  ========  =============================================  =============================================
-R14  A framing error cut frame F to 4 of    high      Open. The block should go on with invalid      Case ``review_3_starve`` in
-     8 columns, so its next records held              records once the last column that was          ``make bench-review``, a listed miss: the
-     only 4 columns. Frame F+1 waited for             written, flagged in its records, has been      bench's watchdog stops it after frame F+1's
-     column 4's read for good, and only               read, and drop the rest at the frame start.    third column. Case ``review_3_padded`` (a
-     ``rst_n`` ended the wait.                        It needs an RTL change after the freeze,       stream that goes on with wrong columns)
-                                                      with this case as its reason.                  passes.
+R14  A framing error cut frame F to 4 of 8  high      Every beat of a frame's last column carries a  Case ``review_3_starve`` in
+     columns, so its next records held                frame-end flag (bit 57), and every beat a      ``make bench-review``: frame F+1 reads the
+     only 4 columns. Frame F+1 waited for             frame tag (bits 59..58), the writing frame's   four flagged columns, has invalid records
+     column 4's read for good, and only               count since ``rst_n`` modulo 4. A frame reads  past them and no ``DMI_ERR``, and frame F+2
+     ``rst_n`` ended the wait.                        the previous frame's tag. A read that ends on  reads in step. Model tests of frames cut at
+                                                      the flag ends the frame's reads, and the       the first, middle and last column and of two
+                                                      later columns get invalid records and no       cut frames in a row. Review cases
+                                                      ``DMI_ERR`` (interface 3.2 to 3.5). An RTL     ``review_r14_cut_first`` to
+                                                      change after the freeze (specification 7).     ``review_r14_cut_last`` and
+                                                                                                     ``review_r14_shorter_*``. Bench runs
+                                                                                                     ``test=widths`` and ``test=regs`` (case
+                                                                                                     ``dmi_offset``). Case ``review_3_padded`` (a
+                                                                                                     stream without the flag that goes on with
+                                                                                                     wrong columns) passes.
+R15  The first fix of R14: frame F, cut to  high      The frame tag. F+1 drops the 2 columns left    Review case ``review_r14_ahead_after_cut``.
+     4 columns, read 4 of the previous                of the previous frame as older, reads F's      Model test of a lost column 0 of a cut
+     frame's 6. The stream for F+1 lost               columns 1 to 3 with ``DMI_ERR`` and ends at    frame's records.
+     F's column 0, the only one with the              the frame-end flag.
+     frame-start flag, so F+1's first read
+     dropped beats for good.
+R16  The first fix of R14: the stream for   high      The frame tag. F+1's last read stops at the    Review case ``review_r14_lost_tlast``. Model
+     F+1 lost the last beat of cut frame              first beat of F+1's own records, leaves it on  test of a lost flagged ``tlast`` beat.
+     F, with ``tlast`` and the frame-end              the stream and sets ``DMI_ERR``, and F+2
+     flag. F+1's last read ran on into                reads those records in step.
+     F+1's own column 0, so F+2's first
+     read found no frame-start flag and
+     dropped beats for good.
+R17  The first fix of R14: the last beat    high      The frame tag. The extra beat carries F's      Review case ``review_r14_gained_eof``: F+2
+     of cut frame F came twice. F+2 read              tag, older than F+2 reads, and is dropped      and F+3 read in step with no ``DMI_ERR``.
+     the extra beat as its column 0 with              with no error.                                 Model test of a duplicated last beat.
+     ``DMI_ERR``, and every later frame
+     read the records of the frame before
+     its previous one.
+R18  The first fix of R14: frame F had      high      The frame tag. Frames with ``PRIOR_EN`` low    Review case ``review_r14_prior_off_offered``,
+     ``PRIOR_EN`` low, and the host                   count like any other, so F+1 drops the         on the model only, as the case files hold one
+     offered it the previous frame's                  records offered to F as older.                 change of the settings. Model test of records
+     records all the same. F+1 read them                                                             offered for a frame with ``PRIOR_EN`` low.
+     in place of F's, and every later
+     frame read one frame behind.
+R19  The first fix of R14: frame A of       high      The frame tag. The frame after the 4-column    Review case ``review_r14_wrap``, on the model
+     1,025 columns wrote its column 1024              frame drops all of A's records as older,       and on a copy of the bench with larger case
+     with index 0 and the frame-start                 whatever their column index.                   arrays. Model test of a frame past 1,024
+     flag. After a 4-column frame, the                                                               columns.
+     next frame read A's column 1024 as
+     its column 0, and the frame after it
+     read the 4-column frame's records in
+     place of its own, with no
+     ``DMI_ERR``.
+R20  The first fix of R14: ``rst_n`` came   medium    Open, left to the host. The interface has the  Review case ``review_r14_reset_supply_held``,
+     while frame X's own column 0 waited              host withdraw its beats in reset, as an        a listed miss, on the model and on a copy of
+     on ``dmi_``, and the host held that              AXI4-Stream source does, and start a new       the bench whose DMA-in driver holds the beat
+     beat over the reset. Frame 0 after               stream (interface 3.4). With the tag the held  over the reset.
+     the reset read it as its column 0                beat is the next frame's, so frame 0 reads no
+     with ``DMI_ERR``.                                record, and frame 1 reads the beat with
+                                                      ``DMI_ERR``.
 ===  =====================================  ========  =============================================  =============================================

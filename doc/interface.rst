@@ -170,43 +170,116 @@ Bits      Field  Meaning
 -----------------
 
 Both DMA streams carry one column of 32 records as 16 beats, in column
-order. Beat k carries row 2k in bits 45..0 and row 2k+1 in bits 109..64,
-the column index in bits 55..46 and a frame-start flag in bit 56, which is
-high exactly when the column index is 0. ``tlast`` is high on beat 15. All
-other bits are 0 on ``dmo_tdata`` and are ignored on ``dmi_tdata``.
+order. The fields of a beat are given below. ``tlast`` is high on beat 15.
+All other bits are 0 on ``dmo_tdata`` and are ignored on ``dmi_tdata``.
+
+==========  ====================================================
+Bits        Field
+==========  ====================================================
+109 .. 64   record of row 2k + 1 on beat k
+59 .. 58    frame tag: the writing frame's count modulo 4
+57          frame-end flag: high on every beat of the frame's last column
+56          frame-start flag: high exactly when the column index is 0
+55 .. 46    column index
+45 .. 0     record of row 2k on beat k
+==========  ====================================================
+
+Frames are counted from 0, the first frame after ``rst_n``. A frame's last
+column is column N-1 of a frame of N columns, also where a framing error
+ended the frame (section 2.4). A frame of one column carries both flags.
 
 3.3 DMA in
 ----------
 
-With ``CTRL.PRIOR_EN`` low for the frame, the block reads nothing from
+For a frame with ``CTRL.PRIOR_EN`` high, the host offers on ``dmi_`` the
+records that the block wrote on ``dmo_`` for the previous frame, as they
+were written. Frame f reads the records tagged (f - 1) modulo 4, so
+records that a host supplies for frame 0 are tagged 3. With
+``CTRL.PRIOR_EN`` low for the frame, the block reads nothing from
 ``dmi_`` and every prior record of the frame is invalid. With it high, the
-block reads exactly one column read per column of the frame, in column
-order. A column read takes beats up to and including the first beat with
-``tlast``, and checks every beat it takes.
+block makes one column read per column of the frame, in column order,
+until the frame's records end (section 3.4). A column read takes beats of
+the frame's tag up to and including the first beat with ``tlast``, and
+checks every beat it takes.
 
 ==============================================  ========================================
 Seen on a beat of the read of column c          Outcome
 ==============================================  ========================================
-column index c, frame flag as above, ``tlast``  The beat's two records are taken. An
-exactly on the 16th beat                        intensity above 2,295 is taken as 2,295.
-column index or frame flag wrong                ``STATUS.DMI_ERR`` is set, and all 32
+column index c, frame-start flag as above,      The beat's two records are taken. An
+``tlast`` exactly on the 16th beat              intensity above 2,295 is taken as 2,295.
+column index or frame-start flag wrong          ``STATUS.DMI_ERR`` is set, and all 32
                                                 records of column c are invalid.
 ``tlast`` before the 16th beat                  As above; the read ends with that beat.
 no ``tlast`` on the 16th beat                   As above; the read goes on up to and
                                                 including the next beat with ``tlast``.
 ==============================================  ========================================
 
-So a stream that is one column ahead or behind sets ``DMI_ERR`` and
-gives invalid records for every column, and a stream that lost or gained
-beats is back in step after its next ``tlast``. The block reads a column's
-records after it has scored the column three before it, so the read of
-column c can wait for the point and next-record streams.
+So a stream that lost or gained beats is back in step after its next
+``tlast``. The block reads a column's records after it has scored the
+column three before it, so the read of column c can wait for the point
+and next-record streams.
 
-3.4 DMA out
+3.4 Frame tags and frame ends
+-----------------------------
+
+A framing error can end a frame early (section 2.4), so the records on
+``dmi_`` can cover fewer or more columns than the frame that reads them,
+and the host may offer a frame's records early. The frame tag and the
+frame-end flag keep the reads of each frame to its own records. With E the
+tag that a frame reads, each beat offered during a column read is handled
+as below.
+
+============================================  ==============================================
+Beat                                          Outcome
+============================================  ==============================================
+Tag E                                         Taken by the read as in section 3.3.
+Tag E - 1 or E - 2, modulo 4 (an older        Taken and discarded, with no error.
+frame's records)
+Tag E + 1, modulo 4 (the next frame's         Not taken, and left for the next frame. The
+records)                                      frame's reads end. If the read in progress has
+                                              taken beats of tag E, it sets ``DMI_ERR`` and
+                                              its column is invalid. The records of the
+                                              columns not read are invalid, with no
+                                              ``DMI_ERR`` for them.
+============================================  ==============================================
+
+A read that ends on a beat with the frame-end flag ends the frame's reads
+too, and the records of the columns after it are invalid, with no
+``DMI_ERR`` for them. So a frame after a shortened frame is not held up,
+a frame that reads fewer columns than were offered leaves the rest to be
+discarded by the next frame that reads, and a stream that is one column
+ahead or behind sets ``DMI_ERR`` for that frame and is back in step at the
+next one. Frames with ``CTRL.PRIOR_EN`` low read and discard nothing, and
+count like any other frame.
+
+The block looks at the tag of a waiting beat before it raises
+``dmi_tready`` for it, so a beat of the next frame waits on ``dmi_`` with
+``dmi_tready`` low. ``dmi_tready`` rises at the earliest two cycles after
+``dmi_tvalid`` first shows a beat.
+
+Records left over stay on ``dmi_`` through frames with ``CTRL.PRIOR_EN``
+low, and the tag repeats every four frames. The next frame that reads
+discards them if it comes one or two frames after the frame that left
+them. Three frames after, they carry tag E + 1, so that frame reads no
+record and sets no ``DMI_ERR``, and the frame after it takes them as its
+own. Four frames after, they carry tag E and the frame takes them as its
+own. A frame that takes them sets ``DMI_ERR``, because they start past
+column 0, and the next frame is back in step.
+
+While ``rst_n`` is asserted, the host withdraws any beat on ``dmi_``, as
+an AXI4-Stream source does in reset, and after the reset it starts a new
+stream. The records that the block wrote for a frame that ``rst_n`` cut
+short may end without ``tlast`` and without the frame-end flag, and the
+host must not offer them, nor go on with the beats that it offered before
+the reset. Records that the host supplies for frame 0 carry tag 3, also
+when the block wrote them before the reset (section 3.3).
+
+3.5 DMA out
 -----------
 
 The block writes the next records of every column of every frame, in
-column order, 16 beats a column, whatever ``CTRL.PRIOR_EN`` is. A column's
+column order, 16 beats a column, whatever ``CTRL.PRIOR_EN`` is. The beats
+of each frame's last column carry the frame-end flag. A column's
 records may lead or trail its points by any number of beats.
 
 4 Points
@@ -287,10 +360,12 @@ Reset                Outcome
                      the registers of section 5.2 included. ``pt_tvalid``
                      and ``dmo_tvalid`` drop at once, so a column may be cut
                      short. The block then discards event beats up to the
-                     next ``ev_sof`` and expects the DMA-in stream to start
-                     at column 0 of that frame. An access already
-                     requested on the register port is done after the
-                     reset ends, on the reset register values.
+                     next ``ev_sof``, and counts frames from 0 again
+                     (sections 3.2 and 3.4). The records of the frame
+                     that the reset cut short carry no frame-end flag.
+                     An access already requested on the register port
+                     is done after the reset ends, on the reset register
+                     values.
 ``reg_rst_n`` alone  ``reg_ack`` drops. An access in progress may or may
                      not have been done. Event, DMA and point traffic
                      goes on unchanged.

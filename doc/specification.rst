@@ -350,7 +350,20 @@ gate on.
 The RTL was frozen at commit a627a8e, after the last changes that the
 first whole pass of both levels asked for. A later RTL change needs a
 reason from a sign-off report, a review finding or a failing test, and is
-recorded in the runs. One change has been made since: commit ea8e412
+recorded in the runs. Two changes have been made since. Commit ea8e412
 arms the partition's window-set assertion only after its reset, as the
 top's gate-level runs from random starts asked, and leaves the
 synthesized netlist unchanged.
+
+The second change is the fix of design review finding R14 (Kankakee-LRP
+design review, section 2), where a frame that a framing error had cut
+short left the next frame waiting for prior records that were never
+written, and of findings R15 to R19, which the review of its first fix
+raised. Every next-record beat carries a frame tag, the writing frame's
+count since ``rst_n`` modulo 4, and the beats of a frame's last column
+carry a frame-end flag. A frame reads the previous frame's tag and drops
+older frames' beats. Its reads end at the frame-end flag, or at a waiting
+beat of the next frame's records, which is left for that frame (interface
+specification, sections 3.2 to 3.5). The change is confined to the top
+(``lrp_dmi``, ``lrp_emit`` and ``lrp_top``), and the partition is
+unchanged.

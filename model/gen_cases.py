@@ -114,28 +114,28 @@ class Stimulus:
         self.data.append(np.asarray(data, dtype=np.uint8).reshape(-1, lrp.ROWS))
         self.flags.append(np.asarray(flags, dtype=np.int64))
 
-    def add_column_records(self, words, column):
-        self.dmi.extend(lrp.dma_beats(words, column))
+    def add_column_records(self, words, column, number):
+        """Records of one column for frame `number`."""
+        self.dmi.extend(lrp.dma_beats(words, column, lrp.frame_tag(number - 1)))
+
+    def add_frame_records(self, words, number):
+        """The previous frame's records for frame `number`, as the block wrote them."""
+        self.dmi.extend(written_beats(words, lrp.frame_tag(number - 1)))
 
 
-def prior_from_beats(beats, columns):
-    prior = []
-    position = 0
-    for c in range(columns):
-        records, position, _, _ = lrp.read_prior_column(beats, position, c)
-        prior.append(records)
-    return prior
+def written_beats(words, tag):
+    """DMA-out beats of a frame's next records, as the block writes them."""
+    beats = []
+    for c in range(len(words)):
+        beats.extend(lrp.dma_beats(words[c], c, tag, last=c == len(words) - 1))
+    return beats
 
 
 def run_frame(events, settings, words, candidates):
+    """Next records of a frame that reads a stream of the records in words."""
     columns = events.shape[0]
-    if settings.prior_en:
-        beats = []
-        for c in range(columns):
-            beats.extend(lrp.dma_beats(words[c], c))
-        prior = prior_from_beats(beats, columns)
-    else:
-        prior = [[lrp.Record() for _ in range(lrp.ROWS)] for _ in range(columns)]
+    beats = written_beats(words, lrp.frame_tag(-1)) if settings.prior_en else []
+    prior = lrp.PriorReader(beats).read_frame(columns, settings.prior_en).records
     return lrp.process_frame(events, settings, prior, candidates).records
 
 
@@ -170,11 +170,15 @@ def chained_case(scene, widths, before, during, candidates):
 
         if number == 0 and settings.prior_en:
             previous = warm_up(scene, columns, settings, candidates)
-        words = carried_words(previous, columns)
+
+        # The last frame's stream stops after the columns it reads, so that
+        # the case ends with every DMA-in beat taken
         if settings.prior_en:
-            for c in range(columns):
-                stimulus.add_column_records(words[c], c)
-        previous = run_frame(events, settings, words, candidates)
+            beats = written_beats(previous, lrp.frame_tag(number - 1))
+            if number == len(widths) - 1:
+                beats = beats[:columns * lrp.DMA_BEATS]
+            stimulus.dmi.extend(beats)
+        previous = run_frame(events, settings, previous, candidates)
     return stimulus
 
 
@@ -296,9 +300,14 @@ def case_admission(candidates):
 
 
 def case_dmi_offset(candidates):
+    """Frame 0's stream starts with an extra column 0 of invalid records, so it
+    is one column behind. Frame 1 reads what frame 0 wrote."""
     stimulus = chained_case(street_scene(71, 5), [5, 5], regs_list(), [], candidates)
-    extra = lrp.dma_beats([0] * lrp.ROWS, 0)
-    stimulus.dmi = stimulus.dmi[lrp.DMA_BEATS:] + extra
+    extra = lrp.dma_beats([0] * lrp.ROWS, 0, lrp.frame_tag(-1))
+    behind = extra + stimulus.dmi[:5 * lrp.DMA_BEATS]
+    first = lrp.run_model(stimulus.data[0], stimulus.flags[0], behind, stimulus.before, [],
+                          candidates)
+    stimulus.dmi = behind + first.dmo
     return stimulus
 
 
@@ -489,24 +498,24 @@ def case_directed(candidates):
     events, words = directed_window_frame()
     stimulus.add(*frame_beats(events))
     for c in range(events.shape[0]):
-        stimulus.add_column_records(words[c], c)
+        stimulus.add_column_records(words[c], c, 0)
     settings = lrp.Settings.from_regs(lrp.apply_writes(lrp.REG_RESET, first))
     previous = run_frame(events, settings, words, candidates)
 
     events = directed_level_frame(scene)
     stimulus.add(*frame_beats(events))
     for c in range(events.shape[0]):
-        stimulus.add_column_records(carried_words(previous, 3)[c], c)
+        stimulus.add_column_records(carried_words(previous, 3)[c], c, 1)
 
     events, words = directed_clamp_frame(scene)
     stimulus.add(*frame_beats(events))
     for c in range(events.shape[0]):
-        stimulus.add_column_records(words[c], c)
+        stimulus.add_column_records(words[c], c, 2)
 
     events = directed_ambient_frame()
     stimulus.add(*frame_beats(events))
     for c in range(events.shape[0]):
-        stimulus.add_column_records([0] * lrp.ROWS, c)
+        stimulus.add_column_records([0] * lrp.ROWS, c, 3)
     return stimulus
 
 
@@ -530,6 +539,10 @@ def largest_sum(result):
                 for totals in column for total in totals if total is not None), default=0)
 
 
+def prior_count(result, number):
+    return sum(record.valid for column in result.priors[number] for record in column)
+
+
 def check_case(name, result):
     stats = result.stats
     misses = []
@@ -547,7 +560,9 @@ def check_case(name, result):
 
     if name == "dmi_offset":
         need(result.status & 2, "DMI_ERR not set")
-        need(stats["prior_valid"] == 0, "valid prior records remain")
+        need(stats["dmi_errors"] == 4, f"{stats['dmi_errors']} failed column reads, 4 wanted")
+        need(prior_count(result, 0) == 0, "valid prior records in frame 0")
+        need(prior_count(result, 1) > 0, "frame 1 not back in step")
     else:
         need(result.status & 2 == 0, "DMI_ERR set")
 
@@ -558,6 +573,11 @@ def check_case(name, result):
 
     if name == "workload":
         need(stats["window_wins"] > 0, "no window candidate wins")
+
+    if name == "widths":
+        need(stats["dmi_skipped"] == 3, f"{stats['dmi_skipped']} columns not read, 3 wanted")
+        need(stats["dmi_discarded"] == 2 * lrp.DMA_BEATS,
+             f"{stats['dmi_discarded']} DMA-in beats discarded, {2 * lrp.DMA_BEATS} wanted")
 
     if name == "regs_mid":
         need(result.settings[0] != result.settings[1], "settings do not change")

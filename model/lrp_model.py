@@ -24,6 +24,11 @@ SUM_LIMIT     = 1 << 25
 CODE_MAX      = 0x3FFF
 REC_MASK      = (1 << 46) - 1
 DMA_BEATS     = ROWS // 2
+DMA_COL_LSB   = 46
+DMA_SOF       = 56
+DMA_EOF       = 57
+DMA_TAG_LSB   = 58
+TAGS          = 4
 
 FLAG_LAST     = 1
 FLAG_SOF      = 2
@@ -213,9 +218,16 @@ def point_word(column, row, choice=None, code=0, intensity=0, range_bin=0):
     return word
 
 
-def dma_beats(words, column):
+def frame_tag(number):
+    """Tag of the records that frame `number` after rst_n writes. The frame
+    reads the records tagged frame_tag(number - 1)."""
+    return number % TAGS
+
+
+def dma_beats(words, column, tag, last=False):
     index = column & 1023
-    header = (index << 46) | ((1 if index == 0 else 0) << 56)
+    header = ((index << DMA_COL_LSB) | (int(index == 0) << DMA_SOF) | (int(last) << DMA_EOF) |
+              ((tag % TAGS) << DMA_TAG_LSB))
     beats = []
     for beat in range(DMA_BEATS):
         data = words[2 * beat] | header | (words[2 * beat + 1] << 64)
@@ -300,35 +312,62 @@ def parse_events(data, flags):
 # DMA-in column reads
 # ============================================================================
 
-def read_prior_column(beats, position, column):
+@dataclass
+class ColumnRead:
+    records: list
+    position: int
+    error: int = 0
+    clamped: int = 0
+    frame_end: int = 0
+    discarded: int = 0
+    newer: int = 0
+    taken: int = 0
+
+
+def invalid_column():
+    return [Record() for _ in range(ROWS)]
+
+
+def read_prior_column(beats, position, column, tag):
+    """One column read of the records tagged `tag`, from beat `position` on."""
     index = column & 1023
     flag = 1 if index == 0 else 0
     words = [0] * ROWS
     error = 0
     clamped = 0
     count = 0
+    discarded = 0
 
     while True:
         if position >= len(beats):
             raise ValueError(f"DMA-in stream ends inside the read of column {column}")
         data, tlast = beats[position]
-        position += 1
 
-        if ((data >> 46) & 1023) != index or ((data >> 56) & 1) != flag:
+        # Age 0 is the frame's own tag, 1 and 2 an older frame's, 3 the next frame's
+        age = (tag - ((data >> DMA_TAG_LSB) & (TAGS - 1))) % TAGS
+        if age == TAGS - 1:
+            return ColumnRead(invalid_column(), position, int(count > 0), 0, 0, discarded, 1, count)
+        position += 1
+        if age:
+            discarded += 1
+            continue
+
+        if ((data >> DMA_COL_LSB) & 1023) != index or ((data >> DMA_SOF) & 1) != flag:
             error = 1
         if count < DMA_BEATS:
             words[2 * count] = data & REC_MASK
             words[2 * count + 1] = (data >> 64) & REC_MASK
+        count += 1
         if tlast:
-            if count != DMA_BEATS - 1:
+            if count != DMA_BEATS:
                 error = 1
             break
-        if count == DMA_BEATS - 1:
+        if count == DMA_BEATS:
             error = 1
-        count += 1
 
+    frame_end = (data >> DMA_EOF) & 1
     if error:
-        return [Record() for _ in range(ROWS)], position, error, 0
+        return ColumnRead(invalid_column(), position, error, 0, frame_end, discarded, 0, count)
 
     records = []
     for word in words:
@@ -337,7 +376,51 @@ def read_prior_column(beats, position, column):
             record.intensity = INT_MAX
             clamped += record.valid
         records.append(record)
-    return records, position, error, clamped
+    return ColumnRead(records, position, error, clamped, frame_end, discarded, 0, count)
+
+
+@dataclass
+class PriorFrame:
+    records: list
+    error: int = 0
+    errors: int = 0
+    clamped: int = 0
+    skipped: int = 0
+    discarded: int = 0
+
+
+class PriorReader:
+    """DMA-in reads of successive frames, frame 0 being the first after rst_n."""
+
+    def __init__(self, beats, frame=0):
+        self.beats = beats
+        self.position = 0
+        self.frame = frame
+
+    def read_frame(self, columns, prior_en=1):
+        tag = frame_tag(self.frame - 1)
+        self.frame += 1
+        frame = PriorFrame(records=[])
+        if not prior_en:
+            frame.records = [invalid_column() for _ in range(columns)]
+            return frame
+
+        ended = False
+        for c in range(columns):
+            if ended:
+                frame.records.append(invalid_column())
+                frame.skipped += 1
+                continue
+            read = read_prior_column(self.beats, self.position, c, tag)
+            self.position = read.position
+            ended = read.frame_end or read.newer
+            frame.records.append(read.records)
+            frame.error |= read.error
+            frame.errors += read.error
+            frame.clamped += read.clamped
+            frame.discarded += read.discarded
+            frame.skipped += read.taken == 0
+        return frame
 
 
 # ============================================================================
@@ -537,11 +620,12 @@ def run_model(data, flags, dmi, regs_before, regs_during, candidates=None, keep=
     parsed = parse_events(data, flags)
     result = Result()
     stats = dict(frames=0, columns=0, discarded=parsed.discarded, unfinished=parsed.unfinished,
-                 prior_valid=0, clamped=0, dmi_errors=0, window_valid=0, window_only=0,
-                 window_wins=0, valid_points=0, confirmed=0, moving=0)
+                 prior_valid=0, clamped=0, dmi_errors=0, dmi_skipped=0, dmi_discarded=0,
+                 window_valid=0, window_only=0, window_wins=0, valid_points=0, confirmed=0,
+                 moving=0)
 
     regs = apply_writes(REG_RESET, regs_before)
-    position = 0
+    reader = PriorReader(dmi)
     frame_err = parsed.frame_err
     dmi_err = 0
 
@@ -551,22 +635,20 @@ def run_model(data, flags, dmi, regs_before, regs_during, candidates=None, keep=
         settings = Settings.from_regs(regs)
         columns = events.shape[0]
 
-        prior = []
-        for c in range(columns):
-            if settings.prior_en:
-                records, position, error, clamped = read_prior_column(dmi, position, c)
-                dmi_err |= error
-                stats["dmi_errors"] += error
-                stats["clamped"] += clamped
-            else:
-                records = [Record() for _ in range(ROWS)]
-            stats["prior_valid"] += sum(record.valid for record in records)
-            prior.append(records)
+        read = reader.read_frame(columns, settings.prior_en)
+        prior = read.records
+        dmi_err |= read.error
+        stats["dmi_errors"] += read.errors
+        stats["clamped"] += read.clamped
+        stats["dmi_skipped"] += read.skipped
+        stats["dmi_discarded"] += read.discarded
+        stats["prior_valid"] += sum(record.valid for records in prior for record in records)
 
         frame = process_frame(events, settings, prior, candidates)
         result.points.extend(frame.points)
         for c in range(columns):
-            result.dmo.extend(dma_beats(frame.records[c], c))
+            result.dmo.extend(dma_beats(frame.records[c], c, frame_tag(number),
+                                        last=c == columns - 1))
 
         stats["frames"] += 1
         stats["columns"] += columns
@@ -592,7 +674,7 @@ def run_model(data, flags, dmi, regs_before, regs_during, candidates=None, keep=
             result.priors.append(prior)
 
     result.status = frame_err | (dmi_err << 1)
-    result.dmi_used = position
+    result.dmi_used = reader.position
     result.stats = stats
     return result
 
@@ -700,6 +782,7 @@ def format_stats(name, beats, result):
             f"window-only {stats['window_only']:4d}  window wins {stats['window_wins']:3d}  "
             f"confirmed {stats['confirmed']:4d}  moving {stats['moving']:4d}  "
             f"clamped {stats['clamped']:3d}  dmi errors {stats['dmi_errors']:2d}  "
+            f"skipped {stats['dmi_skipped']:2d}  discarded {stats['dmi_discarded']:3d}  "
             f"status {result.status}")
 
 

@@ -49,7 +49,7 @@ def case_saturate(candidates):
 
     stimulus.add(*gen.frame_beats(events))
     for c in range(columns):
-        stimulus.add_column_records(words[c], c)
+        stimulus.add_column_records(words[c], c, 0)
     return stimulus
 
 
@@ -138,32 +138,59 @@ def shortened_frames(candidates):
     stimulus.add(data[:cut + 1], flags[:cut + 1])
     previous = gen.warm_up(scene, 8, settings, candidates)
     for c in range(4):
-        stimulus.add_column_records(previous[c], c)
+        stimulus.add_column_records(previous[c], c, 0)
 
     short = events[:4].copy()
     short[3, lrp.HEADER_BEATS + 512:] = 0
     written = gen.run_frame(short, settings, previous, candidates)
 
     stimulus.add(*gen.frame_beats(scene.render(1, 8)))
-    for c in range(4):
-        stimulus.add_column_records(written[c], c)
-    return stimulus, written
+    return stimulus, written, scene, settings
 
 
 def case_starve(candidates):
-    """The next frame's stream holds only the four columns that were written."""
-    stimulus, _ = shortened_frames(candidates)
-    full = list(stimulus.dmi)
-    for c in range(4, 8):
-        full.extend(lrp.dma_beats([0] * lrp.ROWS, c))
-    return stimulus, full
+    """Frame 1 reads the four columns that frame 0 wrote, the last of them with
+    the frame-end flag, and frame 2 reads the eight that frame 1 wrote."""
+    stimulus, written, scene, settings = shortened_frames(candidates)
+    stimulus.add_frame_records(written, 1)
+    following = gen.run_frame(scene.render(1, 8), settings, written, candidates)
+
+    stimulus.add(*gen.frame_beats(scene.render(2, 8)))
+    stimulus.add_frame_records(following, 2)
+    return stimulus, written, following
+
+
+def check_starve(result, written, following):
+    misses = []
+    if len(result.frames) != 3:
+        return [f"review_3_starve: {len(result.frames)} frames, 3 wanted"]
+    if result.status != 1:
+        misses.append(f"review_3_starve: STATUS {result.status}, FRAME_ERR alone wanted")
+
+    def words(prior):
+        return [[record.pack() for record in column] for column in prior]
+
+    read = words(result.priors[1])
+    if result.frames[0].records != written or read[:4] != written:
+        misses.append("review_3_starve: frame 1 did not read frame 0's four columns")
+    if any(word for column in read[4:] for word in column):
+        misses.append("review_3_starve: frame 1 has valid prior records past the cut")
+    if result.stats["dmi_skipped"] != 4:
+        misses.append(f"review_3_starve: {result.stats['dmi_skipped']} columns not read, 4 wanted")
+    if not any(word for column in following for word in column):
+        misses.append("review_3_starve: frame 1 wrote no valid record")
+    if result.frames[1].records != following or words(result.priors[2]) != following:
+        misses.append("review_3_starve: frame 2 did not read frame 1's records in step")
+    return misses
 
 
 def case_padded(candidates):
-    """After the four columns the stream goes on with columns 0 to 3 again."""
-    stimulus, written = shortened_frames(candidates)
-    for c in range(4):
-        stimulus.add_column_records(written[c], c)
+    """Frame 1's stream has no frame-end flags and goes on after the four
+    columns with columns 0 to 3 again."""
+    stimulus, written, _, _ = shortened_frames(candidates)
+    for _ in range(2):
+        for c in range(4):
+            stimulus.add_column_records(written[c], c, 1)
     return stimulus
 
 
@@ -229,22 +256,10 @@ def run(stimulus, dmi, candidates):
                          keep=True)
 
 
-def write(folder, stimulus, result, short_dmi=None):
+def write(folder, stimulus, result):
     gen.HEADER = HEADER
     gen.write_case(folder, stimulus, result)
-    if short_dmi is None:
-        return lrp.compare_case(folder, lrp.run_model(*lrp.load_case(folder)))
-
-    # The expected outputs are those of a stream that goes on with invalid
-    # records. The bench and the model see only the short stream, on which
-    # the block waits and the model stops.
-    gen.write_lines(os.path.join(folder, "dmi.hex"),
-                    [f"{(tlast << 128) | value:033x}" for value, tlast in short_dmi])
-    path = os.path.join(folder, "counts.hex")
-    counts = [int(line, 16) for line in lrp.read_hex(path)]
-    counts[1] = len(short_dmi)
-    gen.write_lines(path, [f"{count:08x}" for count in counts])
-    return []
+    return lrp.compare_case(folder, lrp.run_model(*lrp.load_case(folder)))
 
 
 def main(argv=None):
@@ -271,11 +286,10 @@ def main(argv=None):
     if result.status != 1:
         misses.append(f"review_2_held: STATUS {result.status}, FRAME_ERR alone wanted")
 
-    stimulus, full = case_starve(candidates)
-    short = stimulus.dmi
-    result = run(stimulus, full, candidates)
-    stimulus.dmi = full
-    misses += write(os.path.join(args.out, "review_3_starve"), stimulus, result, short_dmi=short)
+    stimulus, written, following = case_starve(candidates)
+    result = run(stimulus, stimulus.dmi, candidates)
+    misses += write(os.path.join(args.out, "review_3_starve"), stimulus, result)
+    misses += check_starve(result, written, following)
 
     stimulus = case_padded(candidates)
     result = run(stimulus, stimulus.dmi, candidates)

@@ -9,6 +9,11 @@ module lrp_emit
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 frame_start,
+  input  logic [1:0]           frame_tag,
+
+  // Frame's last column, once the scorer has started it
+  input  logic                 last_known,
+  input  logic [COL_W-1:0]     last_col,
 
   // Pixel results in row and column order
   input  logic                 res_valid,
@@ -35,8 +40,14 @@ module lrp_emit
   output logic                 dmo_tlast
 );
 
+  // Frame-end flag and frame tag of a DMA beat. They stay out of the package
+  // because the partition is built from the package too, and needs no new
+  // netlist.
+  localparam int DMA_EOF     = DMA_SOF + 1;
+  localparam int DMA_TAG_LSB = DMA_SOF + 2;
+
   localparam int PT_W   = PT_VALID + 1;
-  localparam int BEAT_W = 2 * REC_W + COL_W + 1;
+  localparam int BEAT_W = 2 * REC_W + COL_W + 2;
 
   logic [4:0]          row;
   logic [COL_W-1:0]    column;
@@ -141,10 +152,12 @@ module lrp_emit
   logic                dmo_push;
   logic                dmo_load;
   logic [3:0]          dmo_beats;
+  logic                last_column;
 
-  assign dmo_push = res_valid && row[0];
-  assign beat     = {record, column == '0, column, half};
-  assign dmo_load = dmo_count != 2'd0 && (!dmo_tvalid || dmo_tready);
+  assign last_column = last_known && column == last_col;
+  assign dmo_push    = res_valid && row[0];
+  assign beat        = {record, last_column, column == '0, column, half};
+  assign dmo_load    = dmo_count != 2'd0 && (!dmo_tvalid || dmo_tready);
 
   // dmo_tready arrives late in the cycle, so the control flops take both
   // outcomes made ahead and let it pick only at the end
@@ -202,12 +215,14 @@ module lrp_emit
       dmo_tdata[DMA_REC0_LSB +: REC_W]      <= dmo_mem[dmo_rd][0 +: REC_W];
       dmo_tdata[DMA_COL_LSB +: COL_W]       <= dmo_mem[dmo_rd][REC_W +: COL_W];
       dmo_tdata[DMA_SOF]                    <= dmo_mem[dmo_rd][REC_W + COL_W];
-      dmo_tdata[DMA_REC1_LSB +: REC_W]      <= dmo_mem[dmo_rd][REC_W + COL_W + 1 +: REC_W];
+      dmo_tdata[DMA_EOF]                    <= dmo_mem[dmo_rd][REC_W + COL_W + 1];
+      dmo_tdata[DMA_TAG_LSB +: 2]           <= frame_tag;
+      dmo_tdata[DMA_REC1_LSB +: REC_W]      <= dmo_mem[dmo_rd][REC_W + COL_W + 2 +: REC_W];
     end
   end
 
-  assign dmo_tdata[DMA_REC1_LSB-1:DMA_SOF+1]   = '0;
-  assign dmo_tdata[DMA_W-1:DMA_REC1_LSB+REC_W] = '0;
+  assign dmo_tdata[DMA_REC1_LSB-1:DMA_TAG_LSB+2] = '0;
+  assign dmo_tdata[DMA_W-1:DMA_REC1_LSB+REC_W]   = '0;
 
   // ==========================================================================
   // Credit for the scorer
@@ -223,5 +238,28 @@ module lrp_emit
 
   assign room = points_held <= 3'd1 && records_held <= 4'd5;
   assign idle = points_held == '0 && records_held == '0;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Armed once this block has been in reset, as its registers power up in
+  // any state. Only the assertions read the flag.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  // The last column is known before its first beat is formed
+  assert property (@(posedge clk) disable iff (!rst_n || !check_armed)
+                   last_known && !$past(last_known) |-> column != last_col || row < 5'd2);
+
+  // The tag is loaded with each beat, so it may change only once the
+  // previous frame is written out
+  assert property (@(posedge clk) disable iff (!rst_n || !check_armed)
+                   !$stable(frame_tag) |-> $past(idle) && $past(!res_valid));
 
 endmodule

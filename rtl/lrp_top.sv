@@ -234,6 +234,18 @@ module lrp_top
     gate_event_start <= event_start;
   end
 
+  // Frames are counted from rst_n, modulo 4, for the tags of the DMA
+  // streams. The count steps at each frame start, so the first frame is 0.
+  logic [1:0] frame_count;
+
+  always_ff @(posedge clk) begin
+    if (!gate_rst_n) begin
+      frame_count <= 2'd3;
+    end else if (gate_frame_start) begin
+      frame_count <= frame_count + 2'd1;
+    end
+  end
+
   lrp_gate u_gate (
     .clk           (clk),
     .rst_n         (gate_rst_n),
@@ -345,24 +357,37 @@ module lrp_top
   logic [3*PARTS-1:0]              win_row;
   logic [PARTS*WINDOWS*WIN_W-1:0]  win_data;
 
+  // The DMA-in block learns of a frame start a cycle after the schedule,
+  // and of the frame's tag a cycle later, still cycles before the frame's
+  // first read
+  logic       dmi_frame_start;
+  logic [1:0] dmi_frame_tag;
+
+  always_ff @(posedge clk) begin
+    dmi_frame_start <= gate_frame_start;
+    dmi_frame_tag   <= frame_count;
+  end
+
   lrp_dmi u_dmi (
-    .clk        (clk),
-    .rst_n      (dmi_rst_n),
-    .dmi_tvalid (dmi_tvalid),
-    .dmi_tready (dmi_tready),
-    .dmi_tdata  (dmi_tdata),
-    .dmi_tlast  (dmi_tlast),
-    .read_go    (read_go),
-    .read_col   (read_col),
-    .read_slot  (read_slot),
-    .prior_en   (cfg_prior_en),
-    .read_done  (read_done),
-    .dmi_err    (dmi_err),
-    .ring_we    (dmi_we),
-    .ring_slot  (dmi_slot),
-    .ring_addr  (dmi_addr),
-    .ring_wdata (dmi_wdata),
-    .slot_ok    (slot_ok)
+    .clk         (clk),
+    .rst_n       (dmi_rst_n),
+    .dmi_tvalid  (dmi_tvalid),
+    .dmi_tready  (dmi_tready),
+    .dmi_tdata   (dmi_tdata),
+    .dmi_tlast   (dmi_tlast),
+    .frame_start (dmi_frame_start),
+    .frame_tag   (dmi_frame_tag),
+    .read_go     (read_go),
+    .read_col    (read_col),
+    .read_slot   (read_slot),
+    .prior_en    (cfg_prior_en),
+    .read_done   (read_done),
+    .dmi_err     (dmi_err),
+    .ring_we     (dmi_we),
+    .ring_slot   (dmi_slot),
+    .ring_addr   (dmi_addr),
+    .ring_wdata  (dmi_wdata),
+    .slot_ok     (slot_ok)
   );
 
   lrp_predict u_predict (
@@ -451,17 +476,42 @@ module lrp_top
   );
 
   // The output block clears its column count two cycles after the frame
-  // starts, long before the frame's first result
-  logic emit_frame_start;
+  // starts, and takes the frame's tag a cycle later, long before the
+  // frame's first result
+  logic       emit_frame_start;
+  logic [1:0] emit_frame_tag;
 
   always_ff @(posedge clk) begin
     emit_frame_start <= gate_frame_start;
+    emit_frame_tag   <= frame_count;
+  end
+
+  // The column that is scored with no right neighbour is the frame's last.
+  // It is known many cycles before its first result.
+  logic             emit_last_known;
+  logic [COL_W-1:0] emit_last_col;
+
+  always_ff @(posedge clk) begin
+    if (!emit_rst_n || emit_frame_start) begin
+      emit_last_known <= 1'b0;
+    end else if (score_go && !score_right) begin
+      emit_last_known <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (score_go) begin
+      emit_last_col <= score_col;
+    end
   end
 
   lrp_emit u_emit (
     .clk             (clk),
     .rst_n           (emit_rst_n),
     .frame_start     (emit_frame_start),
+    .frame_tag       (emit_frame_tag),
+    .last_known      (emit_last_known),
+    .last_col        (emit_last_col),
     .res_valid       (res_valid),
     .res_point_valid (res_point_valid),
     .res_index       (res_index),

@@ -118,10 +118,9 @@ names  = [
   "dmo_tdata[119]", "dmo_tdata[118]", "dmo_tdata[117]", "dmo_tdata[116]",
   "dmo_tdata[115]", "dmo_tdata[114]", "dmo_tdata[113]", "dmo_tdata[112]",
   "dmo_tdata[111]", "dmo_tdata[110]", "dmo_tdata[63]", "dmo_tdata[62]",
-  "dmo_tdata[61]", "dmo_tdata[60]", "dmo_tdata[59]", "dmo_tdata[58]",
-  "dmo_tdata[57]", "pt_tdata[63]", "pt_tdata[62]", "pt_tdata[61]",
-  "pt_tdata[60]", "pt_tdata[59]", "pt_tdata[58]", "pt_tdata[57]",
-  "pt_tdata[56]", "pt_tdata[55]"
+  "dmo_tdata[61]", "dmo_tdata[60]", "pt_tdata[63]", "pt_tdata[62]",
+  "pt_tdata[61]", "pt_tdata[60]", "pt_tdata[59]", "pt_tdata[58]",
+  "pt_tdata[57]", "pt_tdata[56]", "pt_tdata[55]"
 ]
 reason = "the interface specification fixes the spare bits of every DMA-out beat and of every point at 0"
 
@@ -133,9 +132,8 @@ names  = [
   "dmi_tdata[119]", "dmi_tdata[118]", "dmi_tdata[117]", "dmi_tdata[116]",
   "dmi_tdata[115]", "dmi_tdata[114]", "dmi_tdata[113]", "dmi_tdata[112]",
   "dmi_tdata[111]", "dmi_tdata[110]", "dmi_tdata[63]", "dmi_tdata[62]",
-  "dmi_tdata[61]", "dmi_tdata[60]", "dmi_tdata[59]", "dmi_tdata[58]",
-  "dmi_tdata[57]", "reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]",
-  "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]",
-  "reg_wdata[24]"
+  "dmi_tdata[61]", "dmi_tdata[60]", "reg_wdata[31]", "reg_wdata[30]",
+  "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]",
+  "reg_wdata[25]", "reg_wdata[24]"
 ]
 reason = "the interface specification has the spare bits of DMA-in beats ignored, and no register has a field above bit 23"
