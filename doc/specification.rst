@@ -251,7 +251,9 @@ The window sets, ``cfg_`` values and column flags travel down the pipeline
 with an event's first beat, so the last bins of one event and the first of
 the next each use their own. The next window set becomes the active set at
 an event's first beat. Candidates are handed over once the last bin has
-left the pipeline, rows 0 to 7 in order on ``cand_``.
+left the pipeline, rows 0 to 7 in order on ``cand_``. ``cand_valid`` rises
+when an event's candidates are loaded, stays high until row 7 is taken and
+is low at all other times, in reset too.
 
 5.4 Ports
 ---------
