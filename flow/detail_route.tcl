@@ -13,10 +13,12 @@ set out $::env(FLOW_OUT)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_TRUNK_LAYERS)
 
+keep_trunk_access
 set route_options [list \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
   -droute_time_limit    $::env(ROUTE_TIME_LIMIT)]
+source $::env(TRUNK_ROUTING_HOOK)
 
 detailed_route -output_drc $out/route_drc.rpt {*}$route_options
 

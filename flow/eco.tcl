@@ -13,10 +13,12 @@ set out $::env(FLOW_OUT)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_TRUNK_LAYERS)
 
+keep_trunk_access
 set route_options [list \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
   -droute_time_limit    $::env(ROUTE_TIME_LIMIT)]
+source $::env(TRUNK_ROUTING_HOOK)
 
 # Worst slack of a scene over its path groups, late or early, in ps, over
 # the design or to one pin
@@ -162,6 +164,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+draw_trunk_keepouts
 
 if {[catch {check_placement -verbose} message]} {
   fail "placement is not legal after the ECO: $message"

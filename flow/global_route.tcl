@@ -11,6 +11,13 @@ load_stage {ss ff}
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_TRUNK_LAYERS)
+
+# Clock trunk access
+keep_trunk_access
+place_trunk_cells_clear
+draw_trunk_keepouts
+source $::env(TRUNK_ROUTING_HOOK)
+
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

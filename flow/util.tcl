@@ -326,3 +326,212 @@ proc clock_pin_arrival {pin scene} {
   }
   return ""
 }
+
+# ----------------------------------------------------------------------------
+# Clock trunk nets
+# ----------------------------------------------------------------------------
+
+# A trunk net carries the clock from a root to tree buffers only
+proc trunk_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads 0
+    set tree 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set tree 0
+        break
+      }
+    }
+    if {$loads > 0 && $tree} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Cells on trunk nets get two free sites on each side, in every stage that
+# places cells from the routes on
+proc keep_trunk_access {} {
+  set names {}
+  foreach inst [trunk_cells] {
+    lappend names [$inst getName]
+  }
+  set_placement_padding -instances [get_cells $names] -left 2 -right 2
+  puts "trunk cells padded: [llength $names]"
+}
+
+# Cells with a pin on a trunk net
+proc trunk_cells {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach name [trunk_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      dict set cells [$iterm getInst] 1
+    }
+  }
+  return [dict keys $cells]
+}
+
+# Around each cell on a trunk net no via of M2 to the lowest trunk layer
+# may stand, and no metal from 30 nm off the cell, up to 81 nm out (the
+# padding less one site). The via stacks onto the cell's pins and the pads
+# that the via rules need then stay inside its outline. Above and below the
+# cell only the vias are kept out, since metal there would block the rows
+# around it. Power and ground nets are not kept out.
+proc draw_trunk_keepouts {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  foreach obstruction [$block getObstructions] {
+    if {[$obstruction isExceptPGNetsObstruction]} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  set dbu [$tech getDbUnitsPerMicron]
+  set out [expr {round(0.081 * $dbu)}]
+  set gap [expr {round(0.030 * $dbu)}]
+  set reach [expr {round(0.011 * $dbu)}]
+  set top [string range [lindex [split $::env(CLOCK_TRUNK_LAYERS) -] 0] 1 end]
+  set count 0
+  foreach inst [trunk_cells] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set boxes [dict create]
+    for {set level 2} {$level < $top} {incr level} {
+      dict lappend boxes V$level \
+        [list [expr {$x0 - $out}] $y0 [expr {$x0 + $reach}] $y1] \
+        [list [expr {$x1 - $reach}] $y0 [expr {$x1 + $out}] $y1] \
+        [list [expr {$x0 - $out}] [expr {$y1 - $reach}] [expr {$x1 + $out}] [expr {$y1 + $out}]] \
+        [list [expr {$x0 - $out}] [expr {$y0 - $out}] [expr {$x1 + $out}] [expr {$y0 + $reach}]]
+      dict lappend boxes M$level \
+        [list [expr {$x0 - $out}] $y0 [expr {$x0 - $gap}] $y1] \
+        [list [expr {$x1 + $gap}] $y0 [expr {$x1 + $out}] $y1]
+    }
+    dict for {layer rects} $boxes {
+      foreach rect $rects {
+        set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$rect]
+        $obstruction setExceptPGNetsObstruction
+        incr count
+      }
+    }
+  }
+  puts "trunk access keep-outs: $count"
+}
+
+# Power straps on M3 up to the lowest trunk layer leave no track for the
+# via onto a pin below them. Cells on trunk nets that come within 0.1 um of
+# such a strap, or of another such cell in its row or the rows next to it,
+# move to the nearest place clear of both, in their row or the rows around
+# it, and the rest is legalized around them.
+proc place_trunk_cells_clear {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set lowest [string range [lindex [split $::env(CLOCK_TRUNK_LAYERS) -] 0] 1 end]
+  set margin [expr {round(0.1 * $dbu)}]
+
+  # Straps
+  set zones {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          continue
+        }
+        set level [[$sbox getTechLayer] getRoutingLevel]
+        if {$level < 3 || $level > $lowest || min([$sbox getDX], [$sbox getDY]) < $margin} {
+          continue
+        }
+        lappend zones [list [expr {[$sbox xMin] - $margin}] [expr {[$sbox yMin] - $margin}] \
+          [expr {[$sbox xMax] + $margin}] [expr {[$sbox yMax] + $margin}]]
+      }
+    }
+  }
+
+  # Row segments by their lower edge
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  set taken {}
+  set moved 0
+  foreach inst [trunk_cells] {
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set x [$box xMin]
+    set y [$box yMin]
+    set best {}
+    for {set step 0} {$step <= 60 && $best eq {}} {incr step} {
+      foreach dy {0 1 -1 2 -2} {
+        set row_y [expr {$y + $dy * $height}]
+        if {![dict exists $rows $row_y]} {
+          continue
+        }
+        foreach dx [list $step [expr {-$step}]] {
+          set left [expr {$x + $dx * $site}]
+          set orient {}
+          foreach segment [dict get $rows $row_y] {
+            lassign $segment row_x0 row_x1 row_orient
+            if {$left >= $row_x0 && $left + $width <= $row_x1} {
+              set orient $row_orient
+            }
+          }
+          set rect [list [expr {$left - 2 * $site}] $row_y [expr {$left + $width + 2 * $site}] [expr {$row_y + $height}]]
+          if {$orient eq {} || [overlaps_any $rect $zones] || [overlaps_any $rect $taken]} {
+            continue
+          }
+          set best [list $left $row_y $orient]
+          break
+        }
+        if {$best ne {}} {
+          break
+        }
+      }
+    }
+    if {$best eq {}} {
+      puts "trunk cell [$inst getName] finds no place clear of the straps"
+      continue
+    }
+    lassign $best left row_y orient
+    if {$left != $x || $row_y != $y} {
+      $inst setOrient $orient
+      $inst setLocation $left $row_y
+      incr moved
+    }
+    lappend taken [list [expr {$left - 2 * $site}] [expr {$row_y - $height}] [expr {$left + $width + 2 * $site}] [expr {$row_y + 2 * $height}]]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst [trunk_cells] {
+    $inst setPlacementStatus PLACED
+  }
+  puts "trunk cells moved clear of the straps: $moved"
+}
+
+proc overlaps_any {rect boxes} {
+  lassign $rect x0 y0 x1 y1
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -74,12 +74,14 @@ check-clocks: check-spef-lrp_part check-spef-lrp_top
 CHECK_TRUNK_LAYER.lrp_part := M5
 CHECK_TRUNK_LAYER.lrp_top  := M6
 
+# Every shape of a clock trunk net below the trunk layers, by net, layer and
+# length, with the pin access marked: a hand-off file
 .PHONY: check-clock-layers
 check-clock-layers:
 	@mkdir -p $(CHECK_OUT)
 	@$(PYTHON) scripts/clock_layers.py \
 	  $(foreach level,$(CHECK_LEVELS),--level $(level) $(BUILD)/$(level)/final/final.def $(CHECK_TRUNK_LAYER.$(level))) \
-	  --table $(CHECK_OUT)/clock_layers.rpt
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(PART_VIEWS)/lrp_part.lef --report $(CHECK_OUT)/clock_layers.rpt
 
 .PHONY: check-slvt
 check-slvt:
@@ -89,8 +91,8 @@ check-slvt:
 CHECK_TOP_DEF ?= $(BUILD)/lrp_top/final/final.def
 
 .PHONY: check-geometry
-check-geometry: $(BUILD)/lrp_part/place/placed.def
-	@$(PYTHON) scripts/partition_geometry.py --placed-def $(BUILD)/lrp_part/place/placed.def \
+check-geometry:
+	@$(PYTHON) scripts/partition_geometry.py --placed-def $(BUILD)/lrp_part/scan_stitch/scan_stitch.def \
 	  --part-def $(BUILD)/lrp_part/final/final.def \
 	  --top-def $(CHECK_TOP_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(lrp_part.MACRO_LEFS) $(lrp_top.MACRO_LEFS)
 
