@@ -18,3 +18,7 @@ export ROUTED_REPAIR_HOOK := $(abspath tools/hooks/routed_repair.tcl)
 
 # Hook of the layout tool's own setup and hold repair in the ECO stage
 export ECO_REPAIR_HOOK := $(abspath tools/hooks/eco_repair.tcl)
+
+# Hook of the layout tool's own routing rules for the clock trunk nets,
+# sourced by the routing stages
+export TRUNK_ROUTING_HOOK := $(abspath tools/hooks/trunk_routing.tcl)
