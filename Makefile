@@ -44,20 +44,24 @@ early-top: $(BUILD)/lrp_top/synth/netlist.v
 # ============================================================================
 
 # Rebuilds both levels from the RTL to GDS at the flow's fixed thread count,
-# signs off the partition and then the top, and runs the project's own checks
+# signs off the partition and then the top, each run recorded in
+# runs/signoff.csv, and runs the project's own checks. A failing level does
+# not stop the rest, and the target fails at the end if any step failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) flow THREADS=4
-	$(SIGNOFF) run signoff/lrp_part.toml -j $(THREADS) --out $(BUILD)/signoff/lrp_part
-	$(SIGNOFF) run signoff/lrp_top.toml -j $(THREADS) --out $(BUILD)/signoff/lrp_top
-	$(MAKE) bench-4state checks
+	@status=0; \
+	$(SIGNOFF) run signoff/lrp_part.toml -j $(THREADS) --record --out $(BUILD)/signoff/lrp_part || status=1; \
+	$(SIGNOFF) run signoff/lrp_top.toml -j $(THREADS) --record --out $(BUILD)/signoff/lrp_top || status=1; \
+	$(MAKE) bench-4state checks || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-CI_STEPS    := model-test bench-4state signoff-bench-top signoff-bench-part \
-               ci-flow ci-equiv early-part early-top check-floorplan
+CI_STEPS    := model-test bench-4state bench-review bench-review-r14 signoff-bench-top \
+               signoff-bench-part ci-flow ci-equiv early-part early-top check-floorplan
 
 .PHONY: ci
 ci:
