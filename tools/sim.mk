@@ -32,7 +32,7 @@ RTL_FILES   := rtl/lrp_pkg.sv \
 MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
 TB_FILES    := tb/lrp_tb_protocol.sv tb/lrp_tb.sv
 
-BENCH_DIR     := $(BUILD)/tb
+BENCH_DIR     ?= $(BUILD)/tb
 BENCH_BIN     := $(BENCH_DIR)/verilator/lrp_tb
 BENCH_THREADS := $(shell t=$(THREADS); echo $$(( t < 4 ? t : 4 )))
 BENCH_RUNS    := $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -40,6 +40,9 @@ BENCH_RUNS    := $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" "
 # Verilator stops a run at its first $error unless the error limit is raised,
 # and the bench then prints no verdict. Its own $finish lines follow the verdict.
 BENCH_LIMIT   := +verilator+error+limit+100000
+
+# The candidate hand-over check binds to every lrp_part, and the RTL has four
+BENCH_CHECKS  := +partitions=4
 
 # ----------------------------------------------------------------------------
 # Verilator
@@ -62,7 +65,7 @@ bench: $(BENCH_BIN)
 	for run in $(BENCH_RUNS); do \
 	  name=$${run//+/}; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BIN) $${run//,/ } $(BENCH_PLUSARGS) $(BENCH_LIMIT) +period_ns=0.941 \
+	  $(BENCH_BIN) $${run//,/ } $(BENCH_CHECKS) $(BENCH_PLUSARGS) $(BENCH_LIMIT) +period_ns=0.941 \
 	    > $(BENCH_DIR)/$$name.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  verdict=$$(grep -vE '^(- |FIGURE )' $(BENCH_DIR)/$$name.log | tail -1); \
@@ -81,18 +84,26 @@ bench: $(BENCH_BIN)
 # ----------------------------------------------------------------------------
 
 # Cases from the second review of the plan, outside the signed-off bench.
-# review_3_starve is a listed miss: the block waits for the DMA-in reads of
-# columns that a shortened frame never wrote. It must fail until that is
-# settled, and a pass stops the target so that the list is mended.
+# REVIEW_MISSES lists the cases that are expected to fail, one a line with
+# its reason. A listed case that passes fails the target, so that its row
+# is removed, and a row that names no review case fails it too.
 REVIEW_CASES  := review_1_saturate review_2_config review_2_held review_3_padded \
                  review_3_starve review_4_cut
-REVIEW_MISSES := review_3_starve
+REVIEW_MISSES := tb/review_misses
 
 .PHONY: bench-review
 bench-review: $(BENCH_BIN)
-	@bad=0; \
+	@[ -r $(REVIEW_MISSES) ] || { echo "bench-review: $(REVIEW_MISSES) cannot be read"; exit 1; }; \
+	misses=" $$(awk 'NF { print $$1 }' $(REVIEW_MISSES) | tr '\n' ' ') "; \
+	bad=$$(awk 'NF == 1' $(REVIEW_MISSES) | wc -l); \
+	[ $$bad -eq 0 ] || echo "$(REVIEW_MISSES): $$bad rows give no reason"; \
+	for name in $$misses; do \
+	  if ! echo " $(REVIEW_CASES) " | grep -q " $$name "; then \
+	    echo "$(REVIEW_MISSES): $$name is not a review case"; bad=$$((bad + 1)); \
+	  fi; \
+	done; \
 	for name in $(REVIEW_CASES); do \
-	  $(BENCH_BIN) +test=case +case=$$name $(BENCH_LIMIT) +period_ns=0.941 \
+	  $(BENCH_BIN) +test=case +case=$$name $(BENCH_CHECKS) $(BENCH_PLUSARGS) $(BENCH_LIMIT) +period_ns=0.941 \
 	    > $(BENCH_DIR)/$$name.log 2>&1; \
 	  verdict=$$(grep -vE '^(- |FIGURE )' $(BENCH_DIR)/$$name.log | tail -1); \
 	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $(BENCH_DIR)/$$name.log; then \
@@ -100,14 +111,119 @@ bench-review: $(BENCH_BIN)
 	  else \
 	    result=FAIL; \
 	  fi; \
-	  if echo " $(REVIEW_MISSES) " | grep -q " $$name "; then \
-	    if [ $$result = FAIL ]; then note="listed miss"; else note="listed miss passes: mend the list"; bad=$$((bad + 1)); fi; \
+	  if echo "$$misses" | grep -q " $$name "; then \
+	    if [ $$result = FAIL ]; then \
+	      note="listed miss"; \
+	    else \
+	      note="listed miss passes: remove its row from $(REVIEW_MISSES)"; bad=$$((bad + 1)); \
+	    fi; \
 	  else \
-	    note=""; [ $$result = PASS ] || bad=$$((bad + 1)); \
+	    note=""; [ $$result = PASS ] || { note="$${verdict:-no verdict}"; bad=$$((bad + 1)); }; \
 	  fi; \
 	  printf '%-24s %s  %s\n' "$$name" $$result "$$note"; \
 	done; \
 	echo "bench-review: $$bad unexpected"; \
+	[ $$bad -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Frame-tag review cases
+# ----------------------------------------------------------------------------
+
+# The model writes these cases on every run. Every case folder is run on the
+# bench, and a pair NAME_a and NAME_b runs as one reset test through a folder
+# of links. REVIEW_R14_MODEL_ONLY names the cases that the standard bench
+# cannot run, with the reason, and every other case in the model's report
+# must have a folder. REVIEW_R14_MISSES works as REVIEW_MISSES does.
+REVIEW_R14_OUT        ?= $(REVIEW_R14_DIR)
+REVIEW_R14_MISSES     := tb/review_r14_misses
+REVIEW_R14_MODEL_ONLY := tb/review_r14_model_only
+
+.PHONY: bench-review-r14
+bench-review-r14: review-r14-cases $(BENCH_BIN)
+	@cases=$(REVIEW_R14_OUT)/cases; logs=$(REVIEW_R14_OUT)/logs; report=$(REVIEW_R14_DIR)/model.log; \
+	for list in $(REVIEW_R14_MISSES) $(REVIEW_R14_MODEL_ONLY) $$report; do \
+	  [ -r $$list ] || { echo "bench-review-r14: $$list cannot be read"; exit 1; }; \
+	done; \
+	[ -d $$cases ] || { echo "bench-review-r14: $$cases is missing"; exit 1; }; \
+	rm -rf $$logs $(REVIEW_R14_OUT)/reset; \
+	mkdir -p $$logs; \
+	bad=0; \
+	for list in $(REVIEW_R14_MISSES) $(REVIEW_R14_MODEL_ONLY); do \
+	  rows=$$(awk 'NF == 1' $$list | wc -l); \
+	  [ $$rows -eq 0 ] || { echo "$$list: $$rows rows give no reason"; bad=$$((bad + rows)); }; \
+	done; \
+	misses=" $$(awk 'NF { print $$1 }' $(REVIEW_R14_MISSES) | tr '\n' ' ') "; \
+	model_only=" $$(awk 'NF { print $$1 }' $(REVIEW_R14_MODEL_ONLY) | tr '\n' ' ') "; \
+	reported=$$(awk '$$1 ~ /^review_r14_/ && ($$2 == "PASS" || $$2 == "FAIL") { print $$1 }' $$report); \
+	\
+	runs=""; \
+	for folder in $$cases/*/; do \
+	  name=$$(basename $$folder); \
+	  case $$name in \
+	    *_a) if [ -d $$cases/$${name%_a}_b ]; then runs="$$runs $${name%_a}"; \
+	         else echo "$$cases: $$name has no $${name%_a}_b"; bad=$$((bad + 1)); fi ;; \
+	    *_b) [ -d $$cases/$${name%_b}_a ] || { echo "$$cases: $$name has no $${name%_b}_a"; bad=$$((bad + 1)); } ;; \
+	    *)   runs="$$runs $$name" ;; \
+	  esac; \
+	done; \
+	[ -n "$$runs" ] || { echo "bench-review-r14: no case folders in $$cases"; exit 1; }; \
+	\
+	for name in $$misses; do \
+	  echo " $$runs " | grep -q " $$name " || { echo "$(REVIEW_R14_MISSES): $$name is not a bench case"; bad=$$((bad + 1)); }; \
+	done; \
+	for name in $$model_only; do \
+	  if echo " $$runs " | grep -q " $$name "; then \
+	    echo "$(REVIEW_R14_MODEL_ONLY): $$name has a case folder, so it belongs on the bench"; bad=$$((bad + 1)); \
+	  fi; \
+	done; \
+	for name in $$reported; do \
+	  if ! echo " $$runs " | grep -q " $$name " && ! echo "$$model_only" | grep -q " $$name "; then \
+	    echo "$$name: in the model report, with no case folder and no row in $(REVIEW_R14_MODEL_ONLY)"; bad=$$((bad + 1)); \
+	  fi; \
+	done; \
+	\
+	for name in $$runs; do \
+	  log=$$logs/$$name.log; \
+	  if [ -d $$cases/$${name}_a ]; then \
+	    folder=$(REVIEW_R14_OUT)/reset/$$name; \
+	    mkdir -p $$folder; \
+	    ln -s $(abspath $(REVIEW_R14_OUT))/cases/$${name}_a $$folder/reset_a; \
+	    ln -s $(abspath $(REVIEW_R14_OUT))/cases/$${name}_b $$folder/reset_b; \
+	    run="+test=reset_clk +cases=$$folder"; kind="reset pair"; \
+	  else \
+	    run="+test=case +cases=$$cases +case=$$name"; kind=""; \
+	  fi; \
+	  $(BENCH_BIN) $$run $(BENCH_CHECKS) $(BENCH_PLUSARGS) $(BENCH_LIMIT) +period_ns=0.941 > $$log 2>&1; \
+	  verdict=$$(grep -vE '^(- |FIGURE )' $$log | tail -1); \
+	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+	    result=PASS; \
+	  else \
+	    result=FAIL; \
+	  fi; \
+	  if echo "$$misses" | grep -q " $$name "; then \
+	    if [ $$result = FAIL ]; then \
+	      note="listed miss"; \
+	    else \
+	      note="listed miss passes: remove its row from $(REVIEW_R14_MISSES)"; bad=$$((bad + 1)); \
+	    fi; \
+	  else \
+	    note=""; [ $$result = PASS ] || { note="$${verdict:-no verdict}"; bad=$$((bad + 1)); }; \
+	  fi; \
+	  printf '%-32s %s  %s\n' "$$name" $$result "$$kind$${kind:+$${note:+, }}$$note" | sed 's/ *$$//'; \
+	done; \
+	\
+	echo "Not run on the bench, for the reasons in $(REVIEW_R14_MODEL_ONLY). The model run above covers those it generated."; \
+	while read -r name reason; do \
+	  [ -n "$$name" ] || continue; \
+	  model=$$(awk -v name=$$name '$$1 == name { print $$2 }' $$report); \
+	  case "$$model" in \
+	    PASS) model="model PASS" ;; \
+	    FAIL) model="model FAIL, listed miss" ;; \
+	    *)    model="not generated" ;; \
+	  esac; \
+	  printf '%-32s %s\n    %s\n' "$$name" "$$model" "$$reason"; \
+	done < $(REVIEW_R14_MODEL_ONLY); \
+	echo "bench-review-r14: $$(echo $$runs | wc -w) bench runs, $$(echo $$model_only | wc -w) not run on the bench, $$bad unexpected"; \
 	[ $$bad -eq 0 ]
 
 # ----------------------------------------------------------------------------
