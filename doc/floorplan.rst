@@ -150,10 +150,26 @@ deep, whatever its settings. In RVT buffers it reached 335 to 339 ps from
 the clock pin in flat timing, over the 300 ps budget, and SLVT buffers
 bring it to 241 to 243 ps for some 340 cells.
 
-The tree has 106 trunk nets, the nets that drive no register. All of them
-have some wire off M5 and M6, 86.6 um in all and at most 11.9 um on one net.
-These are the pin stubs of the tree's own buffers and of the clock gates'
-outputs, which reach the trunk through M2 to M4.
+The tree has 106 trunk nets, the nets from the clock pin or a clock gate
+to tree buffers only. Below M5 a trunk net may only reach a tree cell's pin
+through a via stack inside that cell's outline (specification, section 1).
+The routing stages hold the trunk to that as follows, and the clock-layer
+report checks it on the routed layout.
+
+==================================  ==============================================
+Step                                Effect
+==================================  ==============================================
+Two free sites each side            Room for the via stacks of a tree cell's pins
+Clear of the power straps           A tree cell within 0.1 um of an M5 strap, or
+                                    of another tree cell in its row or the next,
+                                    moves to the nearest clear place and is held
+                                    there while the rest is legalized
+Keep-outs around each tree cell     No via of M2 to M4 from 11 nm inside its edges
+                                    to 81 nm outside, and no M2 to M4 metal from
+                                    30 nm outside, with power nets exempt
+Trunk layers and routing order      The trunk nets keep to M5 and M6 away from
+                                    their pins and are routed first
+==================================  ==============================================
 
 1.6 Scan
 --------
@@ -286,6 +302,10 @@ West   ``reg_*``, ``rst_n``                              20% to 80%
 East   ``scan_in[136:112]``, ``scan_out[136:112]``       30% to 70%
 =====  ================================================  ===========================
 
+Pins lie on M5 on the south and north edges and on M4 on the west and
+east edges, except the clock pins, which lie on the trunk layers: ``clk``
+on M7 and ``reg_clk`` on M6 (section 2.5).
+
 2.4 Power grid
 --------------
 
@@ -361,8 +381,12 @@ FF         210.2      216.8      229.1      18.9    91.6 to 100.3
 With the partition's own mean insertion of 198.4 ps at SS, the partitions'
 registers reach a mean of 357 to 369 ps, within 28 ps of the top's
 registers and 12 ps of each other, inside the 100 ps across the levels.
-The trunk has 87 nets, all with some wire off M6 and M7, 64.7 um in all and
-at most 3.5 um on one net.
+The trunk has 88 nets, held to M6 and M7 by the same steps as in the
+partition (section 1.5), with keep-outs of M2 to M5. ``clk`` and
+``reg_clk`` are the roots of their trees, so after the grid is built their
+pins move onto the lowest trunk layer across their edge, ``clk`` onto M7
+and ``reg_clk`` onto M6, at the nearest track 0.3 um clear of that layer's
+straps.
 
 2.6 Scan
 --------

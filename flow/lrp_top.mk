@@ -77,6 +77,9 @@ lrp_top.PIN_WIDTH      := 0.024
 lrp_top.PIN_DEPTH      := 0.192
 lrp_top.PIN_TRACK_STEP := 2
 
+# Clock ports on the trunk layers that cross their edges
+lrp_top.CLOCK_PIN_LAYERS := clk M7 reg_clk M6
+
 # Each partition's event lanes and scan ports lie right under it
 lrp_top.PIN_PLAN := \
   {south 0.50 0.50 clk} \

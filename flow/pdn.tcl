@@ -38,4 +38,93 @@ foreach net {VDD VSS} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Clock ports on the trunk layers
+# ----------------------------------------------------------------------------
+
+# A clock port is a root of its tree, so its pin moves onto the lowest trunk
+# layer that runs across its edge (CLOCK_PIN_LAYERS), at the track nearest
+# to its place that stays 0.3 um clear of that layer's straps for 20 um into
+# the die. The partition's clock pin already lies on its trunk layer.
+set tech [ord::get_db_tech]
+set dbu  [$block getDbUnitsPerMicron]
+set die  [$block getDieArea]
+set clear [expr {round(0.3 * $dbu)}]
+set reach [expr {round(20.0 * $dbu)}]
+set clock_pins [expr {[info exists ::env(CLOCK_PIN_LAYERS)] ? $::env(CLOCK_PIN_LAYERS) : {}}]
+foreach {port layer_name} $clock_pins {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    fail "clock pin: no port $port"
+  }
+  set layer [$tech findLayer $layer_name]
+  set box [$bterm getBBox]
+  set upright [expr {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]}]
+  set grid [$block findTrackGrid $layer]
+  if {$upright} {
+    set tracks [$grid getGridX]
+    set aim [expr {([$box xMin] + [$box xMax]) / 2}]
+    set south [expr {[$box yMin] == [$die yMin]}]
+  } else {
+    set tracks [$grid getGridY]
+    set aim [expr {([$box yMin] + [$box yMax]) / 2}]
+    set west [expr {[$box xMin] == [$die xMin]}]
+  }
+
+  # Straps of the layer near the edge
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} {
+          continue
+        }
+        if {$upright} {
+          set near [expr {$south ? [$sbox yMin] < [$die yMin] + $reach : [$sbox yMax] > [$die yMax] - $reach}]
+          set span [list [$sbox xMin] [$sbox xMax]]
+        } else {
+          set near [expr {$west ? [$sbox xMin] < [$die xMin] + $reach : [$sbox xMax] > [$die xMax] - $reach}]
+          set span [list [$sbox yMin] [$sbox yMax]]
+        }
+        if {$near} {
+          lappend straps $span
+        }
+      }
+    }
+  }
+
+  set best {}
+  foreach track $tracks {
+    set free 1
+    foreach span $straps {
+      if {$track > [lindex $span 0] - $clear && $track < [lindex $span 1] + $clear} {
+        set free 0
+        break
+      }
+    }
+    if {$free && ($best eq {} || abs($track - $aim) < abs($best - $aim))} {
+      set best $track
+    }
+  }
+  if {$best eq {}} {
+    fail "clock pin: no free $layer_name track for $port"
+  }
+  set width [$layer getWidth]
+  set depth [expr {round($::env(PIN_DEPTH) * $dbu)}]
+  if {$upright} {
+    set size [list [expr {double($width) / $dbu}] [expr {double($depth) / $dbu}]]
+    set y [expr {$south ? [$die yMin] + $depth / 2 : [$die yMax] - $depth / 2}]
+    set location [list [expr {double($best) / $dbu}] [expr {double($y) / $dbu}]]
+  } else {
+    set size [list [expr {double($depth) / $dbu}] [expr {double($width) / $dbu}]]
+    set x [expr {$west ? [$die xMin] + $depth / 2 : [$die xMax] - $depth / 2}]
+    set location [list [expr {double($x) / $dbu}] [expr {double($best) / $dbu}]]
+  }
+  place_pin -pin_name $port -layer $layer_name -pin_size $size -location $location
+  puts [format "clock pin %s on %s at %.3f um along its edge" $port $layer_name [expr {double($best) / $dbu}]]
+}
+
 save_stage

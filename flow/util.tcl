@@ -478,8 +478,8 @@ proc place_trunk_cells_clear {} {
     set x [$box xMin]
     set y [$box yMin]
     set best {}
-    for {set step 0} {$step <= 60 && $best eq {}} {incr step} {
-      foreach dy {0 1 -1 2 -2} {
+    for {set step 0} {$step <= 200 && $best eq {}} {incr step} {
+      foreach dy {0 1 -1 2 -2 3 -3} {
         set row_y [expr {$y + $dy * $height}]
         if {![dict exists $rows $row_y]} {
           continue
