@@ -293,7 +293,10 @@ def run(args, staging):
     disk = Disk()
     build = os.path.normpath(args.build)
 
-    modified = git("status", "--porcelain", "--untracked-files=no").splitlines()
+    # The sign-off runs of make signoff append their figures to the table of
+    # runs, which is committed after them, so that file alone may differ
+    modified = [line for line in git("status", "--porcelain", "--untracked-files=no").splitlines()
+                if line[3:] != "runs/signoff.csv"]
     if modified:
         shown = ", ".join(line[3:] for line in modified[:5])
         problem(f"checkout is not clean, {len(modified)} tracked files modified ({shown}"
