@@ -78,8 +78,8 @@ Ports                                           Clock        Input max    Output
 ``dmi_*``, ``dmo_*``                            ``clk``      425          425
 ``pt_*``                                        ``clk``      375          375
 ``reg_*`` but the clock and reset               ``reg_clk``  5,000        5,000
-``scan_en``, ``scan_in``, ``scan_out`` 0-115    ``clk``      100          100
-``scan_in``, ``scan_out`` 116                   ``reg_clk``  5,000        5,000
+``scan_en``, ``scan_in``, ``scan_out`` 0-135    ``clk``      100          100
+``scan_in``, ``scan_out`` 136                   ``reg_clk``  5,000        5,000
 ``rst_n``, ``reg_rst_n``                        own clock    0, bounded
 ==============================================  ===========  ===========  ===========
 
