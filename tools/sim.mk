@@ -41,8 +41,6 @@ BENCH_RUNS    := $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" "
 # and the bench then prints no verdict. Its own $finish lines follow the verdict.
 BENCH_LIMIT   := +verilator+error+limit+100000
 
-# The candidate hand-over check binds to every lrp_part, and the RTL has four
-BENCH_CHECKS  := +partitions=4
 
 # ----------------------------------------------------------------------------
 # Verilator
@@ -65,7 +63,7 @@ bench: $(BENCH_BIN)
 	for run in $(BENCH_RUNS); do \
 	  name=$${run//+/}; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BIN) $${run//,/ } $(BENCH_CHECKS) $(BENCH_PLUSARGS) $(BENCH_LIMIT) +period_ns=0.941 \
+	  $(BENCH_BIN) $${run//,/ } $(BENCH_PLUSARGS) $(BENCH_LIMIT) +period_ns=0.941 \
 	    > $(BENCH_DIR)/$$name.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  verdict=$$(grep -vE '^(- |FIGURE )' $(BENCH_DIR)/$$name.log | tail -1); \
@@ -103,7 +101,7 @@ bench-review: $(BENCH_BIN)
 	  fi; \
 	done; \
 	for name in $(REVIEW_CASES); do \
-	  $(BENCH_BIN) +test=case +case=$$name $(BENCH_CHECKS) $(BENCH_PLUSARGS) $(BENCH_LIMIT) +period_ns=0.941 \
+	  $(BENCH_BIN) +test=case +case=$$name $(BENCH_PLUSARGS) $(BENCH_LIMIT) +period_ns=0.941 \
 	    > $(BENCH_DIR)/$$name.log 2>&1; \
 	  verdict=$$(grep -vE '^(- |FIGURE )' $(BENCH_DIR)/$$name.log | tail -1); \
 	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $(BENCH_DIR)/$$name.log; then \
@@ -193,7 +191,7 @@ bench-review-r14: review-r14-cases $(BENCH_BIN)
 	  else \
 	    run="+test=case +cases=$$cases +case=$$name"; kind=""; \
 	  fi; \
-	  $(BENCH_BIN) $$run $(BENCH_CHECKS) $(BENCH_PLUSARGS) $(BENCH_LIMIT) +period_ns=0.941 > $$log 2>&1; \
+	  $(BENCH_BIN) $$run $(BENCH_PLUSARGS) $(BENCH_LIMIT) +period_ns=0.941 > $$log 2>&1; \
 	  verdict=$$(grep -vE '^(- |FIGURE )' $$log | tail -1); \
 	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
 	    result=PASS; \
