@@ -283,7 +283,7 @@ def case_reset_b(candidates):
 
 
 def case_widths(candidates):
-    return chained_case(crossing_scene(51, 8), [5, 6, 7, 8, 6, 6], regs_list(), [], candidates)
+    return chained_case(crossing_scene(51, 8), [5, 6, 7, 8, 6, 6, 7], regs_list(), [], candidates)
 
 
 def case_regs_mid(candidates):
@@ -489,6 +489,23 @@ def directed_ambient_frame():
     return events
 
 
+def directed_failed_read_frame():
+    """D3: a third peak that wins in its window, and a failed column read."""
+    columns = 5
+    events = np.zeros((columns, lrp.EVENT_BEATS, lrp.ROWS), dtype=np.uint8)
+    random = np.random.default_rng(94)
+    words = [[record_word(402, 2295, confirmed=1)] * lrp.ROWS for _ in range(columns)]
+
+    for c in range(columns):
+        counts = np.zeros((lrp.ROWS, lrp.BINS), dtype=np.int64)
+        counts[:, 100] = 180
+        counts[:, 700] = 175
+        counts[:, 402] = 170
+        amb = random.integers(0, 0x1000, size=lrp.ROWS)
+        set_column(events[c], counts, amb, np.full(lrp.ROWS, 0x1000))
+    return events, words
+
+
 def case_directed(candidates):
     scene = crossing_scene(91, 5)
     first = regs_list(echo_min=16, amb_tol=0, peak_min=8)
@@ -516,6 +533,15 @@ def case_directed(candidates):
     stimulus.add(*frame_beats(events))
     for c in range(events.shape[0]):
         stimulus.add_column_records([0] * lrp.ROWS, c, 3)
+
+    # The last column's records carry the next column's index, so its read
+    # fails and none of its pixels has a window
+    events, words = directed_failed_read_frame()
+    stimulus.add(*frame_beats(events))
+    last = events.shape[0] - 1
+    for c in range(last):
+        stimulus.add_column_records(words[c], c, 4)
+    stimulus.dmi.extend(lrp.dma_beats(words[last], last + 1, lrp.frame_tag(3)))
     return stimulus
 
 
@@ -543,6 +569,14 @@ def prior_count(result, number):
     return sum(record.valid for column in result.priors[number] for record in column)
 
 
+def failed_read_choices(result):
+    """Chosen ranges of the last directed frame, first columns and failed column."""
+    frame = result.frames[-1]
+    chosen = [{int(frame.cands[c, r, frame.best[c][r], 1]) for r in range(lrp.ROWS)
+               if frame.best[c][r] is not None} for c in range(frame.columns)]
+    return set().union(*chosen[:-1]), chosen[-1]
+
+
 def check_case(name, result):
     stats = result.stats
     misses = []
@@ -563,6 +597,9 @@ def check_case(name, result):
         need(stats["dmi_errors"] == 4, f"{stats['dmi_errors']} failed column reads, 4 wanted")
         need(prior_count(result, 0) == 0, "valid prior records in frame 0")
         need(prior_count(result, 1) > 0, "frame 1 not back in step")
+    elif name == "directed":
+        need(result.status & 2, "D3: DMI_ERR not set")
+        need(stats["dmi_errors"] == 1, f"D3: {stats['dmi_errors']} failed column reads, 1 wanted")
     else:
         need(result.status & 2 == 0, "DMI_ERR set")
 
@@ -575,7 +612,7 @@ def check_case(name, result):
         need(stats["window_wins"] > 0, "no window candidate wins")
 
     if name == "widths":
-        need(stats["dmi_skipped"] == 3, f"{stats['dmi_skipped']} columns not read, 3 wanted")
+        need(stats["dmi_skipped"] == 4, f"{stats['dmi_skipped']} columns not read, 4 wanted")
         need(stats["dmi_discarded"] == 2 * lrp.DMA_BEATS,
              f"{stats['dmi_discarded']} DMA-in beats discarded, {2 * lrp.DMA_BEATS} wanted")
 
@@ -588,6 +625,9 @@ def check_case(name, result):
         need(stats["clamped"] > 0, "R11: no clamped intensity")
         need(peaks_near_top(result) > 0, "R13: no window peak in bins 1016 to 1023 chosen")
         need(largest_sum(result) == 37 * 1147 ** 2, "R11: worst-case sum not reached")
+        read, failed = failed_read_choices(result)
+        need(read == {402}, "D3: window candidate does not win in the columns read")
+        need(failed == {100}, "D3: failed column does not choose bin 100")
     return misses
 
 
