@@ -93,9 +93,9 @@ Case   Outcome
 The first fix of R14 flagged each frame's last column and had a frame's
 first read drop beats up to a frame-start flag. A review of that fix
 raised R15 to R20, each with a case of its own among the frame-tag review
-cases (``model/review_r14_cases.py``). The cases run on the reference
-model, and through the top-level testbench as ``make bench-review`` runs
-its cases, outside the signed-off bench. The frame tag that replaced the
+cases (``model/review_r14_cases.py``). ``make bench-review-r14``, a CI
+step outside the signed-off bench, runs them on the reference model and
+runs those that the top-level testbench can drive through it. The frame tag that replaced the
 drop fixes R15 to R19, and R20 stays a listed miss. Case
 ``review_r14_reset_discard_tail``, in which the host goes on with its
 stream over ``rst_n``, passed with the first fix and is a listed miss with

@@ -1,24 +1,41 @@
 ..
    ===========================================================================
    integration.rst
-   Notes for integrating lrp_top into the SoC
+   Datasheet of lrp_top for the chip that places it
    ===========================================================================
 
 =================================
 Kankakee-LRP integration notes
 =================================
 
-Kankakee-LRP is delivered as one hard macro, ``lrp_top``, which holds four
-instances of the hardened partition ``lrp_part``. These notes give what
-the SoC must provide around it. Ports, transfers and registers are
-specified in the interface specification, and the processing in the
-specification.
+Kankakee-LRP is delivered as one hard macro, ``lrp_top``, of 564.41 x
+203.31 um on ASAP7. It holds four instances of the hardened partition
+``lrp_part`` and eight ``fakeram_32x46`` ring memories, and runs ``clk`` at
+1.0625 GHz (941 ps) at SS, 0.63 V, 100 C. Both levels were laid out
+again in run 014 from the flow inputs of commit b3ab828, which no later
+commit has changed. These layouts carry the frame tag and the frame-end
+flag of the DMA streams, and the top's clock pins on its trunk layers.
+Figures taken from the views, the scan chains and the flow's final
+reports are those of the run 014 layouts as ``make flow`` writes them.
+Every figure below names the run that measured it. Ports, transfers and
+registers are given in the Kankakee-LRP interface specification, which
+these notes point to by section and do not repeat.
 
-1 Views
-=======
+The partition passed all 28 checks of a whole run of the sign-off command
+on its run 014 layout.
+
+The top passed a whole run of the sign-off command in run 014 as well,
+with 29 checks passed.
+
+1 Views and hand-off
+====================
+
+1.1 Views
+---------
 
 ``make flow`` builds every view below from a clean checkout, in the
-``final`` and ``views`` stages of each level.
+``final`` and ``views`` stages of each level. Paths are below
+``build/<level>/``.
 
 ===========  ===========================================  ==========================================
 View         lrp_part                                     lrp_top
@@ -26,70 +43,508 @@ View         lrp_part                                     lrp_top
 Layout       ``final/final.gds``                          ``final/final.gds``
 Abstract     ``views/lrp_part.lef``                       ``views/lrp_top.lef``
 Timing       ``views/lrp_part_{ss,tt,ff}.lib``            ``views/lrp_top_{ss,tt,ff}.lib``
-Netlist      ``views/lrp_part.v``                         ``views/lrp_top.v``
+Netlist      ``final/netlist.v``, ``views/lrp_part.v``    ``final/netlist.v``, ``views/lrp_top.v``
 Parasitics   ``views/lrp_part.spef``                      ``views/lrp_top.spef``
 Constraints  ``views/lrp_part_{func,shift}.sdc``          ``views/lrp_top_{func,shift}.sdc``
 ===========  ===========================================  ==========================================
 
-Paths are below ``build/<level>/``. Each Liberty view is written in a
-session with its corner alone, from constraints without the clock port's
-driving cell, so a view's clock-to-output times are its own corner's.
-The SPEF comes from the one set of extraction rules that the kit gives,
-and serves every corner. Each mode's SDC is the mode's source file in
-``constraints/`` as the timer reads it on the routed netlist, written in
-a session of its own.
+The two netlists of a level are identical. Each Liberty view is
+written in a session with its corner alone, from constraints without the
+clock port's driving cell, so a view's clock-to-output times and clock
+tree paths are its own corner's. The SPEF comes from the one set of
+extraction rules that the kit gives, and serves every corner. Each mode's
+SDC is the mode's source in ``constraints/`` as the timer reads it on the
+routed netlist. The GDS holds the memories as empty cells (section 11).
 
-2 Clocks and resets
-===================
+1.2 Hand-off set
+----------------
 
-``clk`` must be 1.0625 GHz or slower in functional mode and ``reg_clk``
-100 MHz or slower, with no phase relation between them. Both run at
-10 MHz to 100 MHz in scan shift. ``clk`` enters at the middle of the south
-edge and ``reg_clk`` on the west edge.
+``make handoff`` gathers the set below into ``build/handoff/``. It
+depends on the flow's GDS and views and on the clock-layer check, so make
+first rebuilds whatever is out of date, at the flow's four threads. It
+does not run the sign-off command, and it needs the report of a whole
+sign-off run of each level (``make signoff``) made on the same checkout.
 
-``rst_n`` and ``reg_rst_n`` may be asserted and released at any time,
-independently, and are synchronized inside. Each must be held low for at
-least four cycles of its own clock, with that clock running, for the
-reset to take effect. The SoC's DMA should restart its prior-record
-stream at column 0 of the next frame after ``rst_n``.
+==============================  ========  ==================  =========================================
+File                            Level     Stage               Content
+==============================  ========  ==================  =========================================
+``<level>.gds``                 each      stream              layout, cells merged, memories empty
+``<level>.lef``                 each      views               abstract
+``<level>_{ss,tt,ff}.lib``      each      views               timing view of each corner
+``<level>.v``                   each      final               final netlist
+``<level>.spef``                each      views               parasitics
+``<level>_{func,shift}.sdc``    each      views               SDC of each mode
+``<level>_signoff.json``        each      signoff             report of the whole sign-off run
+``timing_setup.tcl``            all       source              margins, derates, drivers and loads
+``clock_layers.rpt``            all       check-clock-layers  clock-trunk shapes below the trunk layers
+``MANIFEST.csv``                all                           one row for each file above
+==============================  ========  ==================  =========================================
 
-3 Port timing
-=============
+The manifest's columns are ``file``, ``level``, ``stage``, ``bytes``,
+``sha256``, ``commit``, ``source`` and ``note``. The note gives each
+sign-off report's verdict and each level's clock-layer verdict. The
+target fails, and leaves no set, when any item is missing or was not
+built from the checked-out commit. It holds every item to the commit as
+follows:
 
-The budgets below are the time outside the macro, counted from the mean
-clock arrival at the macro's registers. Every input lands in a flop and
-every output comes from a flop.
+* The checkout must have no modified tracked file.
+* Every stamp of both levels (``build/<level>/*/inputs.sha``) must list
+  the commit's content for each source file, the present content for each
+  built file, and the flow settings of this checkout, and each stage's
+  output must be newer than its stamp.
+* A sign-off report records no commit, but it records the hash of every
+  file that it read. Each of them must equal the commit's file, or the
+  built file that the set holds, and the report must have read the
+  level's netlist, DEF and GDS and, at the top, the partition's views.
+* A level whose clock-layer check fails must stand in the sign-off's
+  pending list (section 11).
 
-====================  ===========  ============
-Ports                 Clock        Outside (ps)
-====================  ===========  ============
-``ev_*``              ``clk``      612
-``dmi_*``, ``dmo_*``  ``clk``      425
-``pt_*``              ``clk``      375
-``reg_*``             ``reg_clk``  5,000
-====================  ===========  ============
+2 Outline and placement
+=======================
 
-The event-bus pins lie under each partition in lane order, so the
-histogrammer outputs for rows 8p to 8p+7 should be routed to the pins
-under ``u_part<p>``.
+2.1 Outline
+-----------
 
-4 Scan
-======
+The outline of the top, from its abstract in the run 014 views, is given
+below.
 
-``scan_en`` high shifts every chain and forces every clock gate on. The
-137 chains hold at most 300 flops each, on one clock each. ``scan_in`` and
-``scan_out`` bits 0 to 111 are the partitions' chains, 28 for each
-partition, and their pins lie under that partition on the south edge.
-Bits 112 to 135 are the top's ``clk`` chains and bit 136 its ``reg_clk``
-chain, on the east edge. ``scan_en`` must be low in functional mode.
+==============================  ============================  ====================================
+Quantity                        Value                         Source
+==============================  ============================  ====================================
+Die                             564.408 x 203.31 um           abstract, origin 0 0
+Die area                        114,750 um2                   abstract of run 014 (goal 115,000)
+Core                            562.25 x 201.15 um            Kankakee-LRP floorplans, section 2.1
+Core margin                     1.08 um                       Kankakee-LRP floorplans, section 2.1
+Partition die, four in a row    127.06 x 164.70 um            abstract of ``lrp_part``, run 014
+Standard-cell area of the top   4,793 um2, 250 of it taps     final report and DEF, run 014
+Routed utilization of the top   78.7%, partitions as macros   final report of run 014
+==============================  ============================  ====================================
 
-5 Power
+2.2 Pins
+--------
+
+Signal pins are 0.024 um wide and 0.192 um deep at the die edge, on M5
+along the south and north edges and on M4 along the west and east
+edges. The two clock pins are the roots of the top's trees and lie on its
+trunk layers, 0.032 um wide, ``clk`` on M7 and ``reg_clk`` on M6
+(Kankakee-LRP floorplans, section 2.5). The sides and spans below are
+from the abstract in the run 014 views, in um from the die's lower left
+corner.
+
+=====  =====  ======================================================  ========================
+Side   Layer  Ports                                                   Span
+=====  =====  ======================================================  ========================
+South  M7     ``clk``                                                 x = 282.19
+South  M5     ``ev_data[64p+63:64p]``, under ``u_part<p>``            x = 17.8 to 501.4
+South  M5     ``ev_valid``, ``ev_ready``, ``ev_last``, ``ev_sof``,    x = 254.1 to 310.3
+              ``ev_eof``, ``scan_en``, between the lanes
+South  M5     ``scan_in``, ``scan_out[111:0]``, under each partition  section 8
+North  M5     ``dmi_*``                                               x = 142.1 to 253.2
+North  M5     ``dmo_*``                                               x = 254.0 to 365.1
+North  M5     ``pt_*``                                                x = 366.0 to 422.3
+West   M4     ``reg_*`` other than ``reg_clk``, and ``rst_n``         y = 42.1 to 161.2
+West   M6     ``reg_clk``, between ``reg_addr`` and ``reg_rdata``     y = 56.53
+East   M4     ``scan_in``, ``scan_out[136:112]``                      y = 62.2 to 141.1
+=====  =====  ======================================================  ========================
+
+Lane r of ``ev_data`` carries row r, and rows 8p to 8p+7 belong to
+partition p. The histogrammer outputs for those rows should be routed to
+the pins under ``u_part<p>``.
+
+2.3 Blockages
+-------------
+
+The abstract blocks the whole die on M1 to M9, so the chip places and
+routes nothing over the macro.
+
+=====================  ==================  ==================================================
+Layers                 Extent              Reason
+=====================  ==================  ==================================================
+M1 to M7               whole die           the top's own routing, with the partitions on M2
+                                           to M6
+M8, M9                 whole die           the top's mesh, with the supply pins on M9
+Vt implants            whole die           the cells' threshold implants, LVT, RVT and SLVT
+=====================  ==================  ==================================================
+
+The abstract carries no halo. The chip keeps its cells clear of the pins'
+access on M4 to M7 and meets the kit's implant spacing at the die edge.
+
+3 Clocks
+========
+
+3.1 Clock pins
+--------------
+
+The two clocks have no phase relation. Their pins and periods are given
+below, with the pin capacitance of the run 014 views.
+
+===========  ==========  ===========  ===========  =====================  =========================
+Pin          Place       ``func``     ``shift``    Capacitance SS/TT/FF   Clocks
+===========  ==========  ===========  ===========  =====================  =========================
+``clk``      south, M7   941 ps       10,000 ps    2.54 / 2.70 / 2.96 fF  all processing, registers
+``reg_clk``  west, M6    10,000 ps    10,000 ps    6.41 / 6.57 / 6.83 fF  register handshake only
+===========  ==========  ===========  ===========  =====================  =========================
+
+Sign-off drove every input, the clocks included, by a
+``BUFx4_ASAP7_75t_R``, and holds clock transitions to 60 ps. The chip's
+tree must drive each clock pin at least as sharply.
+
+3.2 Insertion and latency
+-------------------------
+
+``clk`` runs from its pin to the top's 6,203 registers and memories and to
+the four partition clock pins, and each partition's own tree reaches its
+8,097 registers and memories. The insertion below is from a sharp edge
+at the pin, each corner in a session of its own, as the run 014 views
+state it. The Liberty views carry the same paths as minimum and maximum
+clock tree path arcs over the pin's input transition.
+
+======  ============================  =================  ==================  ================
+Corner  ``clk`` to top registers,     ``clk`` to the     ``reg_clk`` to its  Source
+        min, mean, max (skew)         partition pins     registers, mean
+======  ============================  =================  ==================  ================
+SS      374.5, 396.3, 412.7 (38.2)    173.6 to 178.1     103.9               views of run 014
+TT      275.4, 289.1, 301.1 (25.7)    128.7 to 132.4     76.9                views of run 014
+FF      219.3, 227.8, 236.9 (17.5)    102.9 to 106.0     61.4                views of run 014
+======  ============================  =================  ==================  ================
+
+With the ``BUFx4_ASAP7_75t_R`` at the pin, sign-off measured a mean
+latency of 412.6 ps at SS and a skew of 32.0 ps on the top's layout of
+run 014. The project's own flat clock report on the layouts of run 014
+gave at most 453.5 ps from the pin to any register of both levels and
+50.1 ps of skew across the levels.
+
+Every port budget of section 4 counts from the mean arrival of ``clk`` at
+the macro's registers. The chip's tree must therefore treat the ``clk``
+pin as a sink that is reached that mean insertion ahead of the chip's own
+registers on these interfaces, 396.3 ps at SS from a sharp edge, and the
+skew that remains between the chip's interface registers and that mean
+arrival is spent from the port budgets. ``reg_clk`` needs no balancing
+beyond its 5,000 ps budgets.
+
+4 Port budgets
+==============
+
+The budgets of the top are given below, in ps of the chip's side,
+counted from the mean clock arrival at the macro's registers. The minimum
+is 0 on every port. Every input lands in a register and every output
+comes from one.
+
+==============================================  ===========  =======  =======  =========================
+Ports                                           Clock        Input    Output   Mode
+==============================================  ===========  =======  =======  =========================
+``ev_*``                                        ``clk``      612      612      both
+``dmi_*``, ``dmo_*``                            ``clk``      425      425      both
+``pt_*``                                        ``clk``      375      375      both
+``reg_*`` but the clock and reset               ``reg_clk``  5,000    5,000    both
+``scan_en``, ``scan_in``, ``scan_out[135:0]``   ``clk``      100      100      ``func``, held static
+``scan_en``, ``scan_in``, ``scan_out[135:0]``   ``clk``      5,000    5,000    ``shift``
+``scan_in``, ``scan_out[136]``                  ``reg_clk``  5,000    5,000    both
+``rst_n``, ``reg_rst_n``                        own clock    0                 asynchronous, section 5
+==============================================  ===========  =======  =======  =========================
+
+For an input, the chip's launching register, its clock-to-output time,
+its wire and the lead of its clock over the macro's mean arrival must
+fit in the input budget. For an output, the chip's wire, its capturing
+register's setup and the lag of the macro's mean arrival behind the
+chip's capturing clock must fit in the output budget. The chip's
+shortest path on each port, less its own skew against the mean
+arrival, must not be negative, since the minimum is 0. Every output was timed
+into 10 fF and every input from a ``BUFx4_ASAP7_75t_R`` with 120 ps of
+data transition at most. The derivation of the budgets is given in
+Kankakee-LRP timing, section 3.
+
+The chip's side of each interface must meet the protocol below.
+
+================  =========================================================================
+Interface         What the chip side must meet
+================  =========================================================================
+Event bus         Valid/ready transfers and the event format of the interface
+                  specification, sections 1 (Ports) and 2 (Event bus). ``ev_ready`` can
+                  drop inside an event, so the source must not rely on a ready pattern.
+DMA in and out    Section 7 below. Back-pressure on ``dmo_`` stalls the scorer and then
+                  the event bus, and nothing is dropped.
+Points            32 points a column in order. Back-pressure on ``pt_`` stalls as above.
+Register port     Section 6 below.
+Scan              Section 8 below. ``scan_en`` low in functional mode.
+================  =========================================================================
+
+5 Resets
+========
+
+``rst_n`` and ``reg_rst_n`` are asynchronous at the pins and pass a
+two-stage synchronizer in their own domain inside the macro, which then
+registers each once more before it fans out. No flop has an asynchronous
+reset. The chip may assert and release either at any time, in any order,
+and needs no sequence between them. Each must be held low for at least
+four cycles of its own clock, with that clock running, and must be free
+of glitches. Inside, each pin is bounded to its synchronizer by 941 ps.
+
+The table below gives what the chip must do after each reset alone. The
+outcomes themselves are given in the interface specification, section 6
+(Resets).
+
+===================  ==============================================================
+Reset                Chip action
+===================  ==============================================================
+``rst_n`` alone      Every ``clk`` register returns to its reset value, the
+                     register file of the interface specification, section 5.2,
+                     included, so the chip writes the settings again. A column on
+                     ``pt_`` or ``dmo_`` may be cut short. The host restarts the
+                     prior-record stream at column 0 of the next frame and never
+                     offers the records of the cut frame (section 7).
+``reg_rst_n`` alone  ``reg_ack`` drops, and an access in progress may or may not
+                     have been done. The requester repeats it. Event, DMA and
+                     point traffic goes on.
+===================  ==============================================================
+
+The reset behaviour is covered by the bench runs ``test=reset_clk`` and
+``test=reset_reg``. Both passed in run 014 in the ``bench`` check of the
+partition's sign-off, which runs the top-level testbench with the four
+partitions inside, and at gate level on the partition's final netlist.
+
+6 Register handshake
+====================
+
+The register port is the four-phase handshake of the interface
+specification, section 5.1 (Handshake), in ``reg_clk``. The requester
+sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` before it raises
+``reg_req`` and holds all four until it has seen ``reg_ack`` high. It
+then lowers ``reg_req`` and starts no new request before ``reg_ack`` is
+low. Inside, the request and acknowledge levels each pass a two-stage
+synchronizer, and the held address and data cross under a bound of one
+``clk`` period, so an access takes about 12 ``reg_clk`` cycles. Settings
+written in a frame take effect at the next frame start (interface
+specification, section 5.2).
+
+7 DMA contract
+==============
+
+The prior-record stream ``dmi_`` and the next-record stream ``dmo_``
+share the beat format of the interface specification, section 3.2
+(Stream format). Each beat carries its column index, a frame-start flag,
+a frame-end flag and a frame tag (the writing frame's count since
+``rst_n`` modulo 4) beside two records, and each column is 16 beats with
+``tlast`` on the last. The host's part is given below.
+
+==================================  ==============================================================
+Case                                Host action
+==================================  ==============================================================
+Each frame                          Store the frame's ``dmo_`` beats as written, flags and tag
+                                    included.
+``CTRL.PRIOR_EN`` high              Offer the stored beats of the previous frame on ``dmi_``,
+                                    unchanged and in order (interface, section 3.3). The macro
+                                    reads the previous frame's tag, one column read per column,
+                                    and checks every beat.
+``CTRL.PRIOR_EN`` low               Offer nothing. Every prior record of the frame is invalid.
+                                    Records offered all the same are dropped by the next frame
+                                    that reads, as an older frame's (interface, section 3.4).
+Frame cut by a framing error        Offer its records as written. Its last column carries the
+                                    frame-end flag, so the next frame stops reading there and
+                                    has invalid records for its later columns (interface,
+                                    section 3.4, Frame tags and frame ends).
+Records offered early               Allowed. A beat of the next frame's tag is not taken until
+                                    that frame reads.
+``rst_n``                           Withdraw any beat on ``dmi_`` while it is asserted, and
+                                    never offer records written before it. Records supplied
+                                    for frame 0 after it carry tag 3.
+Next records                        Take every column of every frame, whatever
+                                    ``CTRL.PRIOR_EN`` is (interface, section 3.5). A column's
+                                    records may lead or trail its points.
+==================================  ==============================================================
+
+Errors on ``dmi_`` set ``STATUS.DMI_ERR`` and make the affected records
+invalid. A stream that lost or gained beats is back in step after its next
+``tlast``, and one that lost or gained columns at the next frame.
+
+8 Test mode
+===========
+
+``scan_en`` high shifts all 137 chains and forces every clock gate on.
+Every flop is a mux-scan flop with ``SE`` on ``scan_en``, and no chain
+ends on a synchronizer's first stage. Both clocks shift at 10 ns, the
+period of the ``shift`` mode, with the scan ports on a budget of
+5,000 ps. In functional mode ``scan_en`` must be low and every scan pin
+static. The chains and their ports are given below, with the lengths of
+the run 014 layouts.
+
+==========  ===========  ===========  =============  =========================  =========================
+Bits        Chains       Clock        Flops a chain  ``scan_in`` pins           ``scan_out`` pins
+==========  ===========  ===========  =============  =========================  =========================
+27 .. 0     ``u_part0``  ``clk``      288 or 289     south, x = 85.6 to 114.2   south, x = 115.2 to 143.8
+55 .. 28    ``u_part1``  ``clk``      288 or 289     south, x = 224.6 to 253.1  south, x = 254.2 to 282.8
+83 .. 56    ``u_part2``  ``clk``      288 or 289     south, x = 363.5 to 392.1  south, x = 393.1 to 421.7
+111 .. 84   ``u_part3``  ``clk``      288 or 289     south, x = 502.4 to 531.0  south, x = 532.0 to 560.7
+135 .. 112  top, 24      ``clk``      258 or 259     east, y = 62.2 to 100.9    east, y = 102.4 to 141.1
+136         top, 1       ``reg_clk``  73             east, with the above       east, with the above
+==========  ===========  ===========  =============  =========================  =========================
+
+The limit is 300 flops a chain. A chain on ``clk`` shifts through one
+partition or through the top alone, and the ``reg_clk`` chain holds the
+register interface. The shift mode's setup slack at SS is +4,640 ps in
+the partition (run 014).
+
+The top's shift setup slack at SS was +428 ps in run 014, and the
+project's scan-shift run passed all 137 chains on the layouts of that
+run.
+
+9 Power
 =======
 
-The macro's supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh over the
-whole die. The static drop budget of 2% per rail is shared as 0.8% inside
-each partition and 1.2% at the top, at 2.5 mW per 256x64 and 0.8 mW per
-32x46 memory. The top's static drop was computed with every M9 strap fed
-along its whole length, 52 straps a net at a 10.8 um pitch, so the SoC's
-grid should feed the M9 straps with bumps or straps no further apart than
-that.
+The macro has one supply pair, ``VDD`` and ``VSS`` at 0.63 V at SS. Their
+pins are the M9 straps of the top's mesh, given below from the abstract
+of the run 014 views.
+
+=====  =====  ======  =====  ============  =======================================
+Net    Layer  Width   Count  Pitch         Place
+=====  =====  ======  =====  ============  =======================================
+VDD    M9     1.6 um  52     10.8 um       upright, x = 10.68 to 561.48, y = 1.071
+                                           to 202.239
+VSS    M9     1.6 um  52     10.8 um       upright, x = 5.28 to 556.08, same span
+=====  =====  ======  =====  ============  =======================================
+
+The static drop budget is 2% of each rail from the M9 pins to any cell,
+shared between the levels as below. The partition's drop is taken from
+its own M6 pins.
+
+=============  =========  ====================  ================================  ========
+Level          IR share   Drop, VDD and VSS     Power at the workload, TT         Run
+=============  =========  ====================  ================================  ========
+``lrp_part``   0.8%       0.76%, 0.75%          52.9 mW                           014
+``lrp_top``    1.2%       0.65%, 0.65%          253.3 mW, of which the top's own  014
+                                                cells and memories 41.7 mW
+=============  =========  ====================  ================================  ========
+
+Sign-off fed every M9 strap along its whole length, which no real grid
+does. The chip's grid must land on all 104 straps, and the chip's own
+drop analysis, with the power above and the real feeds, must keep the
+macro within 2% a rail. The chip's drop up to the pins is outside that
+budget. The power figures are estimates (section 11).
+
+10 Sign-off conditions
+======================
+
+10.1 Corners and derates
+------------------------
+
+Each mode, ``func`` and ``shift``, was timed at each corner below in a
+session of its own. Setup is judged at SS with maximum RC and hold at FF
+with minimum RC and at SS.
+
+======  =======  ======  ==========  ===========  =========  ==========  ===========  ============
+Corner  Voltage  Temp.   Cells late  Cells early  Nets late  Nets early  SRAMs late   SRAMs early
+======  =======  ======  ==========  ===========  =========  ==========  ===========  ============
+SS      0.63 V   100 C   1.113       0.95         1.05       0.95        1.166        0.90
+TT      0.70 V   25 C    1.05        0.95         1.05       0.95        1.10         0.90
+FF      0.77 V   0 C     1.05        0.95         1.05       0.95        1.10         0.90
+======  =======  ======  ==========  ===========  =========  ==========  ===========  ============
+
+The late cell derate at SS holds 5% of variation and 6% of ageing over
+the fifteen-year grade. The derivation is given in Kankakee-LRP timing,
+section 2.
+
+10.2 Limits
+-----------
+
+The limits that both levels were signed off against are given below.
+
+=========================================  =========================  =========================
+Limit                                      ``lrp_part``               ``lrp_top``
+=========================================  =========================  =========================
+``clk`` period, ``func``                   941 ps                     941 ps
+``reg_clk`` period, ``func``                                          10 ns
+Every clock, ``shift``                     10 ns                      10 ns
+Uncertainty, setup and hold                28 ps, 10 ps               28 ps, 10 ps
+Transition, data and clock                 120 ps, 60 ps              120 ps, 60 ps
+Input driver, output load                  ``BUFx4_ASAP7_75t_R``,     ``BUFx4_ASAP7_75t_R``,
+                                           10 fF                      10 fF
+Static drop a rail                         0.8%                       1.2%
+Top routing layer, top supply layer        M6, M6                     M7, M9
+Die area                                   21,000 um2                 115,000 um2
+Event period at the workload                                          at most 1,844 cycles
+=========================================  =========================  =========================
+
+10.3 Results
+------------
+
+The partition passed every check of the sign-off command in run 014, 28
+in all, and its figures below are those of that run.
+
+The top passed all 29 of its checks in run 014.
+
+=================================  ======================  ======================
+Figure                             ``lrp_part``, run 014   ``lrp_top``, run 014
+=================================  ======================  ======================
+Setup slack, ``func``, SS          +8.8 ps                 +3.9 ps
+Hold slack, ``func``, FF           +16.9 ps                +9.0 ps
+Hold slack, ``func``, SS           +48.5 ps                +31.8 ps
+Setup slack, ``shift``, SS         +4,640 ps               +428 ps
+Clock skew                         36.0 ps                 32.0 ps
+Port registers about the mean      18.5 ps                 19.8 ps
+Clock slew                         40.8 ps                 27.1 ps
+Data slew, worst                   81.8 ps                 91.0 ps
+Event period at the workload       1,086 cycles            1,086 cycles
+DRC (kit deck), router             0, 0                    0, 0
+DRC windows checked                45 of 221               240 of 1,197
+Mutants caught, all and control    29 of 30, 20 of 20      29 of 30, 19 of 20
+=================================  ======================  ======================
+
+Flat timing across the levels, a check of the project's own, passed on
+the layouts of run 014 with setup +21.2 ps at SS and hold +15.2 ps at FF
+in ``func``.
+
+11 Estimates and open items
+===========================
+
+The figures above rest on the estimates and leave the open items below.
+
+================================  ======================================================  ===================================
+Item                              Reason                                                  Source
+================================  ======================================================  ===================================
+SRAM views typical only           The kit's ``fakeram_256x64`` and ``fakeram_32x46``      Kankakee-LRP timing, section 2
+                                  have one typical Liberty view each. They are timed at
+                                  every corner from it, with 10% of derate in place of
+                                  5% (1.166 late at SS).
+SRAM power assumed                2.5 mW a ``fakeram_256x64`` and 0.8 mW a                sign-off limits
+                                  ``fakeram_32x46`` stand in for the power that the
+                                  typical views lack, so power and drop are estimates.
+SRAMs without layout              The kit gives no layout for these memories, so the GDS  layout flow, stream step
+                                  holds them as empty cells. The chip must merge the
+                                  memories' real layout and run DRC and LVS over them.
+DRC on drawn windows              The sign-off's ``drc`` runs the kit's deck only on the  section 10.3
+                                  windows that the command draws over the die. The
+                                  chip's full DRC covers the rest of the macro.
+Drop with ideal feeds             Sign-off fed every M9 strap along its whole length.     section 9
+                                  The drop at the chip's real feeds has not been
+                                  computed.
+One extraction for all corners    The kit gives one set of extraction rules, so the SPEF  views of run 014
+                                  and every timing view share one RC.
+Clock trunk outside tree cells    Below the trunk layers a trunk net may reach a tree     clock-layer report of run 014,
+                                  cell's pin only through a via stack inside that         run 012, section 3
+                                  cell's outline. All the low shapes are such pin
+                                  access except 32 shapes in 4 via stacks of the
+                                  partition (longest 0.21 um) and 13 shapes in 1 stack
+                                  of the top (longest 0.18 um), which leave the
+                                  outline. Each of these stacks leaves its cell where
+                                  the buffer's own output net blocks the nearest trunk
+                                  track over the pin. Both levels stand in the
+                                  sign-off's pending list.
+Surviving mutants                 Top draws 4 and 101 and partition draw 0 survive the    run 011, section 5, and
+                                  mutant check. Each was traced through the RTL, and no   run 013, section 4
+                                  output at the level's ports can differ. Partition 2's
+                                  candidate valid is already high whenever the top
+                                  asks it for rows, and the other two only add enables
+                                  to clock gates that load the same values.
+Held beat over ``rst_n``          A beat that the host holds on ``dmi_`` over ``rst_n``   Kankakee-LRP design review, R20
+                                  is read by frame 1 after the reset, with
+                                  ``DMI_ERR``. The macro does not guard against it. The
+                                  host must withdraw its beats while ``rst_n`` is
+                                  asserted and start a new stream after it (section 7).
+No halo in the abstract           No halo was derived for the macro. Pin access from      abstract of run 014
+                                  outside the die is the chip's to check.
+================================  ======================================================  ===================================
+
+The partition's routed utilization is 58.0% against the 52% at which it
+is placed (final report of run 014). The specification holds only the
+placement figure, since clock tree, hold and ECO cells come after the
+outline is fixed.
