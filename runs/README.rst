@@ -28,14 +28,20 @@ Run  Commit   Level  Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC
 008  01c45c4  part   sign-off       +8.8      0         +15.4      0         0    6,096
 009  01c45c4  top    sign-off       n/a       n/a       n/a        0         n/a  n/a
 010  87e0662  part   sign-off       +8.8      0         +15.4      0         0    6,096
-010  87e0662  top    sign-off       +8.5      0         +15.0      0         0    n/a
+010  87e0662  top    sign-off       +8.5      0         +15.0      0         0    4,604
 011  5bb9884  part   sign-off       +5.7      0         +17.0      0         0    6,042
-011  4ba517d  top    sign-off       +8.1      0         +11.7      0         0    n/a
+011  4ba517d  top    sign-off       +8.1      0         +11.7      0         0    4,534
+012  b3ab828  part   final          +7.2      0         +17.1      0         0    6,155
+012  b3ab828  top    final          +4.0      0         +6.7       0         0    4,793
+013  e19a068  top    bench          n/a       n/a       n/a        n/a       n/a  n/a
+014  e19a068  part   sign-off       +8.8      0         +16.9      0         0    6,042
+014  e19a068  top    sign-off       +3.9      0         +9.0       0         0    4,543
 ===  =======  =====  =============  ========  ========  =========  ========  ===  ==========
 
 Runs 002 to 004 measure placement before any clock tree. Run 003 and 004
-were measured after slew repair on the globally placed design. Runs 005
-and 007 to 011 give the sign-off command's own figures, the others the
-flow's.
+were measured after slew repair on the globally placed design. Runs 005,
+007 to 011 and 014 give the sign-off command's own figures, the others the
+flow's own final report. The top's area was not recorded before run 010. Run 013 changed the RTL and the bench and laid nothing
+out; its layouts are those of run 014.
 The sign-off command's figures of the last recorded runs are in
 ``signoff.csv``, which it writes with ``--record``.

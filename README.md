@@ -14,85 +14,91 @@ eight 32x46 SRAMs).
 
 ## Status
 
-The figures below come from the layouts of commit 5bb9884 (partition)
-and commit 4ba517d (top), at the frozen RTL (RTL freeze at commit
-a627a8e, with one change since, given in the specification, section 7).
-Both levels were built from synthesis to GDS by `make flow` and run
-whole through the sign-off command `signoff`, whose SIGNOFF PASS alone
-signs a level off. Their figures are in `runs/signoff.csv` from commit
-49bd0a8 on.
+The figures below come from run 014: `make signoff` in a clean clone with
+an empty build folder, which built both levels from the RTL to GDS and
+views at commit b3ab828 and ran the sign-off command `signoff` whole on
+each, with `--record`, at commit e19a068 (no flow input differs between
+the two). SIGNOFF PASS alone signs a level off. The RTL is the frozen RTL
+with two changes, given in the specification, section 7: the second is
+the frame tag of design review R14, confined to the top.
 
 | Level | Sign-off verdict | Failing items | Run |
 |---|---|---|---|
-| `lrp_part` | SIGNOFF PASS, 27 checks passed | none | [run 011](runs/011-closure-signoff.rst) |
-| `lrp_top` | SIGNOFF PASS, 29 checks passed | none | [run 011](runs/011-closure-signoff.rst) |
+| `lrp_part` | SIGNOFF PASS, 28 checks passed | none | [run 014](runs/014-make-signoff.rst) |
+| `lrp_top` | SIGNOFF PASS, 29 checks passed | none | [run 014](runs/014-make-signoff.rst) |
 
 **Closed.** Both levels are signed off: each passes every check of the
 sign-off command that applies to it, in `func` and `shift` at SS, TT and
-FF, and the top's `levels` check finds the partition's own run on the
-same GDS and RTL. The project's own checks pass flat timing across the levels, every item
-of the clock report (skew, insertion inside a partition, to a partition
-pin and to every register, port spread), the SLVT share, the partition's
-aspect, the channel widths, the four-state run and the scan-shift run of
-all 137 chains. Both levels' hand-off views (GDS, LEF, Liberty at SS, TT
-and FF, netlist, SPEF, SDC of each mode) are built by `make flow`.
+FF, within the locked outline goals, and the top's `levels` check finds
+the partition's own run on the same GDS and RTL. The project's own checks
+pass flat timing across the levels, every item of the clock report, the
+SLVT share, the partition's placed utilization and aspect, the channel
+widths, the four-state run and the scan-shift run of all 137 chains. R14
+is fixed: every next-record beat carries a frame tag and a frame's last
+column a frame-end flag, and the review of that change (R15 to R20) runs
+in CI as `make bench-review-r14`. Run 014 took 1 h 56 min on this
+machine, and `make handoff` then collected the hand-off set of both levels
+from it (22 files, 221 MB, with a manifest).
 
-**Open.** Two targets of the project's own checks are missed, and
-stand with their figures in `signoff/pending`: clock-trunk segments below
-the trunk layers at both levels (pin access at the tree's buffers and
-clock gates, 1,646 segments in the partition and 2,472 at the top), and
-the routed partition's utilization (58.0% against the 52% it is placed
-at). Three mutants survive the bench, one in the partition's draw and two
-in the top's; run 011 gives why no output at the ports can differ for
-each. The bench takes 30 to 38 s of its 40 s budget, since one run holds
-a 513-column frame. Power and drop are estimates, as the memories have
-only typical views. Of the four cases of the plan's second review, three
-did not hold and one stands open as R14 of the design review: after a
-framing error shortens a frame, the next frame waits for good on DMA-in
-reads of columns that were never written. Its case is a listed miss of
-`make bench-review`, and its fix needs an RTL change after the freeze.
+**Open.** The clock-trunk layer report fails at both levels, and its rows
+stand in `signoff/pending`: 32 shapes in 4 via stacks in the partition
+and 13 in 1 stack at the top leave their tree cell's outline below the
+trunk layers (at most 0.21 um), against 675 and 1,853 before the
+trunk-access changes of [run 012](runs/012-clock-trunk-access.rst). Three
+mutants survive, partition draw 0 and top draws 4 and 101; runs 011 and
+013 give why no output at the ports can differ. R20 (a beat held on the
+DMA-in stream over `rst_n`) is left to the host. Setup margin at SS is
+thin (+8.8 ps and +3.9 ps), set by the input ports' budgets and the hold
+buffers they need ([run 014](runs/014-make-signoff.rst), section 3).
+Power and drop are estimates, as the memories have only typical views.
+`signoff run --release` has not been run on either level.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
 result and the run that measured it. "Own" marks the project's own
-checks in `scripts/`, run by `make checks` on the layouts of run 011.
+checks in `scripts/`, run by `make signoff` after the whole runs of run
+014.
 
 | Target | Limit | `lrp_part` | `lrp_top` | Run |
 |---|---|---|---|---|
-| Core clock at SS, setup slack | 941 ps, slack >= 0 | +5.7 ps | +8.1 ps | 011 |
-| Hold slack at FF | >= 0 | +17.0 ps | +11.7 ps | 011 |
-| Scan shift (10 ns), setup slack at SS | >= 0 | +4,660 ps | +453 ps | 011 |
-| Flat timing across levels, func | >= 0 | setup +23.3 ps at SS, hold +15.9 ps at FF and +28.3 ps at SS | | own |
-| Event period (workload) | at most 1,844 cycles | 1,086 cycles at 3 candidates | | bench, 011 |
-| Skew inside a partition | 80 ps | 34.2 ps; 41.3 ps flat (own) | | 011, own |
-| Skew across levels | 100 ps | | 51.4 ps (own, flat) | own |
-| Insertion delay to every register | 595 ps | | 429.2 ps (own, flat) | own |
-| Insertion inside a partition | 300 ps | 207.4 ps mean alone; 241.9 to 243.0 ps max flat | | 011, own |
-| Insertion from `clk` to a partition pin | 250 ps | | 176.4 to 186.8 ps (own) | own |
-| Port registers about their mean | 47 ps | 18.6 ps | 12.4 ps | 011 |
-| Clock slew | 60 ps | 40.4 ps | 27.7 ps | 011 |
-| Data slew | 120 ps | 81.7 ps worst | 109.1 ps worst | 011 |
-| SLVT share | at most 28% | 2.9% | 8.9% | own |
-| Static IR drop per rail | 0.8% partition, 1.2% top | 0.77% VDD, 0.72% VSS | 0.65% VDD, 0.63% VSS | 011 |
+| Core clock at SS, setup slack | 941 ps, slack >= 0 | +8.8 ps | +3.9 ps | 014 |
+| Hold slack at FF | >= 0 | +16.9 ps | +9.0 ps | 014 |
+| Scan shift (10 ns), setup slack at SS | >= 0 | +4,640 ps | +428 ps | 014 |
+| Flat timing across levels | >= 0 | func: setup +21.2 ps at SS, hold +15.2 ps at FF and +20.4 ps at SS; shift: setup +460 ps, hold +15.2 ps | | own |
+| Event period (workload) | at most 1,844 cycles | 1,086 cycles at 3 candidates | | 014 |
+| Skew inside a partition | 80 ps | 36.0 ps; 42.7 ps flat (own) | | 014, own |
+| Skew across levels | 100 ps | | 50.1 ps (own, flat) | own |
+| Insertion delay to every register | 595 ps | | 453.5 ps (own, flat) | own |
+| Insertion inside a partition | 300 ps | 208.9 ps mean alone; 242.8 ps max flat | | 014, own |
+| Insertion from `clk` to a partition pin | 250 ps | | 203.3 to 210.7 ps (own) | own |
+| Port registers about their mean | 47 ps | 18.5 ps | 19.8 ps | 014 |
+| Clock slew | 60 ps | 40.8 ps | 27.1 ps | 014 |
+| Data slew | 120 ps | 81.8 ps worst | 91.0 ps worst | 014 |
+| SLVT share | at most 28% | 2.6% | 6.3% | own |
+| Static IR drop per rail | 0.8% partition, 1.2% top | 0.76% VDD, 0.75% VSS | 0.65% VDD, 0.65% VSS | 014 |
+| Die area, locked goal | 21,000 um2 partition, 115,000 um2 top | 20,927 um2 (127.06 x 164.70 um) | 114,750 um2 (564.41 x 203.31 um) | 014 |
 | Partition aspect | 1.3 | 1.301 | | own |
-| Partition utilization | 52% | 51.98% placed, 58.0% routed (miss) | | flow, own |
+| Partition utilization, placed | 52 +- 1% | 51.98% placed; 58.0% routed, reported only | | own, 014 |
 | Channels between partitions | at most 12 um | | 11.90 um | own |
-| Scan chains | at most 300 flops, one clock | 28 chains of 288 to 289 | 24 `clk` chains of 256 to 257, 1 `reg_clk` chain of 73 | own (scan shift) |
-| Routing layers | M1-M6 partition, M1-M7 top, power M8-M9 | none above M6 | none above M7 | 011 |
-| Clock trunk layers | M5-M6 partition, M6-M7 top | 1,646 pin-access segments below M5 (miss) | 2,472 pin-access segments below M6 (miss) | own |
-| Die | | 127.06 x 164.70 um | 564.41 x 203.31 um | 011 |
-| Cells after synthesis | 24,000 planned per partition, 18,000 top | 26,267 | 17,867 | 011 |
-| Power at the workload, TT | | 52.9 mW | 253.3 mW with the partitions | 011 |
-| Coverage, lines and branches | 90% | 100%, 99.2% | 99.9%, 99.4% | 011 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 011 |
-| DRC (kit deck), router violations | 0 | 0, 0 | 0, 0 | 011 |
+| Scan chains | at most 300 flops, one clock | 28 chains of 288 to 289 | 24 `clk` chains of 258 to 259, 1 `reg_clk` chain of 73 | own (scan shift) |
+| Routing layers | M1-M6 partition, M1-M7 top, power M8-M9 | none above M6 | none above M7 | 014 |
+| Clock trunk layers | M5-M6 partition, M6-M7 top | 32 shapes in 4 via stacks outside pin access (miss) | 13 shapes in 1 via stack outside pin access (miss) | own |
+| Cells after synthesis | 24,000 planned per partition, 18,000 top | 26,267 | 18,050 | 014 |
+| Power at the workload, TT | | 52.9 mW | 253.3 mW with the partitions | 014 |
+| Coverage, lines and branches | 90% | 100%, 99.2% | 99.6%, 99.3% | 014 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 014 |
+| DRC (kit deck), router violations | 0 | 0, 0 | 0, 0 | 014 |
 
 Power and IR drop are estimates, because the SRAMs have only typical
 views. The top's power counts its own cells and memories, and its drop
-also carries the partitions' 52.9 mW each. `CANDIDATES` is 3, the
-accepted value whose first synthesis came nearest the planned total of
-114,000 cells ([run 001](runs/001-first-synthesis.rst)).
+also carries the partitions' 52.9 mW each. The DRC deck runs on the
+windows the sign-off command draws (45 of 221 in the partition, 240 of
+1,197 at the top). `CANDIDATES` is 3, the accepted value whose first
+synthesis came nearest the planned total of 114,000 cells
+([run 001](runs/001-first-synthesis.rst)). The routed partition's
+utilization is reported beside the placed figure that sizes the outline
+(specification, section 1).
 
 ## Using the repository
 
@@ -103,13 +109,16 @@ notes and the review table are beside them in `doc/`. The runs are in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, the four-state run, the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the partition's flow through placement, equivalence of that netlist with the RTL, early sign-off at both levels, and the floorplan check |
+| `make ci` | The test command: model tests, the four-state run, both review case sets, the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the partition's flow through placement, equivalence of that netlist with the RTL, early sign-off at both levels, and the floorplan check |
 | `make bench` | All twelve bench runs in Verilator, as the sign-off command runs them |
-| `make cases` | Regenerates the bench cases and the review cases from the reference model |
-| `make bench-review` | The second review's six cases, outside the signed-off bench, with one listed miss |
+| `make cases` | Regenerates the bench cases and the second review's cases from the reference model |
+| `make bench-review` | The second review's six cases, outside the signed-off bench |
+| `make bench-review-r14` | The frame-tag review's cases, generated from the model and run on the model and the bench |
 | `make flow` | Synthesis and layout of both levels to GDS, and each level's hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
-| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each, and runs the own checks |
-| `make checks` | The own checks: flat timing, clocks, clock layers, SLVT share, geometry, scan shift |
+| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command whole on each with `--record`, and runs the own checks |
+| `make checks` | The own checks: flat timing, clocks, clock-trunk layers, SLVT share, geometry, scan shift |
+| `make check-clock-layers` | The clock-trunk layer report of both levels, a hand-off file (`build/checks/clock_layers.rpt`) |
+| `make handoff` | The hand-off set of both levels in `build/handoff`, with a manifest, after `make signoff` |
 | `make pictures` | Layout pictures of both levels |
 
 `bash .ci/run` installs what CI needs and calls `make ci`.
