@@ -18,6 +18,11 @@ all: cases bench
 -include scripts/checks.mk
 -include scripts/handoff.mk
 
+# The layout repeats exactly only at one thread count, and the flow's
+# stamps hash it, so the targets that build or read the stages run at four
+flow flow-lrp_part flow-lrp_top lrp_part-synth lrp_top-synth pictures check-floorplan check-floorplan-top: \
+  override THREADS = 4
+
 # ============================================================================
 # Sign-off
 # ============================================================================
