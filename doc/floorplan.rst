@@ -134,15 +134,15 @@ is built. Each then gets a leaf buffer of its own, on the same parent net
 as a nearby leaf of the register tree, so that it is clocked with the
 registers.
 
-The routed tree, from extracted wires with one corner loaded at a time, as
-the partition's timing views see it:
+The routed tree of run 014, from extracted wires with one corner loaded
+at a time, as the partition's timing views see it:
 
 ======  ===========  ===========  ===========  ===========  ===================
 Corner  Insertion    Insertion    Insertion    Skew         Registers and
         min          mean         max                       memories
 ======  ===========  ===========  ===========  ===========  ===================
-SS      184.0        198.4        218.8        34.7         8,097
-FF      123.2        131.4        142.2        19.1         8,097
+SS      184.1        199.4        221.4        37.4         8,097
+FF      123.9        131.9        143.5        19.6         8,097
 ======  ===========  ===========  ===========  ===========  ===================
 
 The tree builder gives the 8,100 registers a tree seven to eight buffers
@@ -368,19 +368,20 @@ memories get leaf buffers of their own, as in the partition. ``reg_clk``
 enters on the west edge with the register port and clocks only the
 register interface.
 
-The routed tree, from extracted wires with both corners loaded:
+The routed tree of run 014, from extracted wires with one corner loaded
+at a time, as the top's timing views see it:
 
 =========  =========  =========  =========  ======  ==============================
 Corner     Insertion  Insertion  Insertion  Skew    Partition clock pins
            min        mean       max
 =========  =========  =========  =========  ======  ==============================
-SS         371.0      385.1      398.2      27.2    159.0 to 170.3
-FF         210.2      216.8      229.1      18.9    91.6 to 100.3
+SS         374.5      396.3      412.7      38.2    173.6 to 178.1
+FF         219.3      227.8      236.9      17.5    102.9 to 106.0
 =========  =========  =========  =========  ======  ==============================
 
-With the partition's own mean insertion of 198.4 ps at SS, the partitions'
-registers reach a mean of 357 to 369 ps, within 28 ps of the top's
-registers and 12 ps of each other, inside the 100 ps across the levels.
+With the partition's own mean insertion of 199.4 ps at SS, the partitions'
+registers reach a mean of 373 to 378 ps, within 24 ps of the top's
+registers and 5 ps of each other, inside the 100 ps across the levels.
 The trunk has 88 nets, held to M6 and M7 by the same steps as in the
 partition (section 1.5), with keep-outs of M2 to M5. ``clk`` and
 ``reg_clk`` are the roots of their trees, so after the grid is built their

@@ -40,8 +40,9 @@ in CI as `make bench-review-r14`. Run 014 took 1 h 56 min on this
 machine, and `make handoff` then collected the hand-off set of both levels
 from it (22 files, 221 MB, with a manifest).
 
-**Open.** The clock-trunk layer report fails at both levels, and its rows
-stand in `signoff/pending`: 32 shapes in 4 via stacks in the partition
+**Open.** The clock-trunk layer report fails at both levels, so the block
+is not done by the measure of its requirements, which ask for a clean
+report. Its rows stand in `signoff/pending`: 32 shapes in 4 via stacks in the partition
 and 13 in 1 stack at the top leave their tree cell's outline below the
 trunk layers (at most 0.21 um), against 675 and 1,853 before the
 trunk-access changes of [run 012](runs/012-clock-trunk-access.rst). Three
