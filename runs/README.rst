@@ -36,11 +36,13 @@ Run  Commit   Level  Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC
 013  e19a068  top    bench          n/a       n/a       n/a        n/a       n/a  n/a
 014  e19a068  part   sign-off       +8.8      0         +16.9      0         0    6,042
 014  e19a068  top    sign-off       +3.9      0         +9.0       0         0    4,543
+015  e19a068  part   release        +8.8      0         +16.9      0         0    6,042
+015  e19a068  top    release        +3.9      0         +9.0       0         0    4,543
 ===  =======  =====  =============  ========  ========  =========  ========  ===  ==========
 
 Runs 002 to 004 measure placement before any clock tree. Run 003 and 004
 were measured after slew repair on the globally placed design. Runs 005,
-007 to 011 and 014 give the sign-off command's own figures, the others the
+007 to 011, 014 and 015 give the sign-off command's own figures, the others the
 flow's own final report. The top's area was not recorded before run 010. Run 013 changed the RTL and the bench and laid nothing
 out; its layouts are those of run 014.
 The sign-off command's figures of the last recorded runs are in

@@ -52,7 +52,21 @@ DMA-in stream over `rst_n`) is left to the host. Setup margin at SS is
 thin (+8.8 ps and +3.9 ps), set by the input ports' budgets and the hold
 buffers they need ([run 014](runs/014-make-signoff.rst), section 3).
 Power and drop are estimates, as the memories have only typical views.
-`signoff run --release` has not been run on either level.
+
+## Release 1.0
+
+Release 1.0 is the design of commit e19a068, signed off in
+[run 014](runs/014-make-signoff.rst), whose figures the targets table
+below gives. In the same clean clone the sign-off command then ran whole
+on each level with `--release`
+([run 015](runs/015-release-1.0.rst)): SIGNOFF PASS for `lrp_part` (29
+checks) and `lrp_top` (30 checks), each with its figures equal to those
+that run 014 recorded. `make handoff` collected the hand-off set from it.
+Both levels are signed off by the sign-off command at the release bars.
+The project's own clock-trunk layer report is not clean at either level
+(**Open** above), so the release is handed over with that report and its
+two rows in `signoff/pending`. The chip team's notes are in
+`doc/integration.rst`, and `make handoff` writes the set they describe.
 
 ## Targets and results
 
