@@ -22,3 +22,7 @@ export ECO_REPAIR_HOOK := $(abspath tools/hooks/eco_repair.tcl)
 # Hook of the layout tool's own routing rules for the clock trunk nets,
 # sourced by the routing stages
 export TRUNK_ROUTING_HOOK := $(abspath tools/hooks/trunk_routing.tcl)
+
+# Hook of the layout tool's own edit sessions and trials, sourced by the
+# clock trunk ECO stage
+export TRUNK_TRIALS_HOOK := $(abspath tools/hooks/trunk_trials.tcl)
