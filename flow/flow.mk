@@ -5,7 +5,7 @@
 
 FLOW_LEVELS := lrp_part lrp_top
 FLOW_STAGES := floorplan macros pins taps pdn scan_swap global_place scan_stitch scan_enable place_repair \
-               detail_place cts cts_repair global_route detail_route eco fill final
+               detail_place cts cts_repair global_route detail_route eco trunk_eco fill final
 FLOW_COMMON := flow/util.tcl flow/flow.mk constraints/timing_setup.tcl
 OPENROAD    ?= openroad
 

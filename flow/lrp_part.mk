@@ -144,6 +144,13 @@ lrp_part.EMPTY_CELLS       := fakeram.*
 # by about 2 ps in setup slack
 lrp_part.ECO_SETUP_MARGIN  := 5
 
+# Clock trunk ECO: a cell whose trunk stack leaves its outline may move by up
+# to this many sites, and the wires of other nets within this many microns
+# of its input pin, from M3 up to the lowest trunk layer, are routed again
+# after the trunk net (two tracks of the lowest trunk layer)
+lrp_part.TRUNK_ECO_SHIFT_SITES := 4
+lrp_part.TRUNK_ECO_REACH       := 0.1
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------

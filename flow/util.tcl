@@ -368,6 +368,91 @@ proc keep_trunk_access {} {
   puts "trunk cells padded: [llength $names]"
 }
 
+# Routing level of the lowest trunk layer
+proc trunk_lowest_level {} {
+  return [string range [lindex [split $::env(CLOCK_TRUNK_LAYERS) -] 0] 1 end]
+}
+
+# The boxes of one wire shape as {level x0 y0 x1 y1}: a metal's routing
+# level, or a cut's lower metal level plus one half
+proc shape_boxes {shape} {
+  if {![$shape isVia]} {
+    set layer [$shape getTechLayer]
+    return [list [list [$layer getRoutingLevel] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  set extent [$via getBBox]
+  set dx [expr {[$shape xMin] - [$extent xMin]}]
+  set dy [expr {[$shape yMin] - [$extent yMin]}]
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] eq "CUT"} {
+      set level [expr {[[$layer getLowerLayer] getRoutingLevel] + 0.5}]
+    } else {
+      set level [$layer getRoutingLevel]
+    }
+    lappend boxes [list $level [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+      [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+  }
+  return $boxes
+}
+
+# Trunk shapes below the trunk layers outside the outline of every cell on
+# their net, as a dict of the nearest such cell to the nets of its shapes,
+# one entry a shape; with a cell, on its nets only
+proc trunk_strays {{only {}}} {
+  set block [ord::get_db_block]
+  set floor [trunk_lowest_level]
+  set strays [dict create]
+  if {$only ne {}} {
+    dict set strays [$only getName] {}
+  }
+  set it [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach name [trunk_nets] {
+    set net [$block findNet $name]
+    if {$only ne {} && [lsearch -exact [lmap iterm [$only getITerms] {$iterm getNet}] $net] < 0} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set outlines {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend outlines [list [[$iterm getInst] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    $it begin $wire
+    while {[$it next $shape]} {
+      foreach item [shape_boxes $shape] {
+        lassign $item level x0 y0 x1 y1
+        if {$level >= $floor} {
+          continue
+        }
+        set nearest {}
+        set distance {}
+        foreach outline $outlines {
+          lassign $outline cell cx0 cy0 cx1 cy1
+          set off [expr {max($cx0 - $x0, 0) + max($x1 - $cx1, 0) + max($cy0 - $y0, 0) + max($y1 - $cy1, 0)}]
+          if {$distance eq {} || $off < $distance} {
+            set distance $off
+            set nearest $cell
+          }
+        }
+        if {$distance > 0} {
+          dict lappend strays $nearest $name
+        }
+      }
+    }
+  }
+  return $strays
+}
+
 # Cells with a pin on a trunk net
 proc trunk_cells {} {
   set block [ord::get_db_block]
