@@ -28,10 +28,13 @@ HANDOFF_BUILT := $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/final/final.gd
 # The clock-layer check runs again on every hand-off, once the routed DEFs
 # are current. Its verdict lines are kept for the hand-off script, which
 # accepts a failing level only with its row in signoff/pending, so the
-# check's own exit status does not stop make here.
+# check's own exit status does not stop make here. The check prints its
+# verdicts before it closes the report, so the log is stamped once the
+# check has ended, as the hand-off script wants it newer than the report.
 $(HANDOFF_CLOCK_LOG): $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/final/final.gds) FORCE
 	@mkdir -p $(@D)
 	@$(MAKE) --no-print-directory check-clock-layers > $@ 2>&1 || true
+	@touch $@
 	@grep -h '^CLOCK LAYERS' $@ || true
 
 # ----------------------------------------------------------------------------
