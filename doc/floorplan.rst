@@ -134,16 +134,19 @@ is built. Each then gets a leaf buffer of its own, on the same parent net
 as a nearby leaf of the register tree, so that it is clocked with the
 registers.
 
-The routed tree of run 014, from extracted wires with one corner loaded
+The routed tree of run 017, from extracted wires with one corner loaded
 at a time, as the partition's timing views see it:
 
 ======  ===========  ===========  ===========  ===========  ===================
 Corner  Insertion    Insertion    Insertion    Skew         Registers and
         min          mean         max                       memories
 ======  ===========  ===========  ===========  ===========  ===================
-SS      184.1        199.4        221.4        37.4         8,097
-FF      123.9        131.9        143.5        19.6         8,097
+SS      184.1        199.4        221.5        37.5         8,097
+FF      123.9        131.9        143.6        19.6         8,097
 ======  ===========  ===========  ===========  ===========  ===================
+
+Against run 014 (release 1.0) the maximum moved by 0.1 ps at both corners,
+from the one leaf buffer that the trunk ECO moved by a site.
 
 The tree builder gives the 8,100 registers a tree seven to eight buffers
 deep, whatever its settings. In RVT buffers it reached 335 to 339 ps from
@@ -169,6 +172,14 @@ Keep-outs around each tree cell     No via of M2 to M4 from 11 nm inside its edg
                                     30 nm outside, with power nets exempt
 Trunk layers and routing order      The trunk nets keep to M5 and M6 away from
                                     their pins and are routed first
+Trunk ECO on the routed layout      Each tree cell nearest to a trunk shape below
+                                    M5 outside the outlines of its net's cells,
+                                    found by query, gets its own nets and the
+                                    signal nets over its input pin (M3 to M5,
+                                    within 0.1 um) routed again, the trunk
+                                    first; where that leaves a stray shape, the
+                                    cell moves by 1 to 4 sites (stage
+                                    ``trunk_eco``, run 016)
 ==================================  ==============================================
 
 1.6 Scan
@@ -368,22 +379,26 @@ memories get leaf buffers of their own, as in the partition. ``reg_clk``
 enters on the west edge with the register port and clocks only the
 register interface.
 
-The routed tree of run 014, from extracted wires with one corner loaded
+The routed tree of run 017, from extracted wires with one corner loaded
 at a time, as the top's timing views see it:
 
 =========  =========  =========  =========  ======  ==============================
 Corner     Insertion  Insertion  Insertion  Skew    Partition clock pins
            min        mean       max
 =========  =========  =========  =========  ======  ==============================
-SS         374.5      396.3      412.7      38.2    173.6 to 178.1
-FF         219.3      227.8      236.9      17.5    102.9 to 106.0
+SS         383.8      402.6      417.0      33.2    183.8 to 192.9
+FF         217.0      231.6      243.4      26.4    106.3 to 112.2
 =========  =========  =========  =========  ======  ==============================
 
 With the partition's own mean insertion of 199.4 ps at SS, the partitions'
-registers reach a mean of 373 to 378 ps, within 24 ps of the top's
-registers and 5 ps of each other, inside the 100 ps across the levels.
-The trunk has 88 nets, held to M6 and M7 by the same steps as in the
-partition (section 1.5), with keep-outs of M2 to M5. ``clk`` and
+registers reach a mean of 383 to 392 ps, within 20 ps of the top's
+registers and 9 ps of each other, inside the 100 ps across the levels.
+The top was laid out anew in run 017 on the partition's new views, whose
+arcs moved by under 0.1 ps; its placement repair then took other steps
+than in run 014 (release 1.0: 374.5, 396.3 and 412.7 ps at SS, pins 173.6
+to 178.1 ps). The trunk has 87 nets, held to M6 and M7 by the same steps
+as in the partition (section 1.5), with keep-outs of M2 to M5 and the
+same trunk ECO below M6. ``clk`` and
 ``reg_clk`` are the roots of their trees, so after the grid is built their
 pins move onto the lowest trunk layer across their edge, ``clk`` onto M7
 and ``reg_clk`` onto M6, at the nearest track 0.3 um clear of that layer's

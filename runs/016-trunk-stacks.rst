@@ -4,9 +4,9 @@
    The five clock-trunk via stacks outside their cells, and the trunk ECO
    ===========================================================================
 
-==================================================================
+===================================================================
 Run 016: the five trunk via stacks outside their cells, both levels
-==================================================================
+===================================================================
 
 Run 014 left the clock-layer report failing at both levels: 32 shapes in
 four via stacks in ``lrp_part`` and 13 shapes in one via stack in
