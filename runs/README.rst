@@ -38,12 +38,20 @@ Run  Commit   Level  Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC
 014  e19a068  top    sign-off       +3.9      0         +9.0       0         0    4,543
 015  e19a068  part   release        +8.8      0         +16.9      0         0    6,042
 015  e19a068  top    release        +3.9      0         +9.0       0         0    4,543
+016  e19a068  part   trunk ECO      +7.1      0         +17.1      0         0    6,155
+016  e19a068  top    trunk ECO      +3.9      0         +6.5       0         0    4,793
+017  272c9f1  part   sign-off       +8.7      0         +16.9      0         0    6,042
+017  272c9f1  top    sign-off       +3.3      0         +13.7      0         0    4,569
+017  272c9f1  part   release        +8.7      0         +16.9      0         0    6,042
+017  272c9f1  top    release        +3.3      0         +13.7      0         0    4,569
 ===  =======  =====  =============  ========  ========  =========  ========  ===  ==========
 
 Runs 002 to 004 measure placement before any clock tree. Run 003 and 004
 were measured after slew repair on the globally placed design. Runs 005,
-007 to 011, 014 and 015 give the sign-off command's own figures, the others the
-flow's own final report. The top's area was not recorded before run 010. Run 013 changed the RTL and the bench and laid nothing
+007 to 011, 014, 015 and 017 give the sign-off command's own figures, the
+others the flow's own final report. Run 016 gives the trunk ECO stage's own
+timing after it ran on the timing-ECO databases of run 014, and the area
+of those databases. The top's area was not recorded before run 010. Run 013 changed the RTL and the bench and laid nothing
 out; its layouts are those of run 014.
 The sign-off command's figures of the last recorded runs are in
 ``signoff.csv``, which it writes with ``--record``.
