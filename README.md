@@ -62,8 +62,8 @@ and both levels' abstracts are identical. The new flow stage `trunk_eco`
 lays every clock-trunk via stack below the trunk layers inside its tree
 cell, so the clock-trunk layer report is clean at both levels. The top
 was laid out anew on the partition's new views, so its figures differ from
-release 1.0 by a few picoseconds (run 017, section 3 gives each loss and
-its cause). In the same clean clone the sign-off command then ran whole
+release 1.0 by up to 10 ps in slack and 15 ps in insertion, all within
+the limits (run 017, section 3 gives each loss and its cause). In the same clean clone the sign-off command then ran whole
 on each level with `--release`: SIGNOFF PASS for `lrp_part` (29 checks)
 and `lrp_top` (30 checks), each with its figures equal to those that run
 017 recorded. `make handoff` collected the hand-off set from it (22 files,
