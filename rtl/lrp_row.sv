@@ -43,12 +43,13 @@ module lrp_row (
   logic [63:0] read_word;
 
   lrp_sram_256x64 u_sram (
-    .clk   (clk),
-    .ce    (sram_ce),
-    .we    (sram_we),
-    .addr  (sram_addr),
-    .wdata (write_word),
-    .rdata (read_word)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (sram_ce),
+    .we      (sram_we),
+    .addr    (sram_addr),
+    .wdata   (write_word),
+    .rdata   (read_word)
   );
 
   // ==========================================================================

@@ -328,21 +328,23 @@ module lrp_top
     assign rec_predict = predict_ce && dmi_slot == 2'(s);
 
     lrp_sram_32x46 u_pair_ram (
-      .clk   (clk),
-      .ce    (pair_write[1] || score_pair_ce[s]),
-      .we    (pair_write[1]),
-      .addr  (pair_write[1] ? pair_addr[1] : score_addr),
-      .wdata (pair_wdata[1]),
-      .rdata (pair_rdata[s*PAIR_W +: PAIR_W])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (pair_write[1] || score_pair_ce[s]),
+      .we      (pair_write[1]),
+      .addr    (pair_write[1] ? pair_addr[1] : score_addr),
+      .wdata   (pair_wdata[1]),
+      .rdata   (pair_rdata[s*PAIR_W +: PAIR_W])
     );
 
     lrp_sram_32x46 u_rec_ram (
-      .clk   (clk),
-      .ce    (rec_write || rec_predict || score_rec_ce[s]),
-      .we    (rec_write),
-      .addr  (rec_write ? dmi_addr : rec_predict ? predict_addr : score_addr),
-      .wdata (dmi_wdata),
-      .rdata (rec_word)
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (rec_write || rec_predict || score_rec_ce[s]),
+      .we      (rec_write),
+      .addr    (rec_write ? dmi_addr : rec_predict ? predict_addr : score_addr),
+      .wdata   (dmi_wdata),
+      .rdata   (rec_word)
     );
 
     // A column whose read failed, or that was not read, holds no record
