@@ -124,15 +124,19 @@ Slew aim at the registers         55 ps, under the 60 ps clock limit
 Skew bound of the tree builder    40 ps
 Wire estimate                     M5's resistance and capacitance
 Trunk layers                      M5 and M6
-Memory clock pins                 one SLVT BUFx12f each, on the parent net of a leaf
-                                  whose registers lie within 10 ps of the mean
+Memory clock gates                one SLVT ICGx4 each, on the parent net of a leaf
+                                  whose registers lie within 10 ps of the median
+                                  of the ungated leaves
 ================================  =============================================
 
 The tree builder would give the memories a tree of their own, clocked well
-before the registers. Their clock pins leave the clock net before the tree
-is built. Each then gets a leaf buffer of its own, on the same parent net
-as a nearby leaf of the register tree, so that it is clocked with the
-registers.
+before the registers. Each memory's clock gate (in its wrapper) leaves the
+clock net before the tree is built. Each gate then takes the place of a
+leaf buffer, sized as one, beside the memory's clock pin and on the same
+parent net as a nearby leaf of the register tree, so that the memory is
+clocked with the registers. The leaves behind the other clock gates come
+a gate's delay later than the free ones, so the median of the free leaves
+is the reference, not the mean of all.
 
 The routed tree of run 017, from extracted wires with one corner loaded
 at a time, as the partition's timing views see it:
@@ -375,7 +379,8 @@ BUFx16f and BUFx24 cells, up to 32 sinks a leaf, a slew aim of 50 ps and a
 skew bound of 40 ps. The partitions' clock pins are clocked about 200 ps
 ahead of the top's registers, the partitions' own insertion. At a bound of
 80 ps the builder left the partitions' pins 55 ps apart. The ring
-memories get leaf buffers of their own, as in the partition. ``reg_clk``
+memories' clock gates stand as leaf buffers, as in the partition (RVT
+ICGx4). ``reg_clk``
 enters on the west edge with the register port and clocks only the
 register interface.
 

@@ -18,7 +18,10 @@ estimate_parasitics -placement
 
 # The tree builder would put the memories on a tree of their own, clocked
 # well before the registers. Their clock pins leave the clock net here and
-# join the nearest leaf of the register tree once it is built.
+# join the nearest leaf of the register tree once it is built. A memory
+# whose clock comes through its own clock gate leaves with the gate: the
+# gate's clock pin is taken off the net, and the gate later stands where the
+# memory's leaf buffer would, beside the memory's clock pin.
 set block [ord::get_db_block]
 set memory_pins {}
 foreach inst [$block getInsts] {
@@ -26,8 +29,20 @@ foreach inst [$block getInsts] {
     continue
   }
   set iterm [$inst findITerm $::env(SRAM_CLOCK_PIN)]
-  lappend memory_pins [list $iterm [[$iterm getNet] getName]]
-  $iterm disconnect
+  set gate NULL
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+    }
+  }
+  if {$gate eq "NULL"} {
+    lappend memory_pins [list $iterm [[$iterm getNet] getName] NULL]
+    $iterm disconnect
+  } else {
+    set gate_clock [$gate findITerm CLK]
+    lappend memory_pins [list $iterm [[$gate_clock getNet] getName] $gate]
+    $gate_clock disconnect
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -102,7 +117,7 @@ if {[llength $leaves] == 0} {
   fail "the tree has no leaf nets"
 }
 
-# Arrival of each leaf at one of its registers, and their mean
+# Arrival of each leaf at one of its registers
 estimate_parasitics -placement
 set scene [[lindex [sta::scenes] 0] name]
 set leaf_arrivals {}
@@ -118,14 +133,30 @@ foreach net $leaves {
     }
   }
 }
-set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $leaf_arrivals]] / [dict size $leaf_arrivals]}]
+
+# The median arrival of the leaves under each root net. Leaves behind the
+# clock gates come a gate's delay later than those of the free tree, so the
+# mean of all leaves can fall between the two groups with no leaf near it.
+set root_arrivals [dict create]
+dict for {net arrival} $leaf_arrivals {
+  dict lappend root_arrivals [tree_root $net] $arrival
+}
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
 
 # The memory joins the nearest leaf of its own clock whose registers lie
-# within CLOCK_MEMORY_WINDOW of the mean, so that it is clocked with them
+# within CLOCK_MEMORY_WINDOW of that clock's median, so that it is clocked
+# with the registers of its own branch
 set memory_index 0
 foreach entry $memory_pins {
-  lassign $entry iterm old_net
+  lassign $entry iterm old_net gate
   lassign [$iterm getAvgXY] found x y
+  if {![dict exists $root_arrivals $old_net]} {
+    fail "no leaf under $old_net for [[$iterm getInst] getName]"
+  }
+  set mean_arrival [median [dict get $root_arrivals $old_net]]
   set best ""
   set best_distance 0
   foreach net $leaves {
@@ -159,6 +190,18 @@ foreach entry $memory_pins {
       set parent [$input getNet]
     }
   }
+
+  # A memory's own clock gate takes that place, sized as a leaf buffer
+  if {$gate ne "NULL"} {
+    $gate swapMaster [[ord::get_db] findMaster $::env(CLOCK_MEMORY_GATE)]
+    $gate setLocation [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $parent
+    puts [format "%s clocked through its gate %s from %s, beside %s (%.1f ps, median %.1f ps), %.1f um away" \
+      [[$iterm getInst] getName] [$gate getName] [$parent getName] [$leaf_buffer getName] \
+      [dict get $leaf_arrivals $best] $mean_arrival [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    continue
+  }
   set name "clkbuf_memory_[incr memory_index]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_MEMORY_BUFFER)] $name]
   set memory_net [odb::dbNet_create $block "${name}_net"]
@@ -173,7 +216,7 @@ foreach entry $memory_pins {
     }
   }
   $iterm connect $memory_net
-  puts [format "%s clocked by %s from %s, beside %s (%.1f ps, mean %.1f ps), %.1f um away" \
+  puts [format "%s clocked by %s from %s, beside %s (%.1f ps, median %.1f ps), %.1f um away" \
     [[$iterm getInst] getName] $name [$parent getName] [$leaf_buffer getName] \
     [dict get $leaf_arrivals $best] $mean_arrival [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }

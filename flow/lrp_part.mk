@@ -121,6 +121,7 @@ lrp_part.SRAM_CLOCK_PIN         := clk
 lrp_part.CLOCK_BUFFERS          := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 lrp_part.CLOCK_ROOT             := BUFx24_ASAP7_75t_SL
 lrp_part.CLOCK_MEMORY_BUFFER    := BUFx12f_ASAP7_75t_SL
+lrp_part.CLOCK_MEMORY_GATE      := ICGx4_ASAP7_75t_SL
 lrp_part.CLOCK_MEMORY_WINDOW    := 10
 lrp_part.CLOCK_TRUNK_LAYERS     := M5-M6
 lrp_part.CLOCK_TRUNK_LAYER_LIST := M5 M6

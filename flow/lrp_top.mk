@@ -137,6 +137,7 @@ lrp_top.PLACE_ROUTABILITY_DRIVEN := 0
 lrp_top.SRAM_NAME              := fakeram_32x46
 lrp_top.SRAM_CLOCK_PIN         := clk
 lrp_top.CLOCK_MEMORY_BUFFER    := BUFx12f_ASAP7_75t_R
+lrp_top.CLOCK_MEMORY_GATE      := ICGx4_ASAP7_75t_R
 lrp_top.CLOCK_MEMORY_WINDOW    := 10
 lrp_top.CLOCK_TRUNK_LAYERS     := M6-M7
 lrp_top.CLOCK_TRUNK_LAYER_LIST := M6 M7
