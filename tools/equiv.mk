@@ -35,6 +35,7 @@ define EQUIV_RUN
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(eval) ,$(comma) ,$(8))]"; \
+	  $(if $(word 2,$(8)),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
