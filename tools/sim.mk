@@ -244,3 +244,40 @@ bench-4state:
 	  echo "bench-4state: FAIL (exit $$status), see $(BENCH_DIR)/poppy.log"; exit 1; \
 	fi; \
 	echo "bench-4state: PASS"
+
+# ----------------------------------------------------------------------------
+# Memory edges
+# ----------------------------------------------------------------------------
+
+# The signed-off bench runs and the review cases in four states, with memory
+# models that scramble the read port on every idle cycle and with checks
+# that every word taken was read on the edge before and every write reached
+# its memory (verif/). Each run must pass, print its counts and raise no
+# edge fault.
+MEMORY_EDGE_MODELS := $(sort $(wildcard verif/models/*.sv))
+MEMORY_EDGE_RUNS   := $(BENCH_RUNS) $(foreach case,$(REVIEW_CASES),+test=case,+case=$(case))
+
+.PHONY: bench-memory
+bench-memory:
+	@[ -n "$(MEMORY_EDGE_MODELS)" ] && [ -r verif/memory_edges.sv ] || { echo "bench-memory: verif/ files missing"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/memory
+	@fails=0; \
+	for run in $(MEMORY_EDGE_RUNS); do \
+	  name=$${run//+/}; name=$${name//,/_}; name=$${name//=/_}; \
+	  poppy sim --timescale 1ns/1ps --top lrp_tb --seed 1 --threads 2 \
+	    $(RTL_FILES) $(filter-out $(patsubst verif/models/%,tb/models/%,$(MEMORY_EDGE_MODELS)),$(MODEL_FILES)) \
+	    $(MEMORY_EDGE_MODELS) $(TB_FILES) verif/memory_edges.sv \
+	    $${run//,/ } $(BENCH_PLUSARGS) +period_ns=0.941 > $(BENCH_DIR)/memory/$$name.log 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep -vE '^(- |FIGURE |MEMORY-EDGES )' $(BENCH_DIR)/memory/$$name.log | tail -1); \
+	  faults=$$(grep -c 'MEMORY-EDGES FAIL' $(BENCH_DIR)/memory/$$name.log); \
+	  counted=$$(grep -c 'MEMORY-EDGES top:' $(BENCH_DIR)/memory/$$name.log); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && [ $$faults -eq 0 ] && [ $$counted -eq 1 ]; then \
+	    printf '%-40s PASS\n' "$$name"; \
+	  else \
+	    printf '%-40s FAIL (exit %s, %s, %s edge faults)\n' "$$name" $$status "$${verdict:-no verdict}" $$faults; \
+	    fails=$$((fails + 1)); \
+	  fi; \
+	done; \
+	echo "bench-memory: $$(( $(words $(MEMORY_EDGE_RUNS)) - fails )) passed, $$fails failed"; \
+	[ $$fails -eq 0 ]
