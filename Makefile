@@ -65,7 +65,7 @@ signoff:
 # Continuous integration
 # ============================================================================
 
-CI_STEPS    := model-test bench-4state bench-review bench-review-r14 signoff-bench-top \
+CI_STEPS    := model-test bench-4state bench-review bench-review-r14 bench-memory signoff-bench-top \
                signoff-bench-part ci-flow ci-equiv early-part early-top check-floorplan
 
 .PHONY: ci

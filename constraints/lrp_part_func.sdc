@@ -61,10 +61,11 @@ set_output_delay {*}$core -min   0 [get_ports scan_out*]
 # ----------------------------------------------------------------------------
 
 if {[info exists ::scan_en_free] && $::scan_en_free} {
-    # The clock gates stand at the head of the tree, some 200 ps before the
-    # registers whose mean arrival the port budget counts from. Their test
-    # enable changes only while the clocks stand between shift and capture,
-    # so half of the 10 ns shift period, the scan ports' shift budget,
-    # bounds the enable's way to them.
+    # Most clock gates stand at the head of the tree, some 200 ps before the
+    # registers whose mean arrival the port budget counts from, and the
+    # memories' gates stand at the leaves. Their test enable changes only
+    # while the clocks stand between shift and capture, so half of the
+    # 10 ns shift period, the scan ports' shift budget, bounds the enable's
+    # way to all of them.
     set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins *u_icg/SE]
 }

@@ -112,8 +112,8 @@ M8 strap over each of them.
 ``clk`` enters at the middle of the south edge. The placement stages time
 with an ideal clock. The tree, built after detailed placement, starts at
 that pin and runs its trunk on M5 and M6. The clock gates of the row
-staging, the peak trackers and the candidate buffer are instances of
-``lrp_clock_gate``, whose test enable is ``scan_en``.
+memories, the row staging, the peak trackers and the candidate buffer are
+instances of ``lrp_clock_gate``, whose test enable is ``scan_en``.
 
 ================================  =============================================
 Setting                           Value

@@ -196,12 +196,13 @@ Maximum delay from the resets            ``rst_n`` and ``reg_rst_n`` are asynchr
 No hold from the resets                  An asynchronous reset has no hold relation to its
                                          synchronizer's clock.
 Maximum delay 5,000 ps, ``scan_en`` to   Only where ``scan_en_free`` is set (section 6).
-the partition's clock gates              The gates stand at the head of the tree, some
+the partition's clock gates              Most gates stand at the head of the tree, some
                                          200 ps before the registers whose mean arrival
-                                         the port budget counts from. Their test enable
-                                         changes only while the clocks stand between
-                                         shift and capture, so half of the 10 ns shift
-                                         period bounds the enable's way to them.
+                                         the port budget counts from, and the memories'
+                                         gates at the leaves. Their test enable changes
+                                         only while the clocks stand between shift and
+                                         capture, so half of the 10 ns shift period
+                                         bounds the enable's way to all of them.
 Maximum delay 5,000 ps, ``scan_en`` to   Only where ``scan_en_free`` is set (section 6).
 ``reg_clk``                              ``scan_en`` changes only while the clocks stand
                                          between shift and capture, and the ``reg_clk``
@@ -245,4 +246,5 @@ Variable            Effect
 
 With the ICG's test enable held at 1 in shift mode, OpenSTA passes no
 rising edge through the clock gate, so a plain timer leaves the gated
-registers untimed there. The sign-off run times them.
+registers, and the memories behind their gates, untimed there. The
+sign-off run times them.
