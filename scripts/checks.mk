@@ -135,3 +135,58 @@ checks:
 	for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "CHECKS: FAIL,$$failed"; exit 1; fi; \
 	echo "CHECKS: PASS"
+
+# ----------------------------------------------------------------------------
+# Power analysis
+# ----------------------------------------------------------------------------
+
+# Tables of a power analysis record from each level's sign-off run: power by
+# group and unit, memories, registers, clock gates, clock tree and leakage
+POWER_RUN     ?= $(BUILD)/signoff
+POWER_OUT     := $(BUILD)/power
+POWER_PART.lrp_top := --partition $(POWER_RUN)/lrp_part
+
+.PHONY: power-report
+power-report: $(foreach level,$(CHECK_LEVELS),power-report-$(level))
+
+.PHONY: $(foreach level,$(CHECK_LEVELS),power-report-$(level))
+$(foreach level,$(CHECK_LEVELS),power-report-$(level)): power-report-%:
+	@mkdir -p $(POWER_OUT)
+	@libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(POWER_RUN)/$*/power/power.tcl | tr -d '"'); \
+	  test -n "$$libs" || { echo "POWER REPORT: FAIL, no libraries in $(POWER_RUN)/$*/power/power.tcl"; exit 1; }; \
+	  env POWER_LIBS="$$libs" POWER_ODB=$(POWER_RUN)/$*/layout/final.odb POWER_SPEF=$(POWER_RUN)/$*/parasitics/TT.spef \
+	    POWER_OUT=$(POWER_OUT)/$*_clock_nets.tsv $(call CHECK_OPENROAD,1) scripts/clock_nets.tcl > $(POWER_OUT)/$*_clock_nets.log 2>&1 \
+	  || { tail -5 $(POWER_OUT)/$*_clock_nets.log; exit 1; }
+	$(PYTHON) scripts/power_report.py $(POWER_RUN)/$* $(POWER_OUT)/$*_clock_nets.tsv \
+	  --limits signoff/$*.limits.toml $(POWER_PART.$*) > $(POWER_OUT)/$*.rst
+	@head -16 $(POWER_OUT)/$*.rst
+
+# ----------------------------------------------------------------------------
+# Equivalence against release 1.1
+# ----------------------------------------------------------------------------
+
+# Each level's routed netlist against the RTL of release 1.1. Release 1.2
+# clocks each memory through a gate in its wrapper, so each memory and its
+# gate are folded into a box of the wrapper, whose pins are compared; the
+# folding script checks that the gate is enabled by the memory's ce_in.
+BASE_RELEASE := 272c9f1
+BASE_RTL     := $(BUILD)/base_rtl
+
+$(BASE_RTL)/$(BASE_RELEASE).stamp:
+	@rm -rf $(BASE_RTL) && mkdir -p $(BASE_RTL)
+	git archive $(BASE_RELEASE) rtl | tar -x -C $(BASE_RTL)
+	@touch $@
+
+MEMORY_WRAPPERS.lrp_part := fakeram_256x64=lrp_sram_256x64
+MEMORY_WRAPPERS.lrp_top  := fakeram_32x46=lrp_sram_32x46
+EQUIV_CLOCKS.lrp_part    := clk
+EQUIV_CLOCKS.lrp_top     := clk reg_clk
+
+.PHONY: equiv-base equiv-base-lrp_part equiv-base-lrp_top
+equiv-base: equiv-base-lrp_part equiv-base-lrp_top
+
+equiv-base-lrp_part equiv-base-lrp_top: THREADS = 4
+equiv-base-lrp_part equiv-base-lrp_top: equiv-base-%: $(BASE_RTL)/$(BASE_RELEASE).stamp
+	@mkdir -p $(BUILD)/$*/equiv_base_in
+	$(PYTHON) scripts/fold_memory_gates.py $(BUILD)/$*/final/final.v $(BUILD)/$*/equiv_base_in/folded.v $(MEMORY_WRAPPERS.$*)
+	$(call EQUIV_RUN,$(realpath $(BUILD))/$*/equiv_base,$*,$(BUILD)/$*/equiv_base_in/folded.v,$(BUILD)/$*/synth/stages,$(patsubst rtl/%,$(BASE_RTL)/rtl/%,$($*.RTL_FILES)),$(CELL_LIBS) $($*.MACRO_LIBS),$($*.MACRO_NAMES) $(foreach pair,$(MEMORY_WRAPPERS.$*),$(lastword $(subst =, ,$(pair)))),$(EQUIV_CLOCKS.$*))
