@@ -163,3 +163,39 @@ R20  The first fix of R14: ``rst_n`` came   medium    Open, left to the host. Th
      with ``DMI_ERR``.                                record, and frame 1 reads the beat with
                                                       ``DMI_ERR``.
 ===  =====================================  ========  =============================================  =============================================
+
+The memory clock gates of release 1.2 (specification, section 7) were read
+against the specification by a reviewer who had no part in the change:
+loads that a gate could drop, the gate enable's timing and glitches, scan
+through the new gates, resets and mode changes. Every consumer of a
+memory's read data takes its word on the edge after the read issued for
+it, every write reaches its memory, and no enable term comes from
+``reg_clk``, a port or a reset. The enables at the top are decoded from
+``clk`` registers and can glitch while ``clk`` is low, which the gate's
+latch keeps off the gated clock. In shift every memory is clocked as
+before. In capture a memory is clocked only where the scan-loaded ``ce``
+is high. The review ran the bench runs and review cases in four states on
+the change, with and without models that scramble the read port, and a
+unit bench of the wrapper whose gate pulses ``ce`` in both clock phases.
+It did not run timing, gate-level runs, equivalence or power, which the
+runs of release 1.2 cover. Its two findings:
+
+===  =====================================  ========  =============================================  =============================================
+ID   Failing case                           Severity  Fix                                            Covered by
+===  =====================================  ========  =============================================  =============================================
+R21  With the gates, a memory sees no idle  medium    An extra bench (``verif/``): checks bound      ``make bench-memory``, a CI step outside the
+     edge in functional mode, so its read             into the rows and the top that every word      signed-off bench: 18 runs pass. Seen failing
+     port holds the last word. A schedule             taken was read on the edge before and every    on the read shifted by a beat (1,888 edge
+     that takes column c-2's first word a             write reached its memory, and memory models    faults on ``test=directed``) and on a row
+     beat after its read (mutant of                   that scramble the read port on every idle      gate enabled by ``ce`` and not ``we``.
+     ``lrp_part``'s header schedule)                  cycle of the bench clock. The design is
+     passes the locked bench, where the               unchanged.
+     models' undefined word had been the
+     only guard.
+R22  The scan-enable bound in the           low       The SDC comment, the timing document           Read again in this release.
+     partition's flow SDC, the timing                 (sections 5 and 6), the floorplan document
+     document and the floorplan document              (section 1.5) and the specification
+     spoke of clock gates at the head of              (sections 6 and 7) name the memory gates.
+     the tree and did not name the
+     memories' gates at the leaves.
+===  =====================================  ========  =============================================  =============================================

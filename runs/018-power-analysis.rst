@@ -4,9 +4,9 @@
    Where release 1.1 spends its power on the workload
    ===========================================================================
 
-==================================================
+======================================================
 Run 018: power of release 1.1 by group, unit and cause
-==================================================
+======================================================
 
 Release 1.1 draws 52.89 mW a partition and 253.34 mW for the block on the
 sustained workload (``test=workload``) at TT, as the power check of the
@@ -105,12 +105,12 @@ writes the eight row memories together) and on 14.8% to 16.5% at the top
 (pair and record memories of each ring slot). The macro does nothing on
 an edge with ``ce`` low, yet its clock pin's energy is the same.
 
-====================  =======  ========================  ====================
-Memories              ce duty  Clock pin, mW each        Saving if gated, mW
-====================  =======  ========================  ====================
-8 row (partition)     0.302    2.858                     2.002 each, 16.01
-8 ring (top)          0.148 to 0.165  2.858             2.39 to 2.44, 19.30
-====================  =======  ========================  ====================
+==================  ==============  ===============  ====================
+Memories            ce duty         Clock pin, mW    Saving if gated, mW
+==================  ==============  ===============  ====================
+8 row (partition)   0.302           2.858 each       2.002 each, 16.01
+8 ring (top)        0.148 to 0.165  2.858 each       2.39 to 2.44, 19.30
+==================  ==============  ===============  ====================
 
 Gating each memory's clock by its own ``ce`` saves 4 x 16.01 + 19.30 =
 83.3 mW, 32.9% of the block, less the power of 40 clock gates (a gate
