@@ -25,6 +25,7 @@ define EQUIV_RUN
 	  || { tail -20 $(1)/ref.log; exit 1; }
 	@sed -e 's/^\( *\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' \
 	  -e '/^module /,/);/s/\bscan_out\b,\? *//' $(3) > $(1)/in/net.v
+	@perl -0pi -e 's/,(\s*\);)/$$1/' $(1)/in/net.v
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
