@@ -186,7 +186,12 @@ EQUIV_CLOCKS.lrp_top     := clk reg_clk
 equiv-base: equiv-base-lrp_part equiv-base-lrp_top
 
 equiv-base-lrp_part equiv-base-lrp_top: THREADS = 4
+# The release's RTL is synthesized once more with the wrappers as boxes, so
+# that the checker's hints name the same boxes as the folded netlist.
+MEMORY_BOXES = $(foreach pair,$(MEMORY_WRAPPERS.$(1)),$(lastword $(subst =, ,$(pair))))
+
 equiv-base-lrp_part equiv-base-lrp_top: equiv-base-%: $(BASE_RTL)/$(BASE_RELEASE).stamp
 	@mkdir -p $(BUILD)/$*/equiv_base_in
 	$(PYTHON) scripts/fold_memory_gates.py $(BUILD)/$*/final/final.v $(BUILD)/$*/equiv_base_in/folded.v $(MEMORY_WRAPPERS.$*)
-	$(call EQUIV_RUN,$(realpath $(BUILD))/$*/equiv_base,$*,$(BUILD)/$*/equiv_base_in/folded.v,$(BUILD)/$*/synth/stages,$(patsubst rtl/%,$(BASE_RTL)/rtl/%,$($*.RTL_FILES)),$(CELL_LIBS) $($*.MACRO_LIBS),$($*.MACRO_NAMES) $(foreach pair,$(MEMORY_WRAPPERS.$*),$(lastword $(subst =, ,$(pair)))),$(EQUIV_CLOCKS.$*))
+	$(call SYNTH_RUN,$(BUILD)/$*/equiv_base_in/synth,$*,$($*.SDC),$(patsubst rtl/%,$(BASE_RTL)/rtl/%,$($*.RTL_FILES)),$($*.MACRO_LIBS),$($*.BLACKBOXES) $(call MEMORY_BOXES,$*))
+	$(call EQUIV_RUN,$(realpath $(BUILD))/$*/equiv_base,$*,$(BUILD)/$*/equiv_base_in/folded.v,$(BUILD)/$*/equiv_base_in/synth/stages,$(patsubst rtl/%,$(BASE_RTL)/rtl/%,$($*.RTL_FILES)),$(CELL_LIBS) $($*.MACRO_LIBS),$($*.MACRO_NAMES) $(call MEMORY_BOXES,$*),$(EQUIV_CLOCKS.$*))
