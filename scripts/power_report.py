@@ -296,13 +296,14 @@ def main():
             pin = activity.get(f"{name}.{pin_name}")
             if pin:
                 idle_toggles += pin[0] * (1 - duty)
-        predicted = internal * (1 - duty)
+        edges = clock[0] / 2 / CLOCK_HZ
+        predicted = internal * max(0.0, 1 - duty / edges) if edges > 0 else 0.0
         saving += predicted
-        memory_rows.append([name, f"{clock[0] / 2 / CLOCK_HZ:.3f}", f"{duty:.3f}", f"{enable[0] / CLOCK_HZ:.3f}",
+        memory_rows.append([name, f"{edges:.3f}", f"{duty:.3f}", f"{enable[0] / CLOCK_HZ:.3f}",
                             mw(internal), f"{idle_toggles / CLOCK_HZ:.1f}", mw(predicted)])
     if memory_rows:
         table("Memories: clock edges a cycle, ce duty and toggles a cycle, Liberty internal power, input-pin "
-              "toggles a cycle on idle cycles (if independent of ce), and the saving of a clock gated by ce",
+              "toggles a cycle on idle cycles (if independent of ce), and what gating its clock by ce would still save",
               ["Memory", "Edges", "ce duty", "ce toggles", "Internal", "Idle toggles", "Gating saves"], memory_rows)
         print(f"Predicted saving of memory clock gating: {saving:.2f} mW before the gates' own power.")
         print()
