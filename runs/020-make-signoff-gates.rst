@@ -48,9 +48,11 @@ Mirrored in place (orientation MY), the cell's input pin lies under
 another M5 track, and the stage's trial left it clean. Run on this run's
 ECO database with that try added, the stage mended all 8 cells (4 moved or
 mirrored), with no router marker, no antenna fault and no wiring fault,
-setup at SS +17.7 ps and hold at FF +16.3 ps. The stage now tries the
-mirrored cell, again with shifts, after the shifts in its own orientation
-(commit 24c01c2), and run 021 signs off the layouts built with it.
+setup at SS +17.7 ps and hold at FF +16.3 ps. Commit 24c01c2 added that
+try to the stage, and run 021 built both levels with it: the partition's
+report was clean, but the top then stopped at global routing, and the
+commit was reverted. Release 1.2 is this run's layouts, with the stack
+listed as open.
 
 2 Other figures
 ===============
