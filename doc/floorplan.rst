@@ -138,26 +138,26 @@ clocked with the registers. The leaves behind the other clock gates come
 a gate's delay later than the free ones, so the median of the free leaves
 is the reference, not the mean of all.
 
-The routed tree of run 017, from extracted wires with one corner loaded
-at a time, as the partition's timing views see it:
+The routed tree of run 020 (release 1.2), from extracted wires with one
+corner loaded at a time, as the partition's timing views see it:
 
 ======  ===========  ===========  ===========  ===========  ===================
 Corner  Insertion    Insertion    Insertion    Skew         Registers and
         min          mean         max                       memories
 ======  ===========  ===========  ===========  ===========  ===================
-SS      184.1        199.4        221.5        37.5         8,097
-FF      123.9        131.9        143.6        19.6         8,097
+SS      169.4        189.0        210.9        41.5         8,097
+FF      115.8        125.4        138.6        22.8         8,097
 ======  ===========  ===========  ===========  ===========  ===================
 
-Against run 014 (release 1.0) the maximum moved by 0.1 ps at both corners,
-from the one leaf buffer that the trunk ECO moved by a site.
+Release 1.1 (run 017) had 184.1, 199.4 and 221.5 ps at SS. The tree was
+built anew on release 1.2's netlist and came out about 10 ps faster.
 
 The tree builder gives the 8,100 registers a tree seven to eight buffers
 deep, whatever its settings. In RVT buffers it reached 335 to 339 ps from
 the clock pin in flat timing, over the 300 ps budget, and SLVT buffers
 bring it to 241 to 243 ps for some 340 cells.
 
-The tree has 106 trunk nets, the nets from the clock pin or a clock gate
+The tree has 105 trunk nets, the nets from the clock pin or a clock gate
 to tree buffers only. Below M5 a trunk net may only reach a tree cell's pin
 through a via stack inside that cell's outline (specification, section 1).
 The routing stages hold the trunk to that as follows, and the clock-layer
@@ -185,6 +185,13 @@ Trunk ECO on the routed layout      Each tree cell nearest to a trunk shape belo
                                     cell moves by 1 to 4 sites (stage
                                     ``trunk_eco``, run 016)
 ==================================  ==============================================
+
+In release 1.2 (run 020) the stage mended seven of eight such cells and
+left one, ``clkbuf_leaf_51_clk``, whose stack lies 0.15 um below its
+outline; no move of up to two sites served, and the third and fourth were
+taken. Mirroring the cell mended it (run 021), but the top then
+overflowed at global routing, and that change was reverted, so the stack
+stays open.
 
 1.6 Scan
 --------
@@ -384,24 +391,24 @@ ICGx4). ``reg_clk``
 enters on the west edge with the register port and clocks only the
 register interface.
 
-The routed tree of run 017, from extracted wires with one corner loaded
-at a time, as the top's timing views see it:
+The routed tree of run 020 (release 1.2), from extracted wires with one
+corner loaded at a time, as the top's timing views see it (registers and
+memories):
 
 =========  =========  =========  =========  ======  ==============================
 Corner     Insertion  Insertion  Insertion  Skew    Partition clock pins
            min        mean       max
 =========  =========  =========  =========  ======  ==============================
-SS         383.8      402.6      417.0      33.2    183.8 to 192.9
-FF         217.0      231.6      243.4      26.4    106.3 to 112.2
+SS         380.3      396.5      440.2      59.9    175.7 to 191.8
+FF         215.7      226.3      245.0      29.2    100.4 to 111.6
 =========  =========  =========  =========  ======  ==============================
 
-With the partition's own mean insertion of 199.4 ps at SS, the partitions'
-registers reach a mean of 383 to 392 ps, within 20 ps of the top's
-registers and 9 ps of each other, inside the 100 ps across the levels.
-The top was laid out anew in run 017 on the partition's new views, whose
-arcs moved by under 0.1 ps; its placement repair then took other steps
-than in run 014 (release 1.0: 374.5, 396.3 and 412.7 ps at SS, pins 173.6
-to 178.1 ps). The trunk has 87 nets, held to M6 and M7 by the same steps
+With the partition's own mean insertion of 189.0 ps at SS, the partitions'
+registers reach a mean of 365 to 381 ps, 16 to 32 ps ahead of the top's
+registers and 16 ps apart, inside the 100 ps across the levels (82.4 ps
+in the project's flat clock report). Release 1.1 (run 017) had 383.8,
+402.6 and 417.0 ps at SS, pins 183.8 to 192.9 ps, and its partitions'
+registers within 20 ps of the top's. The trunk has 76 nets, held to M6 and M7 by the same steps
 as in the partition (section 1.5), with keep-outs of M2 to M5 and the
 same trunk ECO below M6. ``clk`` and
 ``reg_clk`` are the roots of their trees, so after the grid is built their

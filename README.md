@@ -14,60 +14,79 @@ eight 32x46 SRAMs).
 
 ## Status
 
-The figures below come from run 017: `make signoff` in a clean clone with
+The figures below come from run 020: `make signoff` in a clean clone with
 an empty build folder, which built both levels from the RTL to GDS and
-views at commit 272c9f1 and ran the sign-off command `signoff` whole on
+views at commit 4ebdfca and ran the sign-off command `signoff` whole on
 each, with `--record`, then the own checks. SIGNOFF PASS alone signs a
-level off. The RTL is the frozen RTL with two changes, given in the
-specification, section 7: the second is the frame tag of design review
-R14, confined to the top.
+level off. The RTL is the frozen RTL with three changes, given in the
+specification, section 7: the third, in release 1.2, clocks each SRAM
+through a clock gate enabled by its own `ce`.
 
 | Level | Sign-off verdict | Failing items | Run |
 |---|---|---|---|
-| `lrp_part` | SIGNOFF PASS, 28 checks passed | none | [run 017](runs/017-release-1.1.rst) |
-| `lrp_top` | SIGNOFF PASS, 29 checks passed | none | [run 017](runs/017-release-1.1.rst) |
+| `lrp_part` | SIGNOFF PASS, 28 checks passed | none | [run 020](runs/020-make-signoff-gates.rst) |
+| `lrp_top` | SIGNOFF PASS, 29 checks passed | none | [run 020](runs/020-make-signoff-gates.rst) |
 
 **Closed.** Both levels are signed off: each passes every check of the
 sign-off command that applies to it, in `func` and `shift` at SS, TT and
 FF, within the locked outline goals, and the top's `levels` check finds
-the partition's own run on the same GDS and RTL. Every project check
-passes: flat timing across the levels, every item of the clock report,
-the clock-trunk layer report at both levels (no trunk shape below the
-trunk layers outside pin access), the SLVT share, the partition's placed
-utilization and aspect, the channel widths, the four-state run and the
-scan-shift run of all 137 chains. The clock-trunk report is clean since
-the flow's trunk ECO stage ([run 016](runs/016-trunk-stacks.rst)), and
-`signoff/pending` holds no row. R14 is fixed, and the review of that
-change (R15 to R20) runs in CI as `make bench-review-r14`. Run 017 took
-1 h 48 min on this machine (flows 7 min 49 s, then `make signoff`
-1 h 40 min 31 s), and `make handoff` then collected the hand-off set of
-both levels from it.
+the partition's own run on the same GDS and RTL. The block draws 169.7 mW
+on the sustained workload at TT, 33.0% less than release 1.1's 253.3 mW
+([run 018](runs/018-power-analysis.rst) gives where the power went,
+[run 019](runs/019-memory-clock-gates.rst) the change). Both routed
+netlists prove equal to release 1.1's RTL with each memory and its new
+gate compared as one box (`make equiv-base`). The own checks pass but one:
+flat timing across the levels, every item of the clock report, the SLVT
+share, the partition's placed utilization and aspect, the channel widths,
+the four-state run, the memory-edge bench and the scan-shift run of all
+137 chains. `signoff/pending` holds one row, for the project's clock-trunk layer
+report in the partition, and none for an item of the sign-off command. Run 020 took 1 h 47 min 31 s
+on this machine (flows, both whole runs and the own checks) and ended
+with exit status 2, because of the clock-trunk layer report below.
 
-**Open.** Three mutants survive, partition draw 0 and top draws 4 and 101;
-runs 011 and 013 give why no output at the ports can differ (argued, not
-proved by the tool). R20 (a beat held on the DMA-in stream over `rst_n`)
-is left to the host. Setup margin at SS is thin (+8.7 ps and +3.3 ps),
-set by the input ports' budgets and the hold buffers they need
-([run 014](runs/014-make-signoff.rst), section 3). Power and drop are
-estimates, as the memories have only typical views. The DRC deck runs on
-the windows that the sign-off command draws.
+**Open.** The clock-trunk layer report fails in the partition on one via
+stack of 8 shapes onto `clkbuf_leaf_51_clk`, 0.15 um below its outline
+(run 020, section 1); the top's report is clean. Mirroring the cell mends
+it, but the top then overflowed one gcell edge at global routing, so that
+flow change was reverted ([run 021](runs/021-trunk-mirror.rst)). Three
+mutants survive, partition draw 0 and top draws 4 and 101; runs 011 and 013
+give why no output at the ports can differ (argued, not proved by the
+tool). R20 (a beat held on the DMA-in stream over `rst_n`) is left to the
+host. The port registers' flat spread about their mean rose to 44.5 ps of
+its 47 ps limit and the flat skew across the levels to 82.4 ps of 100 ps
+(run 020, section 2). Power and drop are estimates, as the memories have
+only typical views. Register clock gating, smaller clock-tree buffers and
+the other candidates of run 018 (together about 12 mW) are not taken. The
+DRC deck runs on the windows that the sign-off command draws.
+
+## Release 1.2
+
+Release 1.2 is the design of commit 4ebdfca, signed off in
+[run 020](runs/020-make-signoff-gates.rst), whose figures the targets
+table below gives. It takes power out of the block at the same function,
+clock, floorplan and limits: each SRAM wrapper clocks its memory through
+`lrp_clock_gate`, enabled by the memory's `ce` and forced on by `scan_en`,
+so a memory sees a clock edge only on the cycles on which it reads or
+writes. The memories' clock pins took 114.6 mW of release 1.1's 253.3 mW;
+the block now draws 169.7 mW (the partition 36.8 mW, from 52.9 mW), and
+the static drop falls to 0.50% and 0.53% in the partition and 0.58% and
+0.54% at the top (VDD, VSS). In the flow, each memory's gate stands where
+its leaf buffer stood. The outline, pins and blockages are those of
+release 1.1, and both levels' abstracts are identical. @RELEASE@ An
+independent review of the change found no function hazard; its two
+findings, R21 and R22, are fixed (`doc/design_review.rst`), and the new
+memory-edge bench (`make bench-memory`) runs in CI. The chip team's notes
+are in `doc/integration.rst`.
 
 ## Release 1.1
 
 Release 1.1 is the design of commit 272c9f1, signed off in
-[run 017](runs/017-release-1.1.rst), whose figures the targets table
-below gives. It changes the layout only against release 1.0: the RTL,
-the constraints, the pins, the outline and the blockages are the same,
-and both levels' abstracts are identical. The new flow stage `trunk_eco`
-lays every clock-trunk via stack below the trunk layers inside its tree
-cell, so the clock-trunk layer report is clean at both levels. The top
-was laid out anew on the partition's new views, so its figures differ from
-release 1.0 by up to 10 ps in slack and 15 ps in insertion, all within
-the limits (run 017, section 3 gives each loss and its cause). In the same clean clone the sign-off command then ran whole
-on each level with `--release`: SIGNOFF PASS for `lrp_part` (29 checks)
-and `lrp_top` (30 checks), each with its figures equal to those that run
-017 recorded. `make handoff` collected the hand-off set from it (22 files,
-221 MB, with a manifest). The chip team's notes are in `doc/integration.rst`.
+[run 017](runs/017-release-1.1.rst) and at the release bars in the same
+clean clone (SIGNOFF PASS for `lrp_part`, 29 checks, and `lrp_top`, 30
+checks). It changed the layout only against release 1.0: the new flow
+stage `trunk_eco` lays every clock-trunk via stack below the trunk layers
+inside its tree cell, and its clock-trunk layer report is clean at both
+levels. It still builds from that commit with `make signoff`.
 
 ## Release 1.0
 
@@ -83,47 +102,48 @@ outside pin access. It still builds from that commit with `make signoff`.
 The table gives each target of the specification against the measured
 result and the run that measured it. "Own" marks the project's own
 checks in `scripts/`, run by `make signoff` after the whole runs of run
-017.
+020. Run 017's figure follows in brackets where release 1.2 moved it.
 
 | Target | Limit | `lrp_part` | `lrp_top` | Run |
 |---|---|---|---|---|
-| Core clock at SS, setup slack | 941 ps, slack >= 0 | +8.7 ps | +3.3 ps | 017 |
-| Hold slack at FF | >= 0 | +16.9 ps | +13.7 ps | 017 |
-| Scan shift (10 ns), setup slack at SS | >= 0 | +4,640 ps | +418 ps | 017 |
-| Flat timing across levels | >= 0 | func: setup +19.0 ps at SS, hold +14.5 ps at FF and +18.6 ps at SS; shift: setup +448 ps, hold +13.3 ps | | own |
-| Event period (workload) | at most 1,844 cycles | 1,086 cycles at 3 candidates | | 017 |
-| Skew inside a partition | 80 ps | 36.3 ps; 42.8 ps flat (own) | | 017, own |
-| Skew across levels | 100 ps | | 52.5 ps (own, flat) | own |
-| Insertion delay to every register | 595 ps | | 468.7 ps (own, flat) | own |
-| Insertion inside a partition | 300 ps | 208.9 ps mean alone; 243.0 ps max flat | | 017, own |
-| Insertion from `clk` to a partition pin | 250 ps | | 216.2 to 225.7 ps (own) | own |
-| Port registers about their mean | 47 ps | 18.5 ps | 12.9 ps | 017 |
-| Clock slew | 60 ps | 40.8 ps | 28.7 ps | 017 |
-| Data slew | 120 ps | 81.8 ps worst | 89.4 ps worst | 017 |
-| SLVT share | at most 28% | 2.6% | 8.2% | own |
-| Static IR drop per rail | 0.8% partition, 1.2% top | 0.76% VDD, 0.75% VSS | 0.66% VDD, 0.64% VSS | 017 |
-| Die area, locked goal | 21,000 um2 partition, 115,000 um2 top | 20,927 um2 (127.06 x 164.70 um) | 114,750 um2 (564.41 x 203.31 um) | 017 |
+| Core clock at SS, setup slack | 941 ps, slack >= 0 | +18.6 ps (+8.7) | +11.9 ps (+3.3) | 020 |
+| Hold slack at FF | >= 0 | +17.0 ps (+16.9) | +15.0 ps (+13.7) | 020 |
+| Scan shift (10 ns), setup slack at SS | >= 0 | +4,696 ps | +421 ps | 020 |
+| Flat timing across levels | >= 0 | func: setup +28.9 ps at SS, hold +15.5 ps at FF and +14.7 ps at SS; shift: setup +462 ps, hold +8.2 ps (+13.3) | | own |
+| Event period (workload) | at most 1,844 cycles | 1,086 cycles at 3 candidates | | 020 |
+| Skew inside a partition | 80 ps | 42.2 ps (36.3); 46.5 ps flat (own) | | 020, own |
+| Skew across levels | 100 ps | | 82.4 ps (52.5) (own, flat) | own |
+| Insertion delay to every register | 595 ps | | 473.8 ps (own, flat) | own |
+| Insertion inside a partition | 300 ps | 197.7 ps mean alone; 229.9 ps max flat | | 020, own |
+| Insertion from `clk` to a partition pin | 250 ps | | 208.2 to 226.4 ps (own) | own |
+| Port registers about their mean | 47 ps | 20.2 ps | 19.2 ps; 44.5 ps flat (own, 23.1) | 020, own |
+| Clock slew | 60 ps | 39.5 ps | 27.8 ps | 020 |
+| Data slew | 120 ps | 87.3 ps worst | 108.5 ps worst (89.4) | 020 |
+| SLVT share | at most 28% | 3.1% | 9.8% | own |
+| Static IR drop per rail | 0.8% partition, 1.2% top | 0.50% VDD, 0.53% VSS (0.76, 0.75) | 0.58% VDD, 0.54% VSS (0.66, 0.64) | 020 |
+| Power at the workload, TT | 10% below run 017 | 36.8 mW (52.9) | 169.7 mW with the partitions (253.3), 33.0% less | 020 |
+| Die area, locked goal | 21,000 um2 partition, 115,000 um2 top | 20,927 um2 (127.06 x 164.70 um) | 114,750 um2 (564.41 x 203.31 um) | 020 |
 | Partition aspect | 1.3 | 1.301 | | own |
-| Partition utilization, placed | 52 +- 1% | 51.98% placed; 58.0% routed, reported only | | own, 017 |
+| Partition utilization, placed | 52 +- 1% | 51.98% placed; 57.66% routed, reported only | | own, 020 |
 | Channels between partitions | at most 12 um | | 11.90 um | own |
 | Scan chains | at most 300 flops, one clock | 28 chains of 288 to 289 | 24 `clk` chains of 258 to 259, 1 `reg_clk` chain of 73 | own (scan shift) |
-| Routing layers | M1-M6 partition, M1-M7 top, power M8-M9 | none above M6 | none above M7 | 017 |
-| Clock trunk layers | M5-M6 partition, M6-M7 top | none outside pin access (6,322 pin-access shapes) | none outside pin access (8,231 pin-access shapes) | own |
-| Cells after synthesis | 24,000 planned per partition, 18,000 top | 26,267 | 18,050 | 017 |
-| Power at the workload, TT | | 52.9 mW | 253.3 mW with the partitions | 017 |
-| Coverage, lines and branches | 90% | 100%, 99.2% | 99.6%, 99.3% | 017 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 017 |
-| DRC (kit deck), router violations | 0 | 0, 0 | 0, 0 | 017 |
+| Routing layers | M1-M6 partition, M1-M7 top, power M8-M9 | none above M6 | none above M7 | 020 |
+| Clock trunk layers | M5-M6 partition, M6-M7 top | 8 shapes in 1 stack outside pin access (open), 5,971 pin-access shapes | none outside pin access (6,550 pin-access shapes) | own |
+| Cells after synthesis | 24,000 planned per partition, 18,000 top | 26,165 | 18,026 | 020 |
+| Coverage, lines and branches | 90% | 100%, 99.2% | 99.6%, 99.3% | 020 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 020 |
+| DRC (kit deck), router violations | 0 | 0, 0 | 0, 0 | 020 |
 
 Power and IR drop are estimates, because the SRAMs have only typical
-views. The top's power counts its own cells and memories, and its drop
-also carries the partitions' 52.9 mW each. The DRC deck runs on the
-windows the sign-off command draws (45 of 221 in the partition, 240 of
-1,197 at the top). `CANDIDATES` is 3, the accepted value whose first
-synthesis came nearest the planned total of 114,000 cells
-([run 001](runs/001-first-synthesis.rst)). The routed partition's
-utilization is reported beside the placed figure that sizes the outline
-(specification, section 1).
+views. The top's power counts its own cells and memories and each
+partition's own run, and its drop also carries the partitions' 36.8 mW
+each. The power aim of release 1.2 was 10% below run 017; the memory
+clock gates gave 33.0%. The DRC deck runs on the windows the sign-off
+command draws (45 of 221 in the partition, 240 of 1,197 at the top). `CANDIDATES` is 3,
+the accepted value whose first synthesis came nearest the planned total of
+114,000 cells ([run 001](runs/001-first-synthesis.rst)). The routed
+partition's utilization is reported beside the placed figure that sizes
+the outline (specification, section 1).
 
 ## Using the repository
 
@@ -134,15 +154,18 @@ notes and the review table are beside them in `doc/`. The runs are in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, the four-state run, both review case sets, the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the partition's flow through placement, equivalence of that netlist with the RTL, early sign-off at both levels, and the floorplan check |
+| `make ci` | The test command: model tests, the four-state run, both review case sets, the memory-edge bench, the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the partition's flow through placement, equivalence of that netlist with the RTL, early sign-off at both levels, and the floorplan check |
 | `make bench` | All twelve bench runs in Verilator, as the sign-off command runs them |
 | `make cases` | Regenerates the bench cases and the second review's cases from the reference model |
 | `make bench-review` | The second review's six cases, outside the signed-off bench |
 | `make bench-review-r14` | The frame-tag review's cases, generated from the model and run on the model and the bench |
+| `make bench-memory` | The bench runs and review cases with memory-edge checks and memory models that scramble the read port on idle cycles (`verif/`) |
 | `make flow` | Synthesis and layout of both levels to GDS, and each level's hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
 | `make signoff` | Rebuilds both levels to GDS, runs the sign-off command whole on each with `--record`, and runs the own checks |
 | `make checks` | The own checks: flat timing, clocks, clock-trunk layers, SLVT share, geometry, scan shift |
 | `make check-clock-layers` | The clock-trunk layer report of both levels, a hand-off file (`build/checks/clock_layers.rpt`) |
+| `make equiv-base` | Each level's routed netlist against release 1.1's RTL, each memory and its clock gate folded into one box, after `make signoff` |
+| `make power-report` | Power tables by group, unit, memory, register, clock gate, clock-tree cell and threshold voltage from each level's sign-off run (`build/power`) |
 | `make handoff` | The hand-off set of both levels in `build/handoff`, with a manifest, after `make signoff` |
 | `make pictures` | Layout pictures of both levels |
 
