@@ -38,11 +38,12 @@ netlists prove equal to release 1.1's RTL with each memory and its new
 gate compared as one box (`make equiv-base`). The own checks pass but one:
 flat timing across the levels, every item of the clock report, the SLVT
 share, the partition's placed utilization and aspect, the channel widths,
-the four-state run, the memory-edge bench and the scan-shift run of all
-137 chains. `signoff/pending` holds one row, for the project's clock-trunk layer
-report in the partition, and none for an item of the sign-off command. Run 020 took 1 h 47 min 31 s
-on this machine (flows, both whole runs and the own checks) and ended
-with exit status 2, because of the clock-trunk layer report below.
+the four-state run and the scan-shift run of all 137 chains; the
+memory-edge bench passes in CI. `signoff/pending` holds one row, for the
+project's clock-trunk layer report in the partition, and none for an item
+of the sign-off command. Run 020 took 1 h 47 min 31 s on this machine
+(flows, both whole runs and the own checks) and ended with exit status 2,
+because of the clock-trunk layer report below.
 
 **Open.** The clock-trunk layer report fails in the partition on one via
 stack of 8 shapes onto `clkbuf_leaf_51_clk`, 0.15 um below its outline
