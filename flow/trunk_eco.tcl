@@ -13,8 +13,9 @@
 # the wires that lie over its input pin on those layers, and routes the
 # trunk net again first, so that its stack takes the free tracks inside
 # the outline and the other nets go round it. Where that does not serve,
-# the cell moves by the least number of sites to a place where it does.
-# Each try is a trial that is taken back, wires and all, unless it leaves
+# the cell moves by the least number of sites to a place where it does,
+# and where no move serves, it is mirrored, which puts its input pin under
+# another track, and moved again. Each try is a trial that is taken back, wires and all, unless it leaves
 # no stray shape at that cell and no router marker.
 
 source flow/util.tcl
@@ -223,7 +224,7 @@ dict for {name shapes} $strays {
   puts $report "  $name: [llength $shapes] shapes on [lsort -unique $shapes]"
 }
 puts $report ""
-puts $report [format "%-28s %6s %6s %8s %10s  %s" cell sites nets strays violations result]
+puts $report [format "%-28s %6s %6s %6s %8s %10s  %s" cell orient sites nets strays violations result]
 
 set zones [strap_zones]
 set tree [dict create]
@@ -236,16 +237,27 @@ set mended 0
 set moved 0
 dict for {name shapes} $strays {
   set inst [$block findInst $name]
-  set origin [$inst getOrigin]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set mirrored [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+  set tries {}
+  foreach try_orient [list $orient $mirrored] {
+    foreach shift $shifts {
+      lappend tries $shift $try_orient
+    }
+  }
   set kept 0
-  foreach shift $shifts {
-    set x [expr {[lindex $origin 0] + $shift * $site}]
+  foreach {shift try_orient} $tries {
+    set x [expr {[lindex $location 0] + $shift * $site}]
     if {$shift != 0 && ![place_free $inst $x $zones $tree]} {
       continue
     }
     trial_begin
-    if {$shift != 0} {
-      $inst setLocation $x [lindex $origin 1]
+    if {$try_orient ne $orient} {
+      $inst setOrient $try_orient
+      $inst setLocation $x [lindex $location 1]
+    } elseif {$shift != 0} {
+      $inst setLocation $x [lindex $location 1]
     }
     # The trunk nets and the cell's own nets go, and every net over the pin
     set nets {}
@@ -265,13 +277,13 @@ dict for {name shapes} $strays {
     set violations [trial_route $route_options]
     set left [llength [dict get [trunk_strays $inst] $name]]
     set taken [expr {$left == 0 && $violations == 0}]
-    puts $report [format "%-28s %6d %6d %8d %10d  %s" $name $shift [llength $nets] $left $violations \
+    puts $report [format "%-28s %6s %6d %6d %8d %10d  %s" $name $try_orient $shift [llength $nets] $left $violations \
       [expr {$taken ? "kept" : "taken back"}]]
     flush $report
     if {$taken} {
       trial_end 1
       incr mended
-      if {$shift != 0} {
+      if {$shift != 0 || $try_orient ne $orient} {
         incr moved
       }
       set kept 1
