@@ -23,7 +23,7 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 
 set out $::env(FLOW_OUT)
-file delete -force $out/congestion.rpt $out/congestion_incremental.rpt
+file delete -force $out/congestion.rpt $out/congestion_incremental.rpt $out/congestion_full.rpt
 global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
@@ -57,7 +57,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt
 
+# An incremental route repairs only the nets that changed. Where it leaves
+# an edge over its adjusted capacity, every net is routed again, with the
+# repaired netlist, before the routes are judged.
 set last_edges [congestion_markers]
+if {$last_edges > 0} {
+  puts "global route overflow: $last_edges gcell edges after the incremental route, routing every net again"
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  global_route -congestion_iterations 100 -congestion_report_file $out/congestion_full.rpt -verbose
+  set last_edges [congestion_markers]
+}
 if {$last_edges > 0} {
   fail "global routes overflow on $last_edges gcell edges after repair, listed in $out/congestion_incremental.rpt"
 }
