@@ -73,7 +73,14 @@ the block now draws 169.7 mW (the partition 36.8 mW, from 52.9 mW), and
 the static drop falls to 0.50% and 0.53% in the partition and 0.58% and
 0.54% at the top (VDD, VSS). In the flow, each memory's gate stands where
 its leaf buffer stood. The outline, pins and blockages are those of
-release 1.1, and both levels' abstracts are identical. @RELEASE@ An
+release 1.1, and both levels' abstracts are identical. In the same clean
+clone the sign-off command then ran whole on each level with `--release`:
+SIGNOFF PASS for `lrp_part` (29 checks) and `lrp_top` (30 checks), each
+with its figures equal to those that run 020 recorded
+([run 022](runs/022-release-1.2.rst)). `make handoff` collected the
+hand-off set from it at commit 2ced260, which adds only the clock-layer
+row of `signoff/pending` and documents (22 files, 232 MB, with a
+manifest). An
 independent review of the change found no function hazard; its two
 findings, R21 and R22, are fixed (`doc/design_review.rst`), and the new
 memory-edge bench (`make bench-memory`) runs in CI. The chip team's notes
