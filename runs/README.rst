@@ -51,6 +51,8 @@ Run  Commit   Level  Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC
 020  4ebdfca  top    sign-off       +11.9     0         +15.0      0         0    4,687       169.7
 021  24c01c2  part   trunk ECO      +17.7     0         +16.3      0         0    n/a         n/a
 021  24c01c2  top    global route   n/a       n/a       n/a        1         n/a  n/a         n/a
+022  4ebdfca  part   release        +18.6     0         +17.0      0         0    5,974       36.8
+022  4ebdfca  top    release        +11.9     0         +15.0      0         0    4,687       169.7
 ===  =======  =====  =============  ========  ========  =========  ========  ===  ==========  ==========
 
 Power is the sign-off command's power check at TT on the workload, the
@@ -58,11 +60,12 @@ top's with the partitions' own runs; the table carries it from run 017
 on, though earlier whole runs measured it too. Run 018 reads run 017's
 power and lays nothing out. Run 019 gives the sign-off command's slack
 and, for the partition, its power check, on layouts equal to run 020's.
-Run 021 stopped at the top's global route.
+Run 021 stopped at the top's global route. Run 022 is release 1.2's
+release runs on run 020's layouts.
 
 Runs 002 to 004 measure placement before any clock tree. Run 003 and 004
 were measured after slew repair on the globally placed design. Runs 005,
-007 to 011, 014, 015 and 017 give the sign-off command's own figures, the
+007 to 011, 014, 015, 017, 020 and 022 give the sign-off command's own figures, the
 others the flow's own final report. Run 016 gives the trunk ECO stage's own
 timing after it ran on the timing-ECO databases of run 014, and the area
 of those databases. The top's area was not recorded before run 010. Run 013 changed the RTL and the bench and laid nothing
