@@ -166,3 +166,25 @@ PASS``.
 ``make equiv-base`` and ``make power-report`` ran on the build folder of
 the clone from the main checkout, whose scripts are those of the clone's
 commit and later.
+
+6 Memory clock transition
+=========================
+
+After the release runs, a timer session of our own read the sign-off
+layouts and SS parasitics of runs 017 and 020 with the SS libraries, propagated
+``clk`` from a 30 ps edge at its pin, and reported the transition at each
+memory's clock pin (no derates):
+
+==========  ==================  ==================  ====================
+Level       Release 1.1 (017)   Release 1.2 (020)   Driver in release 1.2
+==========  ==================  ==================  ====================
+lrp_part    24.5 ps             54.9 ps             ``ICGx4``, SLVT
+lrp_top     33.2 ps             78.0 ps             ``ICGx4``, RVT
+==========  ==================  ==================  ====================
+
+The top's eight memory clock pins exceed the 60 ps clock transition limit.
+The sign-off command did not flag them: its clock-slew item counts the
+registers' clock pins (27.8 ps at the top), and its electrical check
+judged the gated nets against the 120 ps data limit. A stronger gate, or
+a leaf buffer after the gate, is the fix for a later release; it stays
+open here.

@@ -55,8 +55,15 @@ give why no output at the ports can differ (argued, not proved by the
 tool). R20 (a beat held on the DMA-in stream over `rst_n`) is left to the
 host. The port registers' flat spread about their mean rose to 44.5 ps of
 its 47 ps limit and the flat skew across the levels to 82.4 ps of 100 ps
-(run 020, section 2). Power and drop are estimates, as the memories have
-only typical views. Register clock gating, smaller clock-tree buffers and
+(run 020, section 2). The top's eight memory clock pins, behind their RVT
+`ICGx4` gates, see up to 78 ps of transition at SS, over the 60 ps clock
+limit, in a timer session of our own without derates on the layouts of
+run 020; the partition's see up to 55 ps, and release 1.1's leaf buffers
+gave 25 and 33 ps. The sign-off command's clock-slew item counts the registers' clock
+pins (27.8 ps at the top) and its electrical check judged these nets
+against the 120 ps data limit, so neither flagged them
+([run 022](runs/022-release-1.2.rst), section 6). Power and drop are
+estimates, as the memories have only typical views. Register clock gating, smaller clock-tree buffers and
 the other candidates of run 018 (together about 12 mW) are not taken. The
 DRC deck runs on the windows that the sign-off command draws.
 
@@ -125,7 +132,7 @@ checks in `scripts/`, run by `make signoff` after the whole runs of run
 | Insertion inside a partition | 300 ps | 197.7 ps mean alone; 229.9 ps max flat | | 020, own |
 | Insertion from `clk` to a partition pin | 250 ps | | 208.2 to 226.4 ps (own) | own |
 | Port registers about their mean | 47 ps | 20.2 ps | 19.2 ps; 44.5 ps flat (own, 23.1) | 020, own |
-| Clock slew | 60 ps | 39.5 ps | 27.8 ps | 020 |
+| Clock slew | 60 ps | 39.5 ps at registers; 54.9 ps at the memories (own) | 27.8 ps at registers; 78.0 ps at the memories (own, over, open) | 020, own |
 | Data slew | 120 ps | 87.3 ps worst | 108.5 ps worst (89.4) | 020 |
 | SLVT share | at most 28% | 3.1% | 9.8% | own |
 | Static IR drop per rail | 0.8% partition, 1.2% top | 0.50% VDD, 0.53% VSS (0.76, 0.75) | 0.58% VDD, 0.54% VSS (0.66, 0.64) | 020 |
