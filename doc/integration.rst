@@ -562,6 +562,11 @@ Trunk stack in the partition      One clock-trunk via stack onto ``clkbuf_leaf_5
                                   M3 jog of 0.189 um), against the specification's
                                   clock-trunk rule. The router's check finds no
                                   violation there, and sign-off times it.
+Memory clock transition           The top's memory clock pins, behind their gates, see    Kankakee-LRP runs, run 022
+                                  up to 78 ps of transition at SS without derates, over
+                                  the 60 ps clock limit (the partition's up to 55 ps).
+                                  Sign-off judged those nets as data. Their setup and
+                                  hold are timed with it.
 Memory power by access            The memories' power follows their access rate. On the   section 9
                                   workload a row memory is accessed on 30% of the
                                   cycles and a ring memory on 15% to 17%.
