@@ -14,18 +14,24 @@ eight 32x46 SRAMs).
 
 ## Status
 
-The figures below come from run 020: `make signoff` in a clean clone with
-an empty build folder, which built both levels from the RTL to GDS and
-views at commit 4ebdfca and ran the sign-off command `signoff` whole on
-each, with `--record`, then the own checks. SIGNOFF PASS alone signs a
-level off. The RTL is the frozen RTL with three changes, given in the
-specification, section 7: the third, in release 1.2, clocks each SRAM
-through a clock gate enabled by its own `ce`.
+Release 1.2, the design of commit 4ebdfca, is signed off and released:
+`make signoff` in a clean clone with an empty build folder built both
+levels from the RTL to GDS and views and ran the sign-off command
+`signoff` whole on each, with `--record`, then the own checks (run 020),
+and the sign-off command then passed the release bars on the same layouts
+(run 022). SIGNOFF PASS alone signs a level off. The RTL is the frozen RTL
+with three changes, given in the specification, section 7: the third, in
+release 1.2, clocks each SRAM through a clock gate enabled by its own
+`ce`. The head of the repository adds two flow fixes after the release,
+and `make signoff` at commit 9ab2a30 signed both levels off again with
+every own check passing (run 023); those layouts have had no release run
+or hand-off yet.
 
-| Level | Sign-off verdict | Failing items | Run |
-|---|---|---|---|
-| `lrp_part` | SIGNOFF PASS, 28 checks passed | none | [run 020](runs/020-make-signoff-gates.rst) |
-| `lrp_top` | SIGNOFF PASS, 29 checks passed | none | [run 020](runs/020-make-signoff-gates.rst) |
+| Level | Release 1.2 (runs 020, 022) | Head, 9ab2a30 (run 023) |
+|---|---|---|
+| `lrp_part` | SIGNOFF PASS, 28 checks; release bars 29 | SIGNOFF PASS, 28 checks |
+| `lrp_top` | SIGNOFF PASS, 29 checks; release bars 30 | SIGNOFF PASS, 29 checks |
+| Own checks | all but the partition's clock-trunk layer report | all pass |
 
 **Closed.** Both levels are signed off: each passes every check of the
 sign-off command that applies to it, in `func` and `shift` at SS, TT and
@@ -35,37 +41,40 @@ on the sustained workload at TT, 33.0% less than release 1.1's 253.3 mW
 ([run 018](runs/018-power-analysis.rst) gives where the power went,
 [run 019](runs/019-memory-clock-gates.rst) the change). Both routed
 netlists prove equal to release 1.1's RTL with each memory and its new
-gate compared as one box (`make equiv-base`). The own checks pass but one:
-flat timing across the levels, every item of the clock report, the SLVT
-share, the partition's placed utilization and aspect, the channel widths,
-the four-state run and the scan-shift run of all 137 chains; the
-memory-edge bench passes in CI. `signoff/pending` holds one row, for the
-project's clock-trunk layer report in the partition, and none for an item
-of the sign-off command. Run 020 took 1 h 47 min 31 s on this machine
-(flows, both whole runs and the own checks) and ended with exit status 2,
-because of the clock-trunk layer report below.
+gate compared as one box (`make equiv-base`). In release 1.2 the own
+checks pass but one: flat timing across the levels, every item of the
+clock report, the SLVT share, the partition's placed utilization and
+aspect, the channel widths, the four-state run and the scan-shift run of
+all 137 chains; the memory-edge bench passes in CI. Release 1.2's hand-off
+commit 2ced260 carries the clock-trunk row in `signoff/pending`; at the
+head the list is empty, as every check passes there. Run 020 took
+1 h 47 min 31 s and ended with exit status 2, because of the clock-trunk
+layer report; run 023 took 1 h 34 min 32 s and ended with exit status 0.
 
-**Open.** The clock-trunk layer report fails in the partition on one via
-stack of 8 shapes onto `clkbuf_leaf_51_clk`, 0.15 um below its outline
-(run 020, section 1); the top's report is clean. Mirroring the cell mends
-it, but the top then overflowed one gcell edge at global routing, so that
-flow change was reverted ([run 021](runs/021-trunk-mirror.rst)). Three
-mutants survive, partition draw 0 and top draws 4 and 101; runs 011 and 013
-give why no output at the ports can differ (argued, not proved by the
-tool). R20 (a beat held on the DMA-in stream over `rst_n`) is left to the
-host. The port registers' flat spread about their mean rose to 44.5 ps of
-its 47 ps limit and the flat skew across the levels to 82.4 ps of 100 ps
-(run 020, section 2). The top's eight memory clock pins, behind their RVT
-`ICGx4` gates, see up to 78 ps of transition at SS, over the 60 ps clock
-limit, in a timer session of our own without derates on the layouts of
-run 020; the partition's see up to 55 ps, and release 1.1's leaf buffers
-gave 25 and 33 ps. The sign-off command's clock-slew item counts the registers' clock
-pins (27.8 ps at the top) and its electrical check judged these nets
-against the 120 ps data limit, so neither flagged them
+**Open.** In release 1.2 the clock-trunk layer report fails in the
+partition on one via stack of 8 shapes onto `clkbuf_leaf_51_clk`, 0.15 um
+below its outline (run 020, section 1). The trunk ECO now mirrors such a
+cell, and global routing routes every net again where the incremental
+route overflows ([run 021](runs/021-trunk-mirror.rst)); at the head the
+report is clean at both levels ([run 023](runs/023-make-signoff-trunk.rst)),
+but that has had no release run. Three mutants survive, partition draw 0
+and top draws 4 and 101; runs 011 and 013 give why no output at the ports
+can differ (argued, not proved by the tool). R20 (a beat held on the
+DMA-in stream over `rst_n`) is left to the host. The port registers' flat
+spread about their mean rose to 44.5 ps of its 47 ps limit and the flat
+skew across the levels to 82.4 ps of 100 ps (run 020, section 2). The
+top's eight memory clock pins, behind their RVT `ICGx4` gates, see up to
+78 ps of transition at SS, over the 60 ps clock limit, in a timer session
+of our own without derates on the layouts of run 020 (77.6 ps at the
+head); the partition's see up to 55 ps, and release 1.1's leaf buffers
+gave 25 and 33 ps. The sign-off command's clock-slew item counts the
+registers' clock pins (27.8 ps at the top) and its electrical check judged
+these nets against the 120 ps data limit, so neither flagged them
 ([run 022](runs/022-release-1.2.rst), section 6). Power and drop are
-estimates, as the memories have only typical views. Register clock gating, smaller clock-tree buffers and
-the other candidates of run 018 (together about 12 mW) are not taken. The
-DRC deck runs on the windows that the sign-off command draws.
+estimates, as the memories have only typical views. Register clock
+gating, smaller clock-tree buffers and the other candidates of run 018
+(together about 12 mW) are not taken. The DRC deck runs on the windows
+that the sign-off command draws.
 
 ## Release 1.2
 
@@ -143,7 +152,7 @@ checks in `scripts/`, run by `make signoff` after the whole runs of run
 | Channels between partitions | at most 12 um | | 11.90 um | own |
 | Scan chains | at most 300 flops, one clock | 28 chains of 288 to 289 | 24 `clk` chains of 258 to 259, 1 `reg_clk` chain of 73 | own (scan shift) |
 | Routing layers | M1-M6 partition, M1-M7 top, power M8-M9 | none above M6 | none above M7 | 020 |
-| Clock trunk layers | M5-M6 partition, M6-M7 top | 8 shapes in 1 stack outside pin access (open), 5,971 pin-access shapes | none outside pin access (6,550 pin-access shapes) | own |
+| Clock trunk layers | M5-M6 partition, M6-M7 top | 8 shapes in 1 stack outside pin access (open in release 1.2; none at the head, run 023), 5,971 pin-access shapes | none outside pin access (6,550 pin-access shapes) | own, 023 |
 | Cells after synthesis | 24,000 planned per partition, 18,000 top | 26,165 | 18,026 | 020 |
 | Coverage, lines and branches | 90% | 100%, 99.2% | 99.6%, 99.3% | 020 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 020 |
