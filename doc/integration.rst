@@ -561,7 +561,9 @@ Trunk stack in the partition      One clock-trunk via stack onto ``clkbuf_leaf_5
                                   lies 0.15 um below the cell's outline (8 shapes, an
                                   M3 jog of 0.189 um), against the specification's
                                   clock-trunk rule. The router's check finds no
-                                  violation there, and sign-off times it.
+                                  violation there, and sign-off times it. The flow
+                                  after release 1.2 mends it (run 023), in layouts
+                                  not yet released.
 Memory clock transition           The top's memory clock pins, behind their gates, see    Kankakee-LRP runs, run 022
                                   up to 78 ps of transition at SS without derates, over
                                   the 60 ps clock limit (the partition's up to 55 ps).
