@@ -157,7 +157,8 @@ The record check found the figures that run 020 had recorded in
 
 The partition's clock-trunk layer report fails, so the hand-off rule asks
 for its row in ``signoff/pending``. The clone was moved on to commit
-2ced260, which adds that row and documents only, and ``make handoff``
+2ced260, whose flow inputs equal those of 4ebdfca and which adds that row,
+the analysis and equivalence scripts and documents, and ``make handoff``
 passed there: 22 files of 232 MB and ``MANIFEST.csv``. Both sign-off
 reports matched the commit's files (31 and 35 inputs), and the manifest
 notes the clock-layer verdicts as ``lrp_part FAIL (pending), lrp_top

@@ -94,10 +94,11 @@ clone the sign-off command then ran whole on each level with `--release`:
 SIGNOFF PASS for `lrp_part` (29 checks) and `lrp_top` (30 checks), each
 with its figures equal to those that run 020 recorded
 ([run 022](runs/022-release-1.2.rst)). `make handoff` collected the
-hand-off set from it at commit 2ced260, which adds only the clock-layer
-row of `signoff/pending` and documents (22 files, 232 MB, with a
-manifest). An
-independent review of the change found no function hazard; its two
+hand-off set from it at commit 2ced260, whose flow inputs equal those of
+4ebdfca and which adds the clock-layer row of `signoff/pending`, the
+analysis and equivalence scripts and documents (22 files, 232 MB, with a
+manifest). Release 1.2 still builds from commit 4ebdfca with `make
+signoff`. An independent review of the change found no function hazard; its two
 findings, R21 and R22, are fixed (`doc/design_review.rst`), and the new
 memory-edge bench (`make bench-memory`) runs in CI. The chip team's notes
 are in `doc/integration.rst`.
