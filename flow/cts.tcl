@@ -191,34 +191,43 @@ foreach entry $memory_pins {
     }
   }
 
-  # A memory's own clock gate takes that place, sized as a leaf buffer
-  if {$gate ne "NULL"} {
-    $gate swapMaster [[ord::get_db] findMaster $::env(CLOCK_MEMORY_GATE)]
-    $gate setLocation [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y
-    $gate setPlacementStatus PLACED
-    [$gate findITerm CLK] connect $parent
-    puts [format "%s clocked through its gate %s from %s, beside %s (%.1f ps, median %.1f ps), %.1f um away" \
-      [[$iterm getInst] getName] [$gate getName] [$parent getName] [$leaf_buffer getName] \
-      [dict get $leaf_arrivals $best] $mean_arrival [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
-    continue
-  }
+  # The memory's clock pin is driven by a leaf buffer of its own beside the
+  # pin, as strong as the memory's pin load needs for the clock transition
+  # limit. A memory with its own clock gate has the gate ahead of that
+  # buffer: the gate alone, sized as a leaf buffer, left 77 ps (20-80%) at
+  # the top's memory pins and 103 ps (10-90%) at its output, at SS.
+  set unit [$block getDbUnitsPerMicron]
   set name "clkbuf_memory_[incr memory_index]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_MEMORY_BUFFER)] $name]
   set memory_net [odb::dbNet_create $block "${name}_net"]
   $memory_net setSigType CLOCK
-  $buffer setLocation [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y
+  $buffer setLocation [expr {$x - 2 * $unit}] $y
   $buffer setPlacementStatus PLACED
+  if {$gate ne "NULL"} {
+    set gate_net [$iterm getNet]
+    $gate swapMaster [[ord::get_db] findMaster $::env(CLOCK_MEMORY_GATE)]
+    $gate setLocation [expr {$x - 4 * $unit - [[$gate getMaster] getWidth]}] $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $parent
+    $gate_net setSigType CLOCK
+    $iterm disconnect
+    set source $gate_net
+    set through "through its gate [$gate getName] and $name"
+  } else {
+    set source $parent
+    set through "by $name"
+  }
   foreach buffer_pin [$buffer getITerms] {
     if {[$buffer_pin isInputSignal]} {
-      $buffer_pin connect $parent
+      $buffer_pin connect $source
     } elseif {[$buffer_pin isOutputSignal]} {
       $buffer_pin connect $memory_net
     }
   }
   $iterm connect $memory_net
-  puts [format "%s clocked by %s from %s, beside %s (%.1f ps, median %.1f ps), %.1f um away" \
-    [[$iterm getInst] getName] $name [$parent getName] [$leaf_buffer getName] \
-    [dict get $leaf_arrivals $best] $mean_arrival [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  puts [format "%s clocked %s from %s, beside %s (%.1f ps, median %.1f ps), %.1f um away" \
+    [[$iterm getInst] getName] $through [$parent getName] [$leaf_buffer getName] \
+    [dict get $leaf_arrivals $best] $mean_arrival [expr {double($best_distance) / $unit}]]
 }
 
 detailed_placement
