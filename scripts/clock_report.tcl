@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_report.tcl
-# Flat clock skew, insertion and port spread at SS
+# Flat clock skew, insertion, port spread and clock transition at SS
 # ============================================================================
 
 set check_label "CLOCK"
@@ -179,6 +179,92 @@ foreach clock {clk reg_clk} {
   set period [expr {[get_property [get_clocks $clock] period]}]
   judge "$clock port spread" [tcl::mathfunc::max {*}$gaps] [expr {$spread_share * $period}] \
     [format ", %d registers about a mean of %.1f ps, worst %s" [llength $gaps] $center $worst]
+}
+
+# ----------------------------------------------------------------------------
+# Transition on the clock nets
+# ----------------------------------------------------------------------------
+
+# The clock limit holds on every clock net. The sign-off command judges the
+# registers' clock pins at TT; this judges every pin on the clock nets at
+# SS, where transitions are slowest: the tree's buffers, the clock gates,
+# and the clock pins of registers and memories. Each pin's figure is the
+# timer's in its own library's thresholds (the cells' 10-90%, the
+# memories' 20-80%), so a memory clock net is judged at its driver too.
+set transition_max 60.0
+
+proc clock_network {port} {
+  set found {}
+  set seen [dict create]
+  set nets [get_nets -quiet $port]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set name [get_full_name $pin]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      # A partition's clock pin leads on to the net inside it
+      if {[$pin is_hierarchical]} {
+        if {[get_property $pin direction] eq "input"} {
+          lappend nets [get_nets -quiet $name]
+        }
+        continue
+      }
+      lappend found $pin
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set instance [$pin instance]
+      set cell [get_property $instance ref_name]
+      set through [expr {[string match BUF* $cell] || [string match INV* $cell] || \
+                         ([string match ICG* $cell] && [get_property $pin lib_pin_name] eq "CLK")}]
+      if {$through} {
+        foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+          lappend nets [get_nets -of_objects $output]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+foreach clock {clk reg_clk} {
+  set pins [clock_network $clock]
+  set memory_pins 0
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $pins {
+    set transition [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {[string match {fakeram*} [get_property [$pin instance] ref_name]]} {
+      incr memory_pins
+      set driver ""
+      foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        if {![$candidate is_hierarchical]} {
+          set driver $candidate
+        }
+      }
+      set driver_transition [expr {$driver eq "" ? -1 : max([get_property $driver slew_max_rise], [get_property $driver slew_max_fall])}]
+      puts $report [format "memory clock %-40s %6.1f ps, driver %s %6.1f ps" [get_full_name $pin] $transition \
+        [expr {$driver eq "" ? "none" : [get_full_name $driver]}] $driver_transition]
+    }
+    if {$transition > $worst} {
+      set worst $transition
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  if {![llength $pins]} {
+    missing "$clock transition" "no pin found on its nets"
+    continue
+  }
+  if {$clock eq "clk" && !$memory_pins} {
+    missing "$clock transition" "no memory clock pin found on its nets"
+    continue
+  }
+  judge "$clock transition" $worst $transition_max \
+    [format ", %d pins (%d memory clock pins), worst %s" [llength $pins] $memory_pins $worst_pin]
 }
 
 close $report

@@ -12,8 +12,9 @@ that release's RTL at every other point.
     fold_memory_gates.py NETLIST OUT MEMORY_CELL=WRAPPER ...
 
 A pair is folded only if the gate's output drives the memory's clock pin
-alone and the gate's enable is the memory's ce_in net through buffers and
-inverter pairs. Anything else stops the script with exit status 1.
+alone, directly or through clock buffers that each drive only the next
+(these are folded too), and the gate's enable is the memory's ce_in net
+through buffers and inverter pairs. Anything else stops the script with exit status 1.
 """
 
 import re
@@ -82,7 +83,19 @@ def main():
         gate_cell, gate_pins, gate_span = instances[gate_name]
         if not gate_cell.startswith("ICG"):
             fail(f"{gate_name}: {gate_cell} is no clock gate")
-        if pins["clk"] != gate_pins["GCLK"] or loads.get(gate_pins["GCLK"]) != [(name, "clk")]:
+        # From the gate's output to the memory's clock pin through clock
+        # buffers, each of which drives the next alone
+        net = gate_pins["GCLK"]
+        buffers = []
+        while loads.get(net) != [(name, "clk")]:
+            following = loads.get(net, [])
+            if len(following) != 1 or following[0][1] != "A" or not instances[following[0][0]][0].startswith("BUF"):
+                fail(f"{gate_name}: its output is not the clock of {name} alone")
+            if len(buffers) == 8:
+                fail(f"{gate_name}: more than 8 buffers to the clock of {name}")
+            buffers.append(following[0][0])
+            net = instances[following[0][0]][1]["Y"]
+        if pins["clk"] != net:
             fail(f"{gate_name}: its output is not the clock of {name} alone")
         if canonical(gate_pins["ENA"]) != canonical(pins["ce_in"]):
             fail(f"{gate_name}: enable {gate_pins['ENA']} is not {name}'s ce_in {pins['ce_in']}")
@@ -90,7 +103,7 @@ def main():
         for pin in ("ce_in", "we_in", "addr_in", "wd_in", "rd_out"):
             ports.append(f".{PINS[pin]}({pins[pin]})")
         boxes.append(f" {wrappers[cell]} \\{wrapper}  ({', '.join(ports)});\n")
-        cuts += [span, gate_span]
+        cuts += [span, gate_span] + [instances[buffer][2] for buffer in buffers]
 
     if not boxes:
         fail("no memory found")
