@@ -126,39 +126,44 @@ Wire estimate                     M5's resistance and capacitance
 Trunk layers                      M5 and M6
 Memory clock gates                one SLVT ICGx4 each, on the parent net of a leaf
                                   whose registers lie within 10 ps of the median
-                                  of the ungated leaves
+                                  of the ungated leaves, driving one SLVT
+                                  BUFx12f beside the memory's clock pin
 ================================  =============================================
 
 The tree builder would give the memories a tree of their own, clocked well
 before the registers. Each memory's clock gate (in its wrapper) leaves the
-clock net before the tree is built. Each gate then takes the place of a
-leaf buffer, sized as one, beside the memory's clock pin and on the same
+clock net before the tree is built. Each gate then stands on the same
 parent net as a nearby leaf of the register tree, so that the memory is
-clocked with the registers. The leaves behind the other clock gates come
-a gate's delay later than the free ones, so the median of the free leaves
-is the reference, not the mean of all.
+clocked with the registers, and drives a leaf buffer of the memory's own
+beside its clock pin. The leaves behind the other clock gates come a
+gate's delay later than the free ones, so the median of the free leaves
+is the reference, not the mean of all. The gate alone, driving the
+memory's 25 fF clock pin, left 73 ps of transition at its output at SS,
+over the 60 ps clock limit; with the buffer the memory clock nets see at
+most 29 ps (Kankakee-LRP runs, run 024).
 
-The routed tree of run 020 (release 1.2), from extracted wires with one
+The routed tree of run 024 (release 1.2), from extracted wires with one
 corner loaded at a time, as the partition's timing views see it:
 
 ======  ===========  ===========  ===========  ===========  ===================
 Corner  Insertion    Insertion    Insertion    Skew         Registers and
         min          mean         max                       memories
 ======  ===========  ===========  ===========  ===========  ===================
-SS      169.4        189.0        210.9        41.5         8,097
-FF      115.8        125.4        138.6        22.8         8,097
+SS      168.6        188.1        210.4        41.8         8,097
+FF      115.0        124.7        137.7        22.8         8,097
 ======  ===========  ===========  ===========  ===========  ===================
 
 Release 1.1 (run 017) had 184.1, 199.4 and 221.5 ps at SS. The tree was
-built anew on release 1.2's netlist and came out about 10 ps faster.
+built anew on release 1.2's netlist and came out about 10 ps faster
+(run 020: 169.4, 189.0 and 210.9 ps).
 
 The tree builder gives the 8,100 registers a tree seven to eight buffers
 deep, whatever its settings. In RVT buffers it reached 335 to 339 ps from
 the clock pin in flat timing, over the 300 ps budget, and SLVT buffers
 bring it to 241 to 243 ps for some 340 cells.
 
-The tree has 105 trunk nets, the nets from the clock pin or a clock gate
-to tree buffers only. Below M5 a trunk net may only reach a tree cell's pin
+The tree has 113 trunk nets, the nets from the clock pin or a clock gate
+to tree buffers only (the memory gates' eight output nets among them). Below M5 a trunk net may only reach a tree cell's pin
 through a via stack inside that cell's outline (specification, section 1).
 The routing stages hold the trunk to that as follows, and the clock-layer
 report checks it on the routed layout.
@@ -186,12 +191,14 @@ Trunk ECO on the routed layout      Each tree cell nearest to a trunk shape belo
                                     ``trunk_eco``, run 016)
 ==================================  ==============================================
 
-In release 1.2 (run 020) the stage mended seven of eight such cells and
-left one, ``clkbuf_leaf_51_clk``, whose stack lies 0.15 um below its
-outline; no move of up to two sites served, and the third and fourth were
-taken. Mirroring the cell mended it (run 021), but the top then
-overflowed at global routing, and that change was reverted, so the stack
-stays open.
+In the first hand-off of release 1.2 (run 020) the stage mended seven of
+eight such cells and left one, ``clkbuf_leaf_51_clk``, whose stack lies
+0.15 um below its outline; no move of up to two sites served, and the
+third and fourth were taken. Mirroring the cell mended it (run 021), but
+the top then overflowed at global routing. The stage now mirrors such a
+cell, and global routing routes every net again where the incremental
+route overflows (run 023); release 1.2's layouts of run 024 have no shape
+outside pin access.
 
 1.6 Scan
 --------
@@ -386,12 +393,14 @@ BUFx16f and BUFx24 cells, up to 32 sinks a leaf, a slew aim of 50 ps and a
 skew bound of 40 ps. The partitions' clock pins are clocked about 200 ps
 ahead of the top's registers, the partitions' own insertion. At a bound of
 80 ps the builder left the partitions' pins 55 ps apart. The ring
-memories' clock gates stand as leaf buffers, as in the partition (RVT
-ICGx4). ``reg_clk``
+memories' clock gates stand on the tree's leaf level and each drives a
+leaf buffer beside its memory, as in the partition (RVT ICGx4 and
+BUFx12f); the gate alone left 103 ps at its output at SS, the buffer
+40 ps (run 024). ``reg_clk``
 enters on the west edge with the register port and clocks only the
 register interface.
 
-The routed tree of run 020 (release 1.2), from extracted wires with one
+The routed tree of run 024 (release 1.2), from extracted wires with one
 corner loaded at a time, as the top's timing views see it (registers and
 memories):
 
@@ -399,16 +408,17 @@ memories):
 Corner     Insertion  Insertion  Insertion  Skew    Partition clock pins
            min        mean       max
 =========  =========  =========  =========  ======  ==============================
-SS         380.3      396.5      440.2      59.9    175.7 to 191.8
-FF         215.7      226.3      245.0      29.2    100.4 to 111.6
+SS         359.6      390.7      436.6      77.0    166.2 to 183.1
+FF         209.3      226.3      253.0      43.8    96.8 to 108.1
 =========  =========  =========  =========  ======  ==============================
 
-With the partition's own mean insertion of 189.0 ps at SS, the partitions'
-registers reach a mean of 365 to 381 ps, 16 to 32 ps ahead of the top's
-registers and 16 ps apart, inside the 100 ps across the levels (82.4 ps
-in the project's flat clock report). Release 1.1 (run 017) had 383.8,
+With the partition's own mean insertion of 188.1 ps at SS, the partitions'
+registers reach a mean of 354 to 371 ps, 20 to 36 ps ahead of the top's
+registers and 17 ps apart, inside the 100 ps across the levels (74.0 ps
+in the project's flat clock report). Run 020 had 380.3, 396.5 and 440.2
+ps at SS (skew 59.9 ps) and pins 175.7 to 191.8 ps. Release 1.1 (run 017) had 383.8,
 402.6 and 417.0 ps at SS, pins 183.8 to 192.9 ps, and its partitions'
-registers within 20 ps of the top's. The trunk has 76 nets, held to M6 and M7 by the same steps
+registers within 20 ps of the top's. The trunk has 86 nets, the memory gates' eight output nets among them, held to M6 and M7 by the same steps
 as in the partition (section 1.5), with keep-outs of M2 to M5 and the
 same trunk ECO below M6. ``clk`` and
 ``reg_clk`` are the roots of their trees, so after the grid is built their
