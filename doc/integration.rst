@@ -12,31 +12,37 @@ Kankakee-LRP is delivered as one hard macro, ``lrp_top``, of 564.41 x
 203.31 um on ASAP7. It holds four instances of the hardened partition
 ``lrp_part`` and eight ``fakeram_32x46`` ring memories, and runs ``clk`` at
 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C. These notes describe release
-1.2: both levels were laid out in run 020 from the flow inputs of commit
-4ebdfca, which no later commit has changed. These layouts carry the frame
+1.2: both levels were laid out in run 024 from the flow inputs of commit
+dc38bbf, which the hand-off commit keeps unchanged. These layouts carry the frame
 tag and the frame-end flag of the DMA streams, the top's clock pins on
 its trunk layers, and a clock gate in front of every memory. Figures
 taken from the views, the scan chains and the flow's final reports are
-those of the run 020 layouts as ``make flow`` writes them. Every figure below names the run that measured it.
+those of the run 024 layouts as ``make flow`` writes them. Every figure below names the run that measured it.
 Ports, transfers and registers are given in the Kankakee-LRP interface
 specification, which these notes point to by section and do not repeat.
 
 The partition passed all 28 checks of a whole run of the sign-off command
-on its run 020 layout, and the top all 29 of its checks.
+on its run 024 layout, and the top all 29 of its checks, and both
+passed the release bars (run 025).
 
 Release 1.2 takes power out of the macro. Each SRAM is clocked through a
 clock gate enabled by its own ``ce`` and forced on by ``scan_en``, so a
 memory sees a clock edge only on the cycles on which it reads or writes
 (Kankakee-LRP specification, section 7). On the sustained workload at TT
-the macro draws 169.7 mW, against 253.3 mW in release 1.1 (run 017), and
-each partition 36.8 mW against 52.9 mW. The static drop falls with it
+the macro draws 169.9 mW, against 253.3 mW in release 1.1 (run 017), and
+each partition 36.9 mW against 52.9 mW. Each memory's gate drives a leaf
+buffer of the memory's own beside its clock pin, which holds the memory
+clock nets to 40 ps of transition at SS. The static drop falls with it
 (section 9). The ports, their function and budgets, the pins, the outline
 and the blockages are those of release 1.1, and the abstracts of both
 levels are identical. The timing views changed with the new layouts: the
 top's clock insertion, the partition pins' latency and the clock pin
-capacitance below differ from release 1.1, and slack rose at SS. One
-clock-trunk via stack in the partition lies outside its cell (section
-11). Release 1.1 (commit 272c9f1, run 017) changed the layout only against
+capacitance below differ from release 1.1, and slack rose at SS. Release
+1.2 was first handed off at commit 2ced260 from the layouts of run 020;
+that hand-off is withdrawn, since its memory gates drove the memories'
+clock pins alone, with up to 103 ps of transition at SS, over the 60 ps
+clock limit, and one clock-trunk via stack in its partition lay outside
+its cell. Release 1.1 (commit 272c9f1, run 017) changed the layout only against
 release 1.0 (commit e19a068, runs 014 and 015).
 
 1 Views and hand-off
@@ -117,19 +123,19 @@ follows:
 2.1 Outline
 -----------
 
-The outline of the top, from its abstract in the run 020 views, is given
+The outline of the top, from its abstract in the run 024 views, is given
 below.
 
 ==============================  ============================  ====================================
 Quantity                        Value                         Source
 ==============================  ============================  ====================================
 Die                             564.408 x 203.31 um           abstract, origin 0 0
-Die area                        114,750 um2                   abstract of run 020 (goal 115,000)
+Die area                        114,750 um2                   abstract of run 024 (goal 115,000)
 Core                            562.25 x 201.15 um            Kankakee-LRP floorplans, section 2.1
 Core margin                     1.08 um                       Kankakee-LRP floorplans, section 2.1
-Partition die, four in a row    127.06 x 164.70 um            abstract of ``lrp_part``, run 020
-Standard-cell area of the top   4,937 um2, 250 of it taps     final report and DEF, run 020
-Routed utilization of the top   78.9%, partitions as macros   final report of run 020
+Partition die, four in a row    127.06 x 164.70 um            abstract of ``lrp_part``, run 024
+Standard-cell area of the top   4,853 um2, 250 of it taps     final report and DEF, run 024
+Routed utilization of the top   78.8%, partitions as macros   final report of run 024
 ==============================  ============================  ====================================
 
 2.2 Pins
@@ -140,7 +146,7 @@ along the south and north edges and on M4 along the west and east
 edges. The two clock pins are the roots of the top's trees and lie on its
 trunk layers, 0.032 um wide, ``clk`` on M7 and ``reg_clk`` on M6
 (Kankakee-LRP floorplans, section 2.5). The sides and spans below are
-from the abstract in the run 020 views, in um from the die's lower left
+from the abstract in the run 024 views, in um from the die's lower left
 corner.
 
 =====  =====  ======================================================  ========================
@@ -188,13 +194,13 @@ access on M4 to M7 and meets the kit's implant spacing at the die edge.
 --------------
 
 The two clocks have no phase relation. Their pins and periods are given
-below, with the pin capacitance of the run 020 views.
+below, with the pin capacitance of the run 024 views.
 
 ===========  ==========  ===========  ===========  =====================  =========================
 Pin          Place       ``func``     ``shift``    Capacitance SS/TT/FF   Clocks
 ===========  ==========  ===========  ===========  =====================  =========================
-``clk``      south, M7   941 ps       10,000 ps    3.47 / 3.64 / 3.90 fF  all processing, registers
-``reg_clk``  west, M6    10,000 ps    10,000 ps    8.84 / 9.01 / 9.26 fF  register handshake only
+``clk``      south, M7   941 ps       10,000 ps    2.54 / 2.71 / 2.97 fF  all processing, registers
+``reg_clk``  west, M6    10,000 ps    10,000 ps    5.95 / 6.12 / 6.37 fF  register handshake only
 ===========  ==========  ===========  ===========  =====================  =========================
 
 Sign-off drove every input, the clocks included, by a
@@ -207,7 +213,7 @@ tree must drive each clock pin at least as sharply.
 ``clk`` runs from its pin to the top's 6,203 registers and memories and to
 the four partition clock pins, and each partition's own tree reaches its
 8,097 registers and memories. The insertion below is from a sharp edge
-at the pin, each corner in a session of its own, as the run 020 views
+at the pin, each corner in a session of its own, as the run 024 views
 state it. The Liberty views carry the same paths as minimum and maximum
 clock tree path arcs over the pin's input transition.
 
@@ -215,23 +221,27 @@ clock tree path arcs over the pin's input transition.
 Corner  ``clk`` to top registers,     ``clk`` to the     ``reg_clk`` to its  Source
         min, mean, max (skew)         partition pins     registers, mean
 ======  ============================  =================  ==================  ================
-SS      380.3, 396.5, 440.2 (59.9)    175.7 to 191.8     108.2               views of run 020
-TT      275.2, 287.9, 315.5 (40.3)    127.9 to 140.9     79.7                views of run 020
-FF      215.7, 226.3, 245.0 (29.2)    100.4 to 111.6     63.6                views of run 020
+SS      359.6, 390.7, 436.6 (77.0)    166.2 to 183.1     108.6               views of run 024
+TT      264.0, 286.3, 320.3 (56.4)    122.1 to 135.2     80.6                views of run 024
+FF      209.3, 226.3, 253.0 (43.8)    96.8 to 108.1      64.5                views of run 024
 ======  ============================  =================  ==================  ================
 
 With the ``BUFx4_ASAP7_75t_R`` at the pin, sign-off measured a mean
-latency of 419.2 ps at SS and a skew of 43.4 ps among the top's registers
-on the layout of run 020. The project's own flat clock report on the
-layouts of run 020 gave at most 473.8 ps from the pin to any register of
-both levels and 82.4 ps of skew across the levels (release 1.1: 468.7 and
-52.5 ps), and a spread of 44.5 ps of the port registers about their mean
-(47 ps allowed).
+latency of 407.6 ps at SS and a skew of 35.1 ps among the top's registers
+on the layout of run 024. The project's own flat clock report on the
+layouts of run 024 gave at most 449.8 ps from the pin to any register of
+both levels and 74.0 ps of skew across the levels (release 1.1: 468.7 and
+52.5 ps), a spread of 39.3 ps of the port registers about their mean
+(47 ps allowed), and at most 47.6 ps of transition at SS on any pin of
+the clock nets of both levels, the memories' clock nets at most 39.9 ps.
+The memories' clock pins arrive later than the registers' (up to
+436.6 ps at SS in the views): each is clocked through its clock gate and
+a leaf buffer of its own.
 
 Every port budget of section 4 counts from the mean arrival of ``clk`` at
 the macro's registers. The chip's tree must therefore treat the ``clk``
 pin as a sink that is reached that mean insertion ahead of the chip's own
-registers on these interfaces, 396.5 ps at SS from a sharp edge, and the
+registers on these interfaces, 390.7 ps at SS from a sharp edge, and the
 skew that remains between the chip's interface registers and that mean
 arrival is spent from the port budgets. ``reg_clk`` needs no balancing
 beyond its 5,000 ps budgets.
@@ -313,7 +323,7 @@ Reset                Chip action
 ===================  ==============================================================
 
 The reset behaviour is covered by the bench runs ``test=reset_clk`` and
-``test=reset_reg``. Both passed in run 020 in the ``bench`` check of the
+``test=reset_reg``. Both passed in run 024 in the ``bench`` check of the
 partition's sign-off, which runs the top-level testbench with the four
 partitions inside, and at gate level on the partition's final netlist.
 
@@ -380,7 +390,7 @@ ends on a synchronizer's first stage. Both clocks shift at 10 ns, the
 period of the ``shift`` mode, with the scan ports on a budget of
 5,000 ps. In functional mode ``scan_en`` must be low and every scan pin
 static. The chains and their ports are given below, with the lengths of
-the run 020 layouts.
+the run 024 layouts.
 
 ==========  ===========  ===========  =============  =========================  =========================
 Bits        Chains       Clock        Flops a chain  ``scan_in`` pins           ``scan_out`` pins
@@ -395,10 +405,10 @@ Bits        Chains       Clock        Flops a chain  ``scan_in`` pins           
 
 The limit is 300 flops a chain. A chain on ``clk`` shifts through one
 partition or through the top alone, and the ``reg_clk`` chain holds the
-register interface. The shift mode's setup slack at SS is +4,696 ps in
-the partition (run 020).
+register interface. The shift mode's setup slack at SS is +4,690 ps in
+the partition (run 024).
 
-The top's shift setup slack at SS was +421 ps in run 020, and the
+The top's shift setup slack at SS was +434 ps in run 024, and the
 project's scan-shift run passed all 137 chains on the layouts of that
 run. The memories are in no chain. In shift their clock gates are forced
 on, so they are clocked on every shift edge, as in release 1.1.
@@ -408,7 +418,7 @@ on, so they are clocked on every shift edge, as in release 1.1.
 
 The macro has one supply pair, ``VDD`` and ``VSS`` at 0.63 V at SS. Their
 pins are the M9 straps of the top's mesh, given below from the abstract
-of the run 020 views.
+of the run 024 views.
 
 =====  =====  ======  =====  ============  =======================================
 Net    Layer  Width   Count  Pitch         Place
@@ -425,8 +435,8 @@ its own M6 pins.
 =============  =========  ====================  ================================  ========
 Level          IR share   Drop, VDD and VSS     Power at the workload, TT         Run
 =============  =========  ====================  ================================  ========
-``lrp_part``   0.8%       0.50%, 0.53%          36.8 mW                           020
-``lrp_top``    1.2%       0.58%, 0.54%          169.7 mW, of which the top's own  020
+``lrp_part``   0.8%       0.50%, 0.60%          36.9 mW                           024
+``lrp_top``    1.2%       0.53%, 0.66%          169.9 mW, of which the top's own  024
                                                 cells and memories 22.3 mW
 =============  =========  ====================  ================================  ========
 
@@ -490,33 +500,35 @@ Event period at the workload                                          at most 1,
 10.3 Results
 ------------
 
-The partition passed every check of the sign-off command in run 020, 28
+The partition passed every check of the sign-off command in run 024, 28
 in all, and its figures below are those of that run.
 
-The top passed all 29 of its checks in run 020.
+The top passed all 29 of its checks in run 024. Both passed the release
+bars in run 025.
 
 =================================  ======================  ======================
-Figure                             ``lrp_part``, run 020   ``lrp_top``, run 020
+Figure                             ``lrp_part``, run 024   ``lrp_top``, run 024
 =================================  ======================  ======================
-Setup slack, ``func``, SS          +18.6 ps                +11.9 ps
-Hold slack, ``func``, FF           +17.0 ps                +15.0 ps
-Hold slack, ``func``, SS           +45.1 ps                +31.3 ps
-Setup slack, ``shift``, SS         +4,696 ps               +421 ps
-Clock skew                         42.2 ps                 43.4 ps
-Port registers about the mean      20.2 ps                 19.2 ps
-Clock slew                         39.5 ps                 27.8 ps
-Data slew, worst                   87.3 ps                 108.5 ps
+Setup slack, ``func``, SS          +21.4 ps                +6.7 ps
+Hold slack, ``func``, FF           +16.7 ps                +15.7 ps
+Hold slack, ``func``, SS           +47.0 ps                +35.1 ps
+Setup slack, ``shift``, SS         +4,690 ps               +434 ps
+Clock skew                         42.4 ps                 35.1 ps
+Port registers about the mean      20.5 ps                 11.5 ps
+Clock slew at registers, TT        39.5 ps                 29.5 ps
+Data slew, worst                   84.9 ps                 90.4 ps
 Event period at the workload       1,086 cycles            1,086 cycles
-Power at the workload, TT          36.8 mW                 169.7 mW
+Power at the workload, TT          36.9 mW                 169.9 mW
 DRC (kit deck), router             0, 0                    0, 0
 DRC windows checked                45 of 221               240 of 1,197
 Mutants caught, all and control    29 of 30, 20 of 20      29 of 30, 19 of 20
 =================================  ======================  ======================
 
 Flat timing across the levels, a check of the project's own, passed on
-the layouts of run 020 with setup +28.9 ps at SS and hold +15.5 ps at FF
-in ``func``. The project's clock-trunk layer report passed at the top
-and failed in the partition on one via stack (section 11).
+the layouts of run 024 with setup +26.5 ps at SS and hold +15.9 ps at FF
+in ``func``. The project's clock-trunk layer report passed at both
+levels, and its clock report held every pin of the clock nets of both
+levels to 47.6 ps of transition at SS.
 
 11 Estimates and open items
 ===========================
@@ -542,7 +554,7 @@ DRC on drawn windows              The sign-off's ``drc`` runs the kit's deck onl
 Drop with ideal feeds             Sign-off fed every M9 strap along its whole length.     section 9
                                   The drop at the chip's real feeds has not been
                                   computed.
-One extraction for all corners    The kit gives one set of extraction rules, so the SPEF  views of run 020
+One extraction for all corners    The kit gives one set of extraction rules, so the SPEF  views of run 024
                                   and every timing view share one RC.
 Surviving mutants                 Top draws 4 and 101 and partition draw 0 survive the    run 011, section 5, and
                                   mutant check. Each was traced through the RTL, and no   run 013, section 4
@@ -555,26 +567,20 @@ Held beat over ``rst_n``          A beat that the host holds on ``dmi_`` over ``
                                   ``DMI_ERR``. The macro does not guard against it. The
                                   host must withdraw its beats while ``rst_n`` is
                                   asserted and start a new stream after it (section 7).
-No halo in the abstract           No halo was derived for the macro. Pin access from      abstract of run 020
+No halo in the abstract           No halo was derived for the macro. Pin access from      abstract of run 024
                                   outside the die is the chip's to check.
-Trunk stack in the partition      One clock-trunk via stack onto ``clkbuf_leaf_51_clk``   runs 020 and 021
-                                  lies 0.15 um below the cell's outline (8 shapes, an
-                                  M3 jog of 0.189 um), against the specification's
-                                  clock-trunk rule. The router's check finds no
-                                  violation there, and sign-off times it. The flow
-                                  after release 1.2 mends it (run 023), in layouts
-                                  not yet released.
-Memory clock transition           The top's memory clock pins, behind their gates, see    Kankakee-LRP runs, run 022
-                                  up to 78 ps of transition at SS without derates, over
-                                  the 60 ps clock limit (the partition's up to 55 ps).
-                                  Sign-off judged those nets as data. Their setup and
-                                  hold are timed with it.
+Clock transition off registers    The sign-off command holds the 60 ps clock limit at     Kankakee-LRP runs, run 024
+                                  the registers' clock pins at TT, and judged the
+                                  memories' gated clock nets as data. The project's
+                                  clock report holds every pin of the clock nets to
+                                  60 ps at SS (47.6 ps worst), but does not run at TT
+                                  or FF, where transitions are shorter.
 Memory power by access            The memories' power follows their access rate. On the   section 9
                                   workload a row memory is accessed on 30% of the
                                   cycles and a ring memory on 15% to 17%.
 ================================  ======================================================  ===================================
 
 The partition's routed utilization is 57.7% against the 52% at which it
-is placed (final report of run 020). The specification holds only the
+is placed (final report of run 024). The specification holds only the
 placement figure, since clock tree, hold and ECO cells come after the
 outline is fixed.

@@ -55,6 +55,10 @@ Run  Commit   Level  Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC
 022  4ebdfca  top    release        +11.9     0         +15.0      0         0    4,687       169.7
 023  9ab2a30  part   sign-off       +18.6     0         +17.0      0         0    5,974       36.8
 023  9ab2a30  top    sign-off       +10.0     0         +13.9      0         0    4,660       169.6
+024  dc38bbf  part   sign-off       +21.4     0         +16.7      0         0    5,984       36.9
+024  dc38bbf  top    sign-off       +6.7      0         +15.7      0         0    4,603       169.9
+025  dc38bbf  part   release        +21.4     0         +16.7      0         0    5,984       36.9
+025  dc38bbf  top    release        +6.7      0         +15.7      0         0    4,603       169.9
 ===  =======  =====  =============  ========  ========  =========  ========  ===  ==========  ==========
 
 Power is the sign-off command's power check at TT on the workload, the
@@ -64,11 +68,14 @@ power and lays nothing out. Run 019 gives the sign-off command's slack
 and, for the partition, its power check, on layouts equal to run 020's.
 Run 021 stopped at the top's global route. Run 022 is release 1.2's
 release runs on run 020's layouts. Run 023 signs off the flow's trunk and
-global-route fixes made after release 1.2.
+global-route fixes made after the first hand-off of release 1.2. Run 024
+signs off the leaf buffer after each memory's clock gate, and run 025 is
+release 1.2's release runs and hand-off on run 024's layouts; the first
+hand-off (runs 020 and 022) is withdrawn.
 
 Runs 002 to 004 measure placement before any clock tree. Run 003 and 004
 were measured after slew repair on the globally placed design. Runs 005,
-007 to 011, 014, 015, 017, 020, 022 and 023 give the sign-off command's own figures, the
+007 to 011, 014, 015, 017, 020 and 022 to 025 give the sign-off command's own figures, the
 others the flow's own final report. Run 016 gives the trunk ECO stage's own
 timing after it ran on the timing-ECO databases of run 014, and the area
 of those databases. The top's area was not recorded before run 010. Run 013 changed the RTL and the bench and laid nothing
