@@ -34,7 +34,9 @@ The record check found the figures that run 024 had recorded in
 2 Hand-off
 ==========
 
-The hand-off is made in the same clone once the commit that records these
-release runs has landed: ``make handoff`` needs a checkout with no
-modified file, and every flow input of that commit equals dc38bbf's.
-Its result is given in the README and the closing of release 1.2.
+The clone was moved on to commit 0303b9a, which records these release
+runs and changes documents and run records only (no flow input differs
+from dc38bbf), and ``make handoff`` passed there in 28 s: 22 files of
+222 MB and ``MANIFEST.csv``. Both sign-off reports matched the commit's
+files (31 and 35 inputs), and the manifest notes the clock-layer verdicts
+as ``lrp_part PASS, lrp_top PASS``. ``signoff/pending`` is empty.

@@ -19,7 +19,8 @@ Release 1.2, the design of commit dc38bbf, is signed off and released:
 levels from the RTL to GDS and views and ran the sign-off command
 `signoff` whole on each, with `--record`, then the own checks, all passing
 (run 024), and the sign-off command then passed the release bars on the
-same layouts (run 025). SIGNOFF PASS alone signs a level off. The RTL is
+same layouts (run 025); `make handoff` passed at commit 0303b9a, whose
+flow inputs equal dc38bbf's. SIGNOFF PASS alone signs a level off. The RTL is
 the frozen RTL with three changes, given in the specification, section 7:
 the third, in release 1.2, clocks each SRAM through a clock gate enabled
 by its own `ce`. Release 1.2 was first handed off at commit 2ced260 from
@@ -83,8 +84,13 @@ tree's leaf level and drives a leaf buffer beside the memory's clock pin.
 The outline, pins and blockages are those of release 1.1, and both
 levels' abstracts are identical to it. In the same clean clone the
 sign-off command then ran whole on each level with `--release`
-([run 025](runs/025-release-1.2.rst)), and `make handoff` collected the
-hand-off set. An independent review of the RTL change found no function
+([run 025](runs/025-release-1.2.rst)): SIGNOFF PASS for `lrp_part` (29
+checks) and `lrp_top` (30 checks), each with its figures equal to those
+that run 024 recorded. `make handoff` collected the hand-off set from it
+at commit 0303b9a, whose flow inputs equal those of dc38bbf and which
+records the release runs (22 files, 222 MB, with a manifest; both
+clock-layer verdicts PASS). Release 1.2 builds from commit dc38bbf with
+`make signoff`. An independent review of the RTL change found no function
 hazard; its two findings, R21 and R22, are fixed
 (`doc/design_review.rst`), and the memory-edge bench (`make
 bench-memory`) runs in CI. The chip team's notes are in
