@@ -131,9 +131,9 @@ equiv-base`` found both routed netlists EQUIVALENT to release 1.1's RTL.
 ==============
 
 ``make signoff`` ran in a clean clone of dc38bbf with an empty build
-folder. It took 1 h 58 min 3 s (other jobs of ours shared the machine in
-its first half hour: the checks and power tables above) and ended with
-exit status 0. The layouts equal those of section 4: both levels' routed
+folder. It took 1 h 58 min 3 s (other jobs of ours shared the machine at
+times: the clock report on the layouts of runs 017 and 020, and the
+power tables) and ended with exit status 0. The layouts equal those of section 4: both levels' routed
 DEFs are identical files.
 
 ==========  ========================================  ==========================
