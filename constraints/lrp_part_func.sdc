@@ -7,7 +7,10 @@
 # Clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 941 [get_ports clk]
+# The period is the speed grade's
+source [file join [file dirname [info script]] grade.tcl]
+
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # ----------------------------------------------------------------------------
 # Mode

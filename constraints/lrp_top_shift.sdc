@@ -17,6 +17,9 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 # Scan shift on every chain, with every clock gate forced on
 set_case_analysis 1 [get_ports scan_en]
 
+# The functional budgets and bounds are the speed grade's
+source [file join [file dirname [info script]] grade.tcl]
+
 source [file join [file dirname [info script]] timing_setup.tcl]
 
 # ----------------------------------------------------------------------------
@@ -27,21 +30,21 @@ source [file join [file dirname [info script]] timing_setup.tcl]
 set core [at_mean_arrival clk]
 
 # Event bus
-set_input_delay  {*}$core -max 612 [get_ports {ev_valid ev_data* ev_last ev_sof ev_eof}]
+set_input_delay  {*}$core -max $ev_budget [get_ports {ev_valid ev_data* ev_last ev_sof ev_eof}]
 set_input_delay  {*}$core -min   0 [get_ports {ev_valid ev_data* ev_last ev_sof ev_eof}]
-set_output_delay {*}$core -max 612 [get_ports ev_ready]
+set_output_delay {*}$core -max $ev_budget [get_ports ev_ready]
 set_output_delay {*}$core -min   0 [get_ports ev_ready]
 
 # Prior-record and next-record streams
-set_input_delay  {*}$core -max 425 [get_ports {dmi_tvalid dmi_tdata* dmi_tlast dmo_tready}]
+set_input_delay  {*}$core -max $dm_budget [get_ports {dmi_tvalid dmi_tdata* dmi_tlast dmo_tready}]
 set_input_delay  {*}$core -min   0 [get_ports {dmi_tvalid dmi_tdata* dmi_tlast dmo_tready}]
-set_output_delay {*}$core -max 425 [get_ports {dmi_tready dmo_tvalid dmo_tdata* dmo_tlast}]
+set_output_delay {*}$core -max $dm_budget [get_ports {dmi_tready dmo_tvalid dmo_tdata* dmo_tlast}]
 set_output_delay {*}$core -min   0 [get_ports {dmi_tready dmo_tvalid dmo_tdata* dmo_tlast}]
 
 # Point stream
-set_input_delay  {*}$core -max 375 [get_ports pt_tready]
+set_input_delay  {*}$core -max $pt_budget [get_ports pt_tready]
 set_input_delay  {*}$core -min   0 [get_ports pt_tready]
-set_output_delay {*}$core -max 375 [get_ports {pt_tvalid pt_tdata* pt_tlast}]
+set_output_delay {*}$core -max $pt_budget [get_ports {pt_tvalid pt_tdata* pt_tlast}]
 set_output_delay {*}$core -min   0 [get_ports {pt_tvalid pt_tdata* pt_tlast}]
 
 # Scan chains of the partitions and of the top's clk registers
@@ -71,16 +74,16 @@ set_output_delay {*}$register -min    0 [get_ports {scan_out[136]}]
 # ----------------------------------------------------------------------------
 
 # The handshake holds address and write data steady while the request level
-# passes a two-stage synchronizer into clk. A bound of 941 ps, one functional
-# clk period without latency, lets them settle before the synchronized
+# passes a two-stage synchronizer into clk. A bound of one functional clk
+# period without latency lets them settle before the synchronized
 # request can use them.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # reg_clk and clk are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Read data is held steady while the acknowledge level passes a two-stage
 # synchronizer into reg_clk. The same bound lets it settle long before.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # clk and reg_clk are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
@@ -94,6 +97,6 @@ set_input_delay {*}$register 0 [get_ports reg_rst_n]
 # rst_n and reg_rst_n are asynchronous at the pins and feed only the first
 # stage of their reset synchronizers. A bound of one functional clk period
 # from the pin keeps each synchronizer close to its pin.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # An asynchronous reset has no hold relation to the synchronizer's clock.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -6,8 +6,15 @@
 FLOW_LEVELS := lrp_part lrp_top
 FLOW_STAGES := floorplan macros pins taps pdn scan_swap global_place scan_stitch scan_enable place_repair \
                detail_place cts cts_repair global_route detail_route eco trunk_eco fill final
-FLOW_COMMON := flow/util.tcl flow/flow.mk constraints/timing_setup.tcl
+FLOW_COMMON := flow/util.tcl flow/flow.mk constraints/timing_setup.tcl constraints/grade.tcl
 OPENROAD    ?= openroad
+
+# One layout serves both speed grades, so synthesis, the layout stages and
+# the timing views close against the faster grade's constraints. The
+# hand-off constraints are written at every grade.
+FLOW_GRADE  := 1125
+GRADES      := 1062 1125
+LRP_GRADE   := $(FLOW_GRADE)
 
 .PHONY: FORCE
 FORCE:
@@ -62,7 +69,7 @@ EXTRACTION    := $(PLATFORM_DIR)/rcx_patterns.rules
 
 FLOW_KIT_VARS := PLATFORM_DIR TECH_LEF PLACE_SITE CELL_LIBS TYPICAL_LIBS FAST_LIBS CELL_LEFS \
                  SCAN_FROM SCAN_TO CLOCK_GATE_CELLS TIE_CELLS DONT_USE FILL_CELLS \
-                 CLOCK_BUFFERS CLOCK_ROOT EXTRACTION THREADS
+                 CLOCK_BUFFERS CLOCK_ROOT EXTRACTION LRP_GRADE THREADS
 
 PART_VIEWS    := $(BUILD)/lrp_part/views
 
@@ -163,8 +170,9 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_STREAM,$(level))))
 
 # Hand-off views of each level, from its routed layout: each timing view in
-# a session with only its corner loaded, each mode's SDC in one of its own.
-# The partition's views are also the top's macro views.
+# a session with only its corner loaded, each mode's SDC at each grade in one
+# of its own. The partition's views are also the top's macro views; the
+# timing views hold no period or port budget, so one set serves both grades.
 VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
 
@@ -182,7 +190,8 @@ $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views/inputs.sha
 $(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/views/inputs.sha
 	@echo "$(1): constraints of $$*"
 	@mkdir -p $(BUILD)/$(1)/views/$$*
-	@env $$(call FLOW_SETTINGS,$(1)) FLOW_LEVEL=$(1) FLOW_STAGE=views VIEW_MODE=$$* \
+	@env $$(call FLOW_SETTINGS,$(1)) FLOW_LEVEL=$(1) FLOW_STAGE=views VIEW_MODE=$$(word 1,$$(subst _, ,$$*)) \
+	  LRP_GRADE=$$(word 2,$$(subst _, ,$$*)) \
 	  FLOW_IN=$(BUILD)/$(1)/final/final.odb FLOW_OUT=$(BUILD)/$(1)/views \
 	  $$(call PNR_STAGE,$(BUILD)/$(1)/views/$$*,flow/views.tcl)
 
@@ -190,7 +199,7 @@ $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1)
 
 .PHONY: $(1)-views
 $(1)-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
-            $(foreach mode,$(VIEW_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+            $(foreach mode,$(VIEW_MODES),$(foreach grade,$(GRADES),$(BUILD)/$(1)/views/$(1)_$(mode)_$(grade).sdc))
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_VIEWS,$(level))))

@@ -13,14 +13,15 @@ set ::clock_tree_built 1
 # Constraints of one mode
 # ----------------------------------------------------------------------------
 
-# The hand-off SDC of a mode is the mode's file as the timer reads it on
-# the routed netlist, in a session of its own so that no mode adds to another
+# The hand-off SDC of a mode at a speed grade (LRP_GRADE) is the mode's file
+# as the timer reads it on the routed netlist, in a session of its own so
+# that no mode or grade adds to another
 if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
   read_libraries ss
   read_db $::env(FLOW_IN)
   read_sdc_strict constraints/${design}_$mode.sdc
-  write_sdc -no_timestamp $out/${design}_$mode.sdc
+  write_sdc -no_timestamp $out/${design}_${mode}_$::env(LRP_GRADE).sdc
   exit
 }
 
