@@ -34,11 +34,14 @@ set_load 10 [all_outputs]
 # Derates by corner
 # ----------------------------------------------------------------------------
 
-# Sign-off names the corner's role. Elsewhere the scenes that time this mode
-# decide, and the slow corner's derates apply unless every scene is a fast
-# or typical one. OpenSTA keeps derates per mode, not per corner, so a flow
-# session that times SS with FF or TT in one mode gets the SS derates at all.
-if {[info exists ::SIGNOFF_ROLE]} {
+# Sign-off names the corner's role, and the flow does so for each corner's
+# mode. Elsewhere the scenes that time this mode decide, and the slow
+# corner's derates apply unless every scene is a fast or typical one. The
+# timer keeps derates per mode, not per corner, so a session that times SS
+# with FF or TT in one mode gets the SS derates at all.
+if {[info exists ::timing_role]} {
+    set slow_corner [expr {$::timing_role eq "slow"}]
+} elseif {[info exists ::SIGNOFF_ROLE]} {
     set slow_corner [expr {$::SIGNOFF_ROLE eq "slow"}]
 } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
     set slow_corner [expr {$::env(SIGNOFF_ROLE) eq "slow"}]

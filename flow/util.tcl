@@ -7,7 +7,10 @@
 # Libraries
 # ----------------------------------------------------------------------------
 
-# One corner, SS, unless the stage names more
+# One corner, SS, unless the stage names more. With several, each corner
+# is a scene of its own mode, and read_constraints reads the SDC into each
+# mode: the timer keeps derates per mode, so a fast scene in the slow
+# corner's mode would be timed with the slow corner's derates.
 proc read_libraries {{corners ss}} {
   if {$corners eq "ss"} {
     foreach lib [corner_libs ss] {
@@ -15,12 +18,12 @@ proc read_libraries {{corners ss}} {
     }
     return
   }
-  define_corners {*}$corners
   foreach corner $corners {
     foreach lib [corner_libs $corner] {
-      read_liberty -corner $corner $lib
+      read_liberty $lib
     }
   }
+  set ::flow_corners $corners
 }
 
 proc corner_libs {corner} {
@@ -72,7 +75,19 @@ proc read_sdc_strict {file} {
 # Functional mode, scan shift held off. Timing repair, a later stage, sets
 # scan_en_free to see the shift paths as well.
 proc read_constraints {} {
-  read_sdc_strict $::env(SDC)
+  if {![info exists ::flow_corners]} {
+    read_sdc_strict $::env(SDC)
+    return
+  }
+  foreach corner $::flow_corners {
+    set_mode $corner
+    if {$corner ni [lmap scene [sta::scenes] {$scene name}]} {
+      define_scene $corner -mode $corner -liberty [corner_libs $corner]
+    }
+    set ::timing_role [dict get {ss slow tt typical ff fast} $corner]
+    read_sdc_strict $::env(SDC)
+  }
+  unset ::timing_role
 }
 
 # ----------------------------------------------------------------------------
