@@ -29,7 +29,7 @@ flow flow-lrp_part flow-lrp_top lrp_part-synth lrp_top-synth pictures check-floo
 
 SIGNOFF     ?= signoff
 
-.PHONY: signoff-bench-top signoff-bench-part early-part early-top
+.PHONY: signoff-bench-top signoff-bench-part early-part early-top early-part-1125 early-top-1125
 SIGNOFF_BENCH := lock,design,bench,mutants,coverage
 
 signoff-bench-top:
@@ -39,10 +39,16 @@ signoff-bench-part:
 	$(SIGNOFF) run signoff/lrp_part.toml --only $(SIGNOFF_BENCH) -j $(THREADS) --out $(BUILD)/signoff/bench_part
 
 early-part: $(BUILD)/lrp_part/place/placed.def
-	$(SIGNOFF) run signoff/lrp_part.toml --early $< --out $(BUILD)/signoff/early_part
+	$(SIGNOFF) run signoff/lrp_part.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/early_part
 
 early-top: $(BUILD)/lrp_top/synth/netlist.v
-	$(SIGNOFF) run signoff/lrp_top.toml --early $< --out $(BUILD)/signoff/early_top
+	$(SIGNOFF) run signoff/lrp_top.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/early_top
+
+early-part-1125: $(BUILD)/lrp_part/place/placed.def
+	$(SIGNOFF) run signoff/lrp_part_1125.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/early_part_1125
+
+early-top-1125: $(BUILD)/lrp_top/synth/netlist.v
+	$(SIGNOFF) run signoff/lrp_top_1125.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/early_top_1125
 
 # ============================================================================
 # Whole sign-off of every level
@@ -65,9 +71,17 @@ signoff:
 # Continuous integration
 # ============================================================================
 
-CI_STEPS    := model-test bench-4state bench-review bench-review-r14 bench-memory signoff-bench-top \
-               signoff-bench-part ci-flow ci-equiv early-part early-top check-floorplan
+# The lanes run side by side, 14 threads in all, and each runs its steps in
+# order at the thread count before its colon. A step written STEP@AFTER
+# waits for AFTER and then takes CI_BUILT as it stands (make -o). Every make
+# that needs a flow stage rewrites the stage's stamp, and two at once can
+# clash, so only ci-flow builds or checks the placed partition's stages.
+CI_BUILT := $(BUILD)/lrp_part/scan_stitch/scan_stitch.odb
+CI_LANES := 4:ci-flow,early-top@ci-flow,early-top-1125@early-top \
+            3:ci-equiv@ci-flow,early-part@ci-flow,early-part-1125@ci-flow,check-floorplan@ci-flow \
+            4:signoff-bench-top \
+            3:model-test,bench-4state,bench-review,bench-review-r14,bench-memory,signoff-bench-part
 
 .PHONY: ci
 ci:
-	scripts/ci.sh $(CI_STEPS)
+	CI_BUILT='$(CI_BUILT)' scripts/ci.sh $(CI_LANES)
