@@ -55,15 +55,18 @@ early-top-1125: $(BUILD)/lrp_top/synth/netlist.v
 # ============================================================================
 
 # Rebuilds both levels from the RTL to GDS at the flow's fixed thread count,
-# signs off the partition and then the top, each run recorded in
-# runs/signoff.csv, and runs the project's own checks. A failing level does
-# not stop the rest, and the target fails at the end if any step failed.
+# signs off the partition and then the top at each grade, each run recorded
+# in runs/signoff.csv, and runs the project's own checks. The top's run at a
+# grade reads the partition's run at that grade, so the partition goes first.
+# A failing configuration does not stop the rest, and the target fails at
+# the end if any step failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) flow THREADS=4
 	@status=0; \
-	$(SIGNOFF) run signoff/lrp_part.toml -j $(THREADS) --record --out $(BUILD)/signoff/lrp_part || status=1; \
-	$(SIGNOFF) run signoff/lrp_top.toml -j $(THREADS) --record --out $(BUILD)/signoff/lrp_top || status=1; \
+	for config in lrp_part lrp_part_1125 lrp_top lrp_top_1125; do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --record --out $(BUILD)/signoff/$$config || status=1; \
+	done; \
 	$(MAKE) bench-4state checks || status=1; \
 	exit $$status
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # handoff.mk
-# Hand-off set of both levels for the chip team
+# Hand-off set of both levels at every grade
 # ============================================================================
 
 HANDOFF_OUT          ?= $(BUILD)/handoff
@@ -8,8 +8,14 @@ HANDOFF_SIGNOFF_DIR  ?= $(BUILD)/signoff
 HANDOFF_CLOCK_LAYERS  = $(CHECK_OUT)/clock_layers.rpt
 HANDOFF_CLOCK_LOG     = $(basename $(HANDOFF_CLOCK_LAYERS)).log
 
-# Sign-off folder of each level, whole runs by default
-$(foreach level,$(FLOW_LEVELS),$(eval HANDOFF_SIGNOFF.$(level) ?= $(HANDOFF_SIGNOFF_DIR)/$(level)))
+# Sign-off configuration of a level at a grade. Those of the 1,062.5 MHz
+# grade keep the level's own name, as in release 1.2.
+HANDOFF_CONFIG = $(1)$(if $(filter-out 1062,$(2)),_$(2))
+
+# Sign-off folder of each configuration, whole runs by default
+$(foreach level,$(FLOW_LEVELS),$(foreach grade,$(GRADES),\
+  $(eval HANDOFF_SIGNOFF.$(call HANDOFF_CONFIG,$(level),$(grade)) ?= \
+    $(HANDOFF_SIGNOFF_DIR)/$(call HANDOFF_CONFIG,$(level),$(grade)))))
 
 # Set to accept sign-off runs made with --only, for trials of the target.
 # The set is then marked partial in its manifest and is no release.
@@ -20,7 +26,7 @@ HANDOFF_PARTIAL ?=
 # ----------------------------------------------------------------------------
 
 HANDOFF_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
-                $(foreach mode,$(VIEW_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc) \
+                $(foreach mode,$(VIEW_MODES),$(foreach grade,$(GRADES),$(BUILD)/$(1)/views/$(1)_$(mode)_$(grade).sdc)) \
                 $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).spef
 
 HANDOFF_BUILT := $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/final/final.gds $(call HANDOFF_VIEWS,$(level)))
@@ -55,9 +61,11 @@ HANDOFF_SETTINGS = "$$(echo "$(subst ",,$(call FLOW_SETTINGS,$(1)) $(2))" | sha2
 handoff: override THREADS = 4
 handoff: $(HANDOFF_BUILT) $(HANDOFF_CLOCK_LOG)
 	@$(PYTHON) scripts/handoff.py --out $(HANDOFF_OUT) --build $(BUILD) \
-	  $(foreach level,$(FLOW_LEVELS),--level $(level) signoff/$(level).toml $(HANDOFF_SIGNOFF.$(level)) \
-	    --settings $(level) $(call HANDOFF_SETTINGS,$(level),) $(call HANDOFF_SETTINGS,$(level),$(SYNTH_SETTINGS))) \
-	  --stages $(FLOW_STAGES) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
+	  $(foreach level,$(FLOW_LEVELS),\
+	    --settings $(level) $(call HANDOFF_SETTINGS,$(level),) $(call HANDOFF_SETTINGS,$(level),$(SYNTH_SETTINGS)) \
+	    $(foreach grade,$(GRADES),--signoff $(level) $(grade) signoff/$(call HANDOFF_CONFIG,$(level),$(grade)).toml \
+	      $(HANDOFF_SIGNOFF.$(call HANDOFF_CONFIG,$(level),$(grade))))) \
+	  --stages $(FLOW_STAGES) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --grades $(GRADES) \
 	  --timing-setup constraints/timing_setup.tcl \
 	  --clock-layers $(HANDOFF_CLOCK_LAYERS) $(HANDOFF_CLOCK_LOG) --pending signoff/pending \
 	  $(if $(HANDOFF_PARTIAL),--partial)

@@ -1,6 +1,6 @@
 # ============================================================================
 # handoff.py
-# Hand-off set of both levels, checked against the commit
+# Hand-off set of both levels at every grade, checked against the commit
 # ============================================================================
 
 import argparse
@@ -16,6 +16,7 @@ import tomllib
 
 STAMP_LINE = re.compile(r"([0-9a-f]{64}) [ *](.+)")
 CLOCK_VERDICT = re.compile(r"^CLOCK LAYERS (\S+): (PASS|FAIL)\b", re.MULTILINE)
+CONFIG_VARIABLE = re.compile(r"\$\{?(\w+)\}?")
 
 problems = []
 
@@ -99,6 +100,17 @@ def newer(path, than, what):
         problem(f"{what}: {path} is older than {than}")
 
 
+# Rows of the pending list, key and reason
+def read_pending(path):
+    rows = {}
+    with open(path) as source:
+        for line in source:
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#"):
+                rows[words[0]] = words[1].strip(" \t\r\n|#") if len(words) > 1 else ""
+    return rows
+
+
 # ============================================================================
 # Flow stamps
 # ============================================================================
@@ -147,23 +159,64 @@ def check_level_stamps(level, stages, settings, views, commit, disk, build):
 # Sign-off reports
 # ============================================================================
 
-# Files that a level's sign-off must have read: its own layout and netlist,
-# and the views of any hardened block in it
-def judged_files(config):
-    with open(config, "rb") as source:
+# A configuration with its included files, which add up
+def read_config(path):
+    with open(path, "rb") as source:
         settings = tomllib.load(source)
-    paths = list(settings.get("files", {}).values())
-    for macro in settings.get("macro", []):
-        for key in ("lef", "gds"):
-            if key in macro:
-                paths.append(macro[key])
-        libs = macro.get("lib", {})
-        paths.extend(libs.values() if isinstance(libs, dict) else [libs])
-    return [os.path.normpath(path) for path in paths if isinstance(path, str)]
+    included = settings.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        add_settings(settings, read_config(name))
+    return settings
 
 
-def check_signoff(level, config, report_path, partial, commit, disk, build):
-    what = f"{level} sign-off report"
+def add_settings(settings, more):
+    for key, value in more.items():
+        if key not in settings:
+            settings[key] = value
+        elif isinstance(settings[key], dict) and isinstance(value, dict):
+            add_settings(settings[key], value)
+        elif isinstance(settings[key], list) and isinstance(value, list):
+            settings[key] = settings[key] + value
+
+
+class Configuration:
+    def __init__(self, level, grade, path, folder):
+        self.level = level
+        self.grade = grade
+        self.path = path
+        self.folder = folder
+        self.stem = os.path.splitext(os.path.basename(path))[0]
+        self.settings = read_config(path)
+        variables = self.settings.get("vars", {})
+        self.name = CONFIG_VARIABLE.sub(lambda match: str(variables.get(match[1], match[0])),
+                                        self.settings.get("name", self.stem))
+        self.what = f"{level} sign-off report at {grade}"
+
+    # Files that the sign-off must have read: the level's own layout and
+    # netlist, and the views of any hardened block in it
+    def judged_files(self):
+        paths = list(self.settings.get("files", {}).values())
+        for macro in self.settings.get("macro", []):
+            for key in ("lef", "gds"):
+                if key in macro:
+                    paths.append(macro[key])
+            libs = macro.get("lib", {})
+            paths.extend(libs.values() if isinstance(libs, dict) else [libs])
+        return [os.path.normpath(path) for path in paths if isinstance(path, str)]
+
+    def grades(self):
+        common = self.settings.get("vars", {}).get("LRP_GRADE")
+        return {str(mode.get("vars", {}).get("LRP_GRADE", common)) for mode in self.settings.get("mode", [])}
+
+    def report_path(self):
+        return os.path.join(self.folder, "report.json")
+
+
+def check_signoff(configuration, partial, pending, commit, disk, build):
+    what = configuration.what
+    report_path = configuration.report_path()
+    if configuration.grades() != {configuration.grade}:
+        problem(f"{what}: {configuration.path} sets LRP_GRADE {', '.join(sorted(configuration.grades()))}")
     if not os.path.isfile(report_path):
         problem(f"{what}: no {report_path}")
         return None
@@ -177,8 +230,8 @@ def check_signoff(level, config, report_path, partial, commit, disk, build):
     verdict = report.get("verdict")
     not_run = report.get("not_run")
     checks = report.get("checks")
-    if report.get("name") != level:
-        problem(f"{what}: names design {report.get('name')!r}")
+    if report.get("name") != configuration.name:
+        problem(f"{what}: names configuration {report.get('name')!r}, not {configuration.name!r}")
     if not isinstance(not_run, list) or not isinstance(checks, dict):
         problem(f"{what}: no list of checks run and not run")
         return None
@@ -191,6 +244,7 @@ def check_signoff(level, config, report_path, partial, commit, disk, build):
             problem(f"{what}: not a whole run, {len(not_run)} checks not run")
         if verdict not in ("PASS", "OPEN"):
             problem(f"{what}: SIGNOFF {verdict}")
+    still_open = check_open_items(configuration, checks, pending)
 
     # The report names no commit, but it hashes every file that it read
     if "commit" in report and report["commit"] != commit.name:
@@ -202,22 +256,85 @@ def check_signoff(level, config, report_path, partial, commit, disk, build):
     for path, recorded in inputs.items():
         judge(path, recorded, commit, disk, build, what)
     recorded = {os.path.normpath(path) for path in inputs}
-    required = judged_files(config)
+    required = configuration.judged_files()
     missing = [path for path in required if path not in recorded]
     if missing and (not partial or len(missing) == len(required)):
         problem(f"{what}: did not read {', '.join(missing)}")
 
-    note = f"SIGNOFF {verdict}, {len(inputs)} inputs match"
+    note = f"{configuration.name}: SIGNOFF {verdict}, {len(inputs)} inputs match"
+    if still_open:
+        note += f", open under signoff/pending: {' '.join(still_open)}"
     if not_run:
         note += f", partial run with {len(not_run)} checks not run"
-    return note
+    return note, report
+
+
+# The sign-off prints an open item with the reason of its pending row. The
+# row must still stand in the commit, or the verdict OPEN is out of date.
+def check_open_items(configuration, checks, pending):
+    still_open = []
+    for check_name, check in checks.items():
+        if not isinstance(check, dict) or check.get("status") != "open":
+            continue
+        still_open.append(check_name)
+        for item in check.get("items", []):
+            if "pending" not in item:
+                continue
+            rows = [key for key, reason in pending.items()
+                    if reason == item["pending"] and row_covers(key, configuration, check_name, item.get("name", ""))]
+            if not rows:
+                problem(f"{configuration.what}: open item {check_name}:{item.get('name')} has no row with its reason")
+    return still_open
+
+
+def row_covers(key, configuration, check, item):
+    name, row_check, row_item = (key.split(":", 2) + ["", ""])[:3]
+    return ((wildcard(name, configuration.name) or name == configuration.stem)
+            and row_check == check and wildcard(row_item or "*", item))
+
+
+# Only * is special in a pending key, since item names hold brackets
+def wildcard(pattern, text):
+    return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), text) is not None
+
+
+# Every grade of a level must have signed off the one layout that is handed
+# off, and the top's levels check must have read the handed run of each
+# block at the same grade
+def check_grades(configurations, reports, build):
+    place = os.path.realpath
+    for level in dict.fromkeys(configuration.level for configuration in configurations):
+        graded = [configuration for configuration in configurations if configuration.level == level]
+        first = graded[0]
+        layout = set(map(place, first.judged_files()))
+        if place(os.path.join(build, level, "final", "final.gds")) not in layout:
+            problem(f"{first.what}: {first.path} does not read the handed {level} GDS")
+        for other in graded[1:]:
+            differ = layout.symmetric_difference(map(place, other.judged_files()))
+            if differ:
+                problem(f"{other.what}: reads other layout files than at {first.grade} ({', '.join(sorted(differ))})")
+
+    folders = {(configuration.level, configuration.grade): configuration.report_path() for configuration in configurations}
+    for configuration in configurations:
+        report = reports.get(configuration.path)
+        levels_check = report.get("checks", {}).get("levels") if report else None
+        if not isinstance(levels_check, dict) or levels_check.get("status") == "n/a":
+            continue
+        for macro in configuration.settings.get("macro", []):
+            handed = folders.get((macro.get("name"), configuration.grade))
+            if handed is None:
+                continue
+            if "report" not in macro:
+                problem(f"{configuration.what}: {configuration.path} names no report of {macro['name']}")
+            elif place(macro["report"]) != place(handed):
+                problem(f"{configuration.what}: judged {macro['name']} by {macro['report']}, not the handed {handed}")
 
 
 # ============================================================================
 # Clock-layer report
 # ============================================================================
 
-def check_clock_layers(report, log, levels, pending, build):
+def check_clock_layers(report, log, levels, pending, pending_path, build):
     for path in (report, log):
         if not os.path.isfile(path):
             problem(f"clock-layer check: no {path}")
@@ -228,12 +345,6 @@ def check_clock_layers(report, log, levels, pending, build):
 
     with open(log) as source:
         verdicts = dict(CLOCK_VERDICT.findall(source.read()))
-    rows = {}
-    with open(pending) as source:
-        for line in source:
-            words = line.split(None, 1)
-            if words and not words[0].startswith("#"):
-                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
 
     # A failing level is handed off only while it stands open in the
     # pending list, with its reason
@@ -243,8 +354,8 @@ def check_clock_layers(report, log, levels, pending, build):
         if verdict is None:
             problem(f"clock-layer check: no verdict for {level} in {log}")
             continue
-        if verdict == "FAIL" and f"checks_clock_layers_{level}" not in rows:
-            problem(f"clock-layer check: {level} fails and has no row in {pending}")
+        if verdict == "FAIL" and f"checks_clock_layers_{level}" not in pending:
+            problem(f"clock-layer check: {level} fails and has no row in {pending_path}")
         notes.append(f"{level} {verdict}" + (" (pending)" if verdict == "FAIL" else ""))
     return ", ".join(notes)
 
@@ -253,28 +364,33 @@ def check_clock_layers(report, log, levels, pending, build):
 # Hand-off
 # ============================================================================
 
-def items(args):
+def items(args, configurations):
     found = []
-    for level, _, folder in args.level:
+    for level in args.levels:
         root = os.path.join(args.build, level)
-        found.append((f"{level}.gds", level, "stream", f"{root}/final/final.gds"))
-        found.append((f"{level}.lef", level, "views", f"{root}/views/{level}.lef"))
+        found.append((f"{level}.gds", level, "all", "stream", f"{root}/final/final.gds"))
+        found.append((f"{level}.lef", level, "all", "views", f"{root}/views/{level}.lef"))
         for corner in args.corners:
-            found.append((f"{level}_{corner}.lib", level, "views", f"{root}/views/{level}_{corner}.lib"))
-        found.append((f"{level}.v", level, "final", f"{root}/final/netlist.v"))
-        found.append((f"{level}.spef", level, "views", f"{root}/views/{level}.spef"))
+            found.append((f"{level}_{corner}.lib", level, "all", "views", f"{root}/views/{level}_{corner}.lib"))
+        found.append((f"{level}.v", level, "all", "final", f"{root}/final/netlist.v"))
+        found.append((f"{level}.spef", level, "all", "views", f"{root}/views/{level}.spef"))
         for mode in args.modes:
-            found.append((f"{level}_{mode}.sdc", level, "views", f"{root}/views/{level}_{mode}.sdc"))
-        found.append((f"{level}_signoff.json", level, "signoff", os.path.join(folder, "report.json")))
-    found.append(("timing_setup.tcl", "all", "source", args.timing_setup))
-    found.append(("clock_layers.rpt", "all", "check-clock-layers", args.clock_layers[0]))
+            for grade in args.grades:
+                found.append((f"{level}_{mode}_{grade}.sdc", level, grade, "views",
+                              f"{root}/views/{level}_{mode}_{grade}.sdc"))
+        for configuration in configurations:
+            if configuration.level == level:
+                found.append((f"{level}_{configuration.grade}_signoff.json", level, configuration.grade, "signoff",
+                              configuration.report_path()))
+    found.append(("timing_setup.tcl", "all", "all", "source", args.timing_setup))
+    found.append(("clock_layers.rpt", "all", "all", "check-clock-layers", args.clock_layers[0]))
     return found
 
 
-def collect(args, staging, commit, disk):
+def collect(args, configurations, staging, commit, disk):
     rows = []
     stats = {}
-    for name, level, stage, source in items(args):
+    for name, level, grade, stage, source in items(args, configurations):
         if not os.path.isfile(source):
             problem(f"missing {source}")
             continue
@@ -283,9 +399,26 @@ def collect(args, staging, commit, disk):
         shutil.copy2(source, target)
         digest = file_sha256(target)
         disk.hashes[os.path.normpath(source)] = digest
-        rows.append({"file": name, "level": level, "stage": stage, "bytes": os.path.getsize(target),
+        rows.append({"file": name, "level": level, "grade": grade, "stage": stage, "bytes": os.path.getsize(target),
                      "sha256": digest, "commit": commit.name, "source": source, "note": ""})
     return rows, stats
+
+
+# Each level needs its sign-off at every grade, and only at those
+def read_configurations(args):
+    configurations = []
+    for level, grade, config, folder in args.signoff:
+        if level not in args.levels or grade not in args.grades:
+            problem(f"sign-off {config} is for {level} at {grade}, which is not handed off")
+            continue
+        configurations.append(Configuration(level, grade, config, folder))
+    for level in args.levels:
+        for grade in args.grades:
+            given = [configuration for configuration in configurations
+                     if (configuration.level, configuration.grade) == (level, grade)]
+            if len(given) != 1:
+                problem(f"{len(given)} sign-off configurations given for {level} at {grade}, not one")
+    return configurations
 
 
 def run(args, staging):
@@ -302,24 +435,27 @@ def run(args, staging):
         problem(f"checkout is not clean, {len(modified)} tracked files modified ({shown}"
                 f"{', ...' if len(modified) > 5 else ''})")
 
-    rows, stats = collect(args, staging, commit, disk)
+    configurations = read_configurations(args)
+    rows, stats = collect(args, configurations, staging, commit, disk)
     notes = {}
     for row in rows:
         if row["stage"] == "source":
             judge(row["source"], row["sha256"], commit, disk, build, "hand-off source")
 
     settings = {level: (layout, synthesis) for level, layout, synthesis in args.settings}
-    for level, config, folder in args.level:
-        if level not in settings:
-            problem(f"no settings line given for {level}")
-            continue
+    for level in args.levels:
         views = [row["source"] for row in rows if row["level"] == level and row["stage"] == "views"]
         check_level_stamps(level, args.stages, settings[level], views, commit, disk, build)
-        notes[f"{level}_signoff.json"] = check_signoff(level, config, os.path.join(folder, "report.json"),
-                                                       args.partial, commit, disk, build)
 
-    levels = [level for level, _, _ in args.level]
-    notes["clock_layers.rpt"] = check_clock_layers(*args.clock_layers, levels, args.pending, build)
+    pending = read_pending(args.pending)
+    reports = {}
+    for configuration in configurations:
+        checked = check_signoff(configuration, args.partial, pending, commit, disk, build)
+        if checked:
+            notes[f"{configuration.level}_{configuration.grade}_signoff.json"], reports[configuration.path] = checked
+    check_grades(configurations, reports, build)
+
+    notes["clock_layers.rpt"] = check_clock_layers(*args.clock_layers, args.levels, pending, args.pending, build)
 
     # Another job may write build/ meanwhile: each source must be as copied
     for source, before in stats.items():
@@ -338,18 +474,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--build", required=True)
-    parser.add_argument("--level", nargs=3, action="append", required=True,
-                        metavar=("LEVEL", "CONFIG", "SIGNOFF_DIR"))
     parser.add_argument("--settings", nargs=3, action="append", required=True,
                         metavar=("LEVEL", "LAYOUT_HASH", "SYNTH_HASH"))
+    parser.add_argument("--signoff", nargs=4, action="append", required=True,
+                        metavar=("LEVEL", "GRADE", "CONFIG", "SIGNOFF_DIR"))
     parser.add_argument("--stages", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--grades", nargs="+", required=True)
     parser.add_argument("--timing-setup", required=True)
     parser.add_argument("--clock-layers", nargs=2, required=True, metavar=("REPORT", "LOG"))
     parser.add_argument("--pending", required=True)
     parser.add_argument("--partial", action="store_true")
     args = parser.parse_args()
+    args.levels = [level for level, _, _ in args.settings]
 
     # The set is made beside its place and moved in only once every check
     # has passed. A failed hand-off removes any earlier set too, since that
