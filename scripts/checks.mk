@@ -45,27 +45,54 @@ CHECK_FAST_LIBS := $(FAST_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram
 CHECK_FLAT_ENV   = $(CHECK_ENV) CHECK_SLOW_LIBS='$(strip $(CHECK_SLOW_LIBS))' \
                    CHECK_FAST_LIBS='$(strip $(CHECK_FAST_LIBS))'
 
-# Setup at SS, hold at SS and FF, in both modes. Each mode and corner is a
-# session of its own, because the timer keeps derates per mode.
+# Setup at SS, hold at SS and FF, in both modes, at every speed grade. Each
+# mode, corner and grade is a session of its own, because the timer keeps
+# derates per mode.
+CHECK_GRADES   := $(GRADES)
 CHECK_SESSIONS := func:ss func:ff shift:ss shift:ff
 
+# A session passes only with its verdict lines, setup and hold at SS and
+# hold at FF, so one that stops early fails however it exits.
 .PHONY: check-flat-timing
 check-flat-timing: check-spef-lrp_part check-spef-lrp_top
 	@status=0; \
-	for session in $(CHECK_SESSIONS); do \
-	  mode=$${session%:*}; corner=$${session#*:}; \
-	  env $(CHECK_FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	    $(call CHECK_STA,1) scripts/flat_timing.tcl > $(CHECK_OUT)/flat_timing_$${mode}_$${corner}.log 2>&1 & \
+	for grade in $(CHECK_GRADES); do \
+	  for session in $(CHECK_SESSIONS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    env $(CHECK_FLAT_ENV) LRP_GRADE=$$grade CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      $(call CHECK_STA,1) scripts/flat_timing.tcl > $(CHECK_OUT)/flat_timing_$${grade}_$${mode}_$${corner}.log 2>&1 & \
+	  done; \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	grep -h '^FLAT' $(foreach session,$(subst :,_,$(CHECK_SESSIONS)),$(CHECK_OUT)/flat_timing_$(session).log); \
+	for grade in $(CHECK_GRADES); do \
+	  for session in $(CHECK_SESSIONS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    log=$(CHECK_OUT)/flat_timing_$${grade}_$${mode}_$${corner}.log; \
+	    expected=$$([ $$corner = ss ] && echo 2 || echo 1); \
+	    found=$$(grep -c "^FLAT $$grade $$mode $$corner \(setup\|hold\): \(PASS\|FAIL\)," $$log); \
+	    grep '^FLAT' $$log; \
+	    if [ "$$found" != "$$expected" ]; then \
+	      echo "FLAT $$grade $$mode $$corner: FAIL, $$found of $$expected verdicts in $$log"; status=1; \
+	    fi; \
+	  done; \
+	done; \
 	exit $$status
 
+# One session a grade, side by side, each closing with its summary line
 .PHONY: check-clocks
 check-clocks: check-spef-lrp_part check-spef-lrp_top
-	@env $(CHECK_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=ss \
-	  $(call CHECK_STA,$(CHECK_THREADS)) scripts/clock_report.tcl > $(CHECK_OUT)/clock_report.log 2>&1; \
-	  status=$$?; grep '^CLOCK' $(CHECK_OUT)/clock_report.log; exit $$status
+	@status=0; \
+	for grade in $(CHECK_GRADES); do \
+	  env $(CHECK_FLAT_ENV) LRP_GRADE=$$grade CHECK_MODE=func CHECK_CORNER=ss \
+	    $(call CHECK_STA,$(CHECK_THREADS)) scripts/clock_report.tcl > $(CHECK_OUT)/clock_report_$$grade.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for grade in $(CHECK_GRADES); do \
+	  log=$(CHECK_OUT)/clock_report_$$grade.log; \
+	  grep '^CLOCK' $$log; \
+	  grep -q "^CLOCK $$grade: \(PASS\|FAIL\)," $$log || { echo "CLOCK $$grade: FAIL, no verdict in $$log"; status=1; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Layout figures
@@ -140,25 +167,32 @@ checks:
 # Power analysis
 # ----------------------------------------------------------------------------
 
-# Tables of a power analysis record from each level's sign-off run: power by
-# group and unit, memories, registers, clock gates, clock tree and leakage
+# Tables of a power analysis record from each configuration's sign-off run:
+# power by group and unit, memories, registers, clock gates, clock tree and
+# leakage. Each run is read at its own clk period against its own limits,
+# and the top with the partition's run of the same grade.
 POWER_RUN     ?= $(BUILD)/signoff
 POWER_OUT     := $(BUILD)/power
-POWER_PART.lrp_top := --partition $(POWER_RUN)/lrp_part
+POWER_CONFIGS := lrp_part lrp_top lrp_part_1125 lrp_top_1125
+
+POWER_PART.lrp_top      := --partition $(POWER_RUN)/lrp_part
+POWER_PART.lrp_top_1125 := --partition $(POWER_RUN)/lrp_part_1125
 
 .PHONY: power-report
-power-report: $(foreach level,$(CHECK_LEVELS),power-report-$(level))
+power-report: $(foreach config,$(POWER_CONFIGS),power-report-$(config))
 
-.PHONY: $(foreach level,$(CHECK_LEVELS),power-report-$(level))
-$(foreach level,$(CHECK_LEVELS),power-report-$(level)): power-report-%:
+.PHONY: $(foreach config,$(POWER_CONFIGS),power-report-$(config))
+$(foreach config,$(POWER_CONFIGS),power-report-$(config)): power-report-%:
 	@mkdir -p $(POWER_OUT)
 	@libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(POWER_RUN)/$*/power/power.tcl | tr -d '"'); \
 	  test -n "$$libs" || { echo "POWER REPORT: FAIL, no libraries in $(POWER_RUN)/$*/power/power.tcl"; exit 1; }; \
 	  env POWER_LIBS="$$libs" POWER_ODB=$(POWER_RUN)/$*/layout/final.odb POWER_SPEF=$(POWER_RUN)/$*/parasitics/TT.spef \
 	    POWER_OUT=$(POWER_OUT)/$*_clock_nets.tsv $(call CHECK_OPENROAD,1) scripts/clock_nets.tcl > $(POWER_OUT)/$*_clock_nets.log 2>&1 \
 	  || { tail -5 $(POWER_OUT)/$*_clock_nets.log; exit 1; }
-	$(PYTHON) scripts/power_report.py $(POWER_RUN)/$* $(POWER_OUT)/$*_clock_nets.tsv \
-	  --limits signoff/$*.limits.toml $(POWER_PART.$*) > $(POWER_OUT)/$*.rst
+	@$(PYTHON) scripts/power_report.py $(POWER_RUN)/$* $(POWER_OUT)/$*_clock_nets.tsv \
+	  --limits signoff/$*.limits.toml $(POWER_PART.$*) > $(POWER_OUT)/$*.rst \
+	  || { tail -1 $(POWER_OUT)/$*.rst; exit 1; }
+	@echo "$*:"
 	@head -16 $(POWER_OUT)/$*.rst
 
 # ----------------------------------------------------------------------------

@@ -1,9 +1,10 @@
 # ============================================================================
 # clock_report.tcl
-# Flat clock skew, insertion, port spread and clock transition at SS
+# Flat clock skew, insertion, port windows and clock transition at SS
 # ============================================================================
 
-set check_label "CLOCK"
+set grade [expr {[info exists ::env(LRP_GRADE)] ? $::env(LRP_GRADE) : "ungraded"}]
+set check_label "CLOCK $grade"
 source [file join [file dirname [info script]] flat_design.tcl]
 
 set skew_part_max   80.0
@@ -11,7 +12,7 @@ set skew_flat_max   100.0
 set insertion_max   595.0
 set inside_max      300.0
 set to_pin_max      250.0
-set spread_share    0.05
+set window_percent  5
 
 # Late arrival of the rising edge, in ps
 proc rise_arrival {pin} {
@@ -31,24 +32,28 @@ proc mean {values} {
 }
 
 sta::worst_slack_cmd max
-set report [open $checks/clock_report.rpt w]
+set report [open $checks/clock_report_$grade.rpt w]
 set failed 0
+set judged 0
 
-proc judge {name value limit {detail ""}} {
-  set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
-  if {$verdict eq "FAIL"} {
-    set ::failed 1
-  }
-  set line [format "CLOCK %-34s %s, %.1f ps (at most %.0f ps)%s" "$name:" $verdict $value $limit $detail]
+proc record {line} {
   puts $line
   puts $::report $line
 }
 
+proc judge {name value limit {detail ""}} {
+  incr ::judged
+  set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr ::failed
+  }
+  record [format "%s %-34s %s, %.1f ps (at most %.0f ps)%s" $::check_label "$name:" $verdict $value $limit $detail]
+}
+
 proc missing {name reason} {
-  set ::failed 1
-  set line [format "CLOCK %-34s FAIL, %s" "$name:" $reason]
-  puts $line
-  puts $::report $line
+  incr ::judged
+  incr ::failed
+  record [format "%s %-34s FAIL, %s" $::check_label "$name:" $reason]
 }
 
 # ----------------------------------------------------------------------------
@@ -73,7 +78,7 @@ proc register_arrivals {clock} {
 
 set clk_registers [register_arrivals clk]
 if {![dict size $clk_registers]} {
-  puts "CLOCK: FAIL, no register with a propagated clk arrival"
+  puts "$check_label: FAIL, no register with a propagated clk arrival"
   exit 1
 }
 
@@ -132,53 +137,120 @@ foreach {level arrival} $top_arrivals {
 # ----------------------------------------------------------------------------
 
 # Pins held by case analysis carry no port path, so scan_en drops out in func
-proc port_registers {} {
+proc port_registers {inputs outputs {inside ""}} {
   set found [dict create]
-  set ends [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]
-  set starts [get_fanin -to [all_outputs] -startpoints_only -flat]
+  set ends [get_fanout -from $inputs -endpoints_only -flat]
+  set starts [get_fanin -to $outputs -startpoints_only -flat]
   foreach pin [concat $ends $starts] {
     if {[$pin is_top_level_port] || [sta::pin_sim_logic_value $pin] in {0 1}} {
       continue
     }
-    dict set found [get_full_name [$pin instance]] 1
+    set name [get_full_name [$pin instance]]
+    if {$inside eq "" || [string match $inside/* $name]} {
+      dict set found $name 1
+    }
   }
   return $found
 }
 
-if {[catch {port_registers} port_registers]} {
-  missing "port registers" "paths not traced: $port_registers"
-  set port_registers {}
-}
-foreach clock {clk reg_clk} {
-  if {$clock eq "clk"} {
-    set arrivals $clk_registers
-  } else {
-    set arrivals [register_arrivals $clock]
-  }
-  if {![dict size $arrivals]} {
-    missing "$clock registers" "none with a propagated arrival"
-    continue
-  }
-  set center [mean [dict values $arrivals]]
-  set gaps {}
+# Largest distance of the port registers from a mean arrival: {gap worst count}
+proc window {arrivals registers center} {
+  set widest ""
   set worst ""
-  dict for {name unused} $port_registers {
+  set count 0
+  foreach name $registers {
     if {![dict exists $arrivals $name]} {
       continue
     }
+    incr count
     set gap [expr {abs([dict get $arrivals $name] - $center)}]
-    if {![llength $gaps] || $gap > [tcl::mathfunc::max {*}$gaps]} {
+    if {$widest eq "" || $gap > $widest} {
+      set widest $gap
       set worst $name
     }
-    lappend gaps $gap
   }
-  if {![llength $gaps]} {
-    missing "$clock port registers" "none found"
+  return [list $widest $worst $count]
+}
+
+# A level's port budgets count from its own mean clk arrival, so its port
+# registers are judged about that mean, within 5% of the period rounded
+# down. The offset between the levels is held by the skew across the
+# levels instead, judged above.
+set period [get_property [get_clocks clk] period]
+set window_max [expr {int(round($period * $window_percent)) / 100}]
+
+if {[catch {port_registers [all_inputs -no_clocks] [all_outputs]} top_ports]} {
+  missing "top port registers" "paths not traced: $top_ports"
+  set top_ports {}
+}
+foreach level [concat $partitions top] {
+  if {$level eq "top"} {
+    set level_arrivals [dict filter $clk_registers script {name arrival} {expr {![string match u_part* $name]}}]
+    set ports [lsearch -all -inline -not [dict keys $top_ports] u_part*]
+    set whose "the top's own"
+  } else {
+    # The partition's clk pin would lead through its whole tree
+    set level_arrivals [dict filter $clk_registers key $level/*]
+    set inputs {}
+    foreach pin [get_pins -quiet $level/* -filter "direction == input"] {
+      if {[get_full_name $pin] ne "$level/clk"} {
+        lappend inputs $pin
+      }
+    }
+    set outputs [get_pins -quiet $level/* -filter "direction == output"]
+    if {![llength $inputs] || ![llength $outputs]} {
+      missing "$level port window" "no pins found"
+      continue
+    }
+    if {[catch {dict keys [port_registers $inputs $outputs $level]} ports]} {
+      missing "$level port window" "paths not traced: $ports"
+      continue
+    }
+    set whose "$level's"
+  }
+  if {![dict size $level_arrivals]} {
+    missing "$level port window" "no clk register with an arrival"
     continue
   }
-  set period [expr {[get_property [get_clocks $clock] period]}]
-  judge "$clock port spread" [tcl::mathfunc::max {*}$gaps] [expr {$spread_share * $period}] \
-    [format ", %d registers about a mean of %.1f ps, worst %s" [llength $gaps] $center $worst]
+  set center [mean [dict values $level_arrivals]]
+  lassign [window $level_arrivals $ports $center] widest worst count
+  if {!$count} {
+    missing "$level port window" "no port register found"
+    continue
+  }
+  judge "$level port window" $widest $window_max \
+    [format ", %d registers about %s mean of %.1f ps, worst %s" $count $whose $center $worst]
+}
+
+# Flat figure of the earlier runs and the offset between the levels, not judged
+set center [mean [dict values $clk_registers]]
+lassign [window $clk_registers [dict keys $top_ports] $center] widest worst count
+if {$count} {
+  record [format "%s %-34s %.1f ps, not judged, %d registers on the top's port paths about the mean of every clk register, %.1f ps, worst %s" \
+    $check_label "clk port spread, flat:" $widest $count $center $worst]
+} else {
+  missing "clk port spread, flat" "no port register found"
+}
+set level_means [dict values $top_arrivals]
+if {[llength $level_means] > 1} {
+  record [format "%s %-34s %.1f ps between the levels' mean arrivals, not judged, held by the skew across the levels (at most %.0f ps, above)" \
+    $check_label "clk offset between the levels:" [spread $level_means] $skew_flat_max]
+}
+
+# reg_clk clocks the top's registers only, so its window is the top's own
+set reg_arrivals [register_arrivals reg_clk]
+if {![dict size $reg_arrivals]} {
+  missing "reg_clk registers" "none with a propagated arrival"
+} else {
+  set center [mean [dict values $reg_arrivals]]
+  lassign [window $reg_arrivals [dict keys $top_ports] $center] widest worst count
+  set reg_period [get_property [get_clocks reg_clk] period]
+  if {!$count} {
+    missing "reg_clk port spread" "no port register found"
+  } else {
+    judge "reg_clk port spread" $widest [expr {int(round($reg_period * $window_percent)) / 100}] \
+      [format ", %d registers about a mean of %.1f ps, worst %s" $count $center $worst]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -267,5 +339,7 @@ foreach clock {clk reg_clk} {
     [format ", %d pins (%d memory clock pins), worst %s" [llength $pins] $memory_pins $worst_pin]
 }
 
+set summary [expr {$failed ? "FAIL, $failed of $judged items" : "PASS, $judged items"}]
+record [format "%s: %s at a clk period of %.0f ps (port window %d ps)" $check_label $summary $period $window_max]
 close $report
-exit $failed
+exit [expr {$failed > 0}]

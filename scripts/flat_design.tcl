@@ -13,6 +13,14 @@ proc check_input {path} {
   return $path
 }
 
+# Speed grade, read as the constraints read it, for the period in the
+# session's lines
+if {[catch {namespace eval ::grade {source constraints/grade.tcl}} message]} {
+  puts "$::check_label: FAIL, $message"
+  exit 1
+}
+set grade_period $::grade::clk_period
+
 set build      $::env(CHECK_BUILD)
 set checks     $::env(CHECK_OUT)
 set mode       $::env(CHECK_MODE)

@@ -3,7 +3,8 @@
 # Flat setup and hold across the top and its partitions
 # ============================================================================
 
-set check_label "FLAT $::env(CHECK_MODE) $::env(CHECK_CORNER)"
+set grade [expr {[info exists ::env(LRP_GRADE)] ? $::env(LRP_GRADE) : "ungraded"}]
+set check_label "FLAT $grade $::env(CHECK_MODE) $::env(CHECK_CORNER)"
 source [file join [file dirname [info script]] flat_design.tcl]
 
 # ----------------------------------------------------------------------------
@@ -12,7 +13,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 
 # Setup is judged at SS only, hold at both corners
 set sides [expr {$corner eq "ss" ? {max min} : {min}}]
-set report $checks/flat_timing_${mode}_${corner}.rpt
+set report $checks/flat_timing_${grade}_${mode}_${corner}.rpt
 file delete -force $report
 set failed 0
 set lines {}
@@ -26,7 +27,8 @@ foreach side $sides {
   if {$worst < 0} {
     set failed 1
   }
-  lappend lines [format "%s %s: %s, worst slack %.1f ps, total %.1f ps over %d endpoints" $check_label $name $verdict $worst $total $ends]
+  lappend lines [format "%s %s: %s, worst slack %.1f ps, total %.1f ps over %d endpoints, grade period %d ps" \
+    $check_label $name $verdict $worst $total $ends $grade_period]
   report_checks -path_delay $side -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $report
 }
 

@@ -11,7 +11,9 @@ and prints the tables of a power analysis record in reStructuredText.
     power_report.py RUN_DIR CLOCK_NETS.tsv --limits LIMITS.toml [--partition RUN_DIR]
 
 The memories' fixed figures come from the limits' [power] macro_mw, and a
-partition counts with the power of its own run.
+partition counts with the power of its own run. The clock rate is the run's
+clk period from report.json, which must be the limits' functional period of
+clk, so that a run is never read against another grade's limits.
 
 Every group sum is compared with the figure of report.json, and any line or
 pin that can't be read stops the script with exit status 1.
@@ -24,7 +26,6 @@ import sys
 import tomllib
 from collections import defaultdict
 
-CLOCK_HZ = 1.0 / 0.941e-9
 SUPPLY_V = 0.7
 FLOP_CELL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 GATE_CELL = re.compile(r"^ICG")
@@ -36,6 +37,28 @@ VT = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 def fail(message):
     print(f"POWER REPORT: FAIL, {message}")
     sys.exit(1)
+
+
+def read_report(run):
+    try:
+        with open(f"{run}/report.json") as report:
+            return json.load(report)
+    except (OSError, ValueError) as error:
+        fail(f"{run}/report.json: {error}")
+
+
+def clock_period_ns(report, run, limits):
+    """The run's clk period, checked against the limits' functional one."""
+    period = report.get("figures", {}).get("period_clk_ns")
+    if not isinstance(period, (int, float)) or period <= 0:
+        fail(f"{run}/report.json: no clk period")
+    limit = [clock["period_ns"] for clock in limits.get("timing", {}).get("clock", [])
+             if "clk" in clock.get("name", []) and "func" in clock.get("modes", [])]
+    if len(limit) != 1:
+        fail("the limits hold no single functional period of clk")
+    if abs(limit[0] - period) > 0.0005:
+        fail(f"{run} ran clk at {period} ns, the limits at {limit[0]} ns")
+    return period
 
 
 def read_instances(path):
@@ -138,12 +161,18 @@ def main():
     options = parser.parse_args()
 
     with open(options.limits, "rb") as limits:
-        fixed = dict(tomllib.load(limits).get("power", {}).get("macro_mw", {}))
+        limits = tomllib.load(limits)
+    fixed = dict(limits.get("power", {}).get("macro_mw", {}))
+    report = read_report(options.run)
+    period_ns = clock_period_ns(report, options.run, limits)
+    clock_hz = 1e9 / period_ns
     if options.partition:
-        part_report = json.load(open(f"{options.partition}/report.json"))
+        part_report = read_report(options.partition)
+        part_period_ns = part_report.get("figures", {}).get("period_clk_ns")
+        if part_period_ns != period_ns:
+            fail(f"{options.partition} ran clk at {part_period_ns} ns, {options.run} at {period_ns} ns")
         fixed["lrp_part"] = part_report["checks"]["power"]["figures"]["power_mw"]["value"]
 
-    report = json.load(open(f"{options.run}/report.json"))
     figures = {name: item["value"] for name, item in report["checks"]["power"]["figures"].items()}
     rows = read_instances(f"{options.run}/power/instances.tsv")
     activity = read_activity(f"{options.run}/activity/activity.tcl")
@@ -201,7 +230,8 @@ def main():
         group_rows.append([label, count, "", "", "", mw(fixed[cell] * count)])
     own = sum(sum(groups[group][:3]) for group in ("clock tree", "registers", "combinational", "memories")) + fixed_mw
     group_rows.append(["all", "", "", "", "", mw(own)])
-    table(f"Power by group at TT on the workload, mW (power check total {figures['power_mw']:.3f} mW)",
+    table(f"Power by group at TT on the workload, clk at {period_ns} ns, mW "
+          f"(power check total {figures['power_mw']:.3f} mW)",
           ["Group", "Cells", "Internal", "Switching", "Leakage", "Total"], group_rows)
 
     # ------------------------------------------------------------------
@@ -296,11 +326,11 @@ def main():
             pin = activity.get(f"{name}.{pin_name}")
             if pin:
                 idle_toggles += pin[0] * (1 - duty)
-        edges = clock[0] / 2 / CLOCK_HZ
+        edges = clock[0] / 2 / clock_hz
         predicted = internal * max(0.0, 1 - duty / edges) if edges > 0 else 0.0
         saving += predicted
-        memory_rows.append([name, f"{edges:.3f}", f"{duty:.3f}", f"{enable[0] / CLOCK_HZ:.3f}",
-                            mw(internal), f"{idle_toggles / CLOCK_HZ:.1f}", mw(predicted)])
+        memory_rows.append([name, f"{edges:.3f}", f"{duty:.3f}", f"{enable[0] / clock_hz:.3f}",
+                            mw(internal), f"{idle_toggles / clock_hz:.1f}", mw(predicted)])
     if memory_rows:
         table("Memories: clock edges a cycle, ce duty and toggles a cycle, Liberty internal power, input-pin "
               "toggles a cycle on idle cycles (if independent of ce), and what gating its clock by ce would still save",
@@ -366,7 +396,7 @@ def main():
     tree_rows.append(["all", totals[0], totals[1], f"{totals[2]:.0f}", f"{totals[3]:.0f}", mw(totals[4])])
     table("Clock tree by driving cell: nets, loads, pin and wire capacitance (fF) and the drivers' power",
           ["Cell", "Nets", "Loads", "Pin fF", "Wire fF", "Power"], tree_rows)
-    switched = (totals[2] + totals[3]) * 1e-15 * SUPPLY_V ** 2 * CLOCK_HZ * 1e3
+    switched = (totals[2] + totals[3]) * 1e-15 * SUPPLY_V ** 2 * clock_hz * 1e3
     print(f"Clock-tree capacitance switched every cycle: {totals[2] + totals[3]:.0f} fF, "
           f"{switched:.2f} mW at {SUPPLY_V} V, if every net ran ungated.")
     print()
