@@ -3,14 +3,14 @@
 # Speed grades: the clk period and the top's functional outside budgets
 # ============================================================================
 
-# Each mode's SDC sources this file before its clocks. The grade comes from
-# LRP_GRADE, a Tcl or environment variable: the sign-off configurations set
-# it for each mode, and the flow and the project's checks in the
-# environment. A session without it stops here, so that no grade is taken
-# by default.
+# The partition's functional SDC and both of the top's source this file
+# before their clocks. The grade comes from LRP_GRADE, a Tcl or environment
+# variable: the sign-off configurations set it for each mode, and the flow
+# and the project's checks in the environment. A session without it stops
+# here, so that no grade is taken by default.
 #
 # All times in ps. The outside budgets keep the 1,062.5 MHz grade's share
-# of the period, rounded up (Kankakee-LRP timing, section 4):
+# of the period, rounded up (Kankakee-LRP timing, section 3):
 #   ev_          65.0%     612 of 941, 578 of 888
 #   dmi_, dmo_   45.2%     425 of 941, 402 of 888
 #   pt_          39.9%     375 of 941, 354 of 888

@@ -13,11 +13,12 @@ takes one column of a 32-row band per event, sums each pixel's 3x3
 neighbourhood bin by bin, extracts range candidates, scores them against
 the present and the prior frame by inter-frame smart accumulation, and
 writes one point and one next prior-frame record per pixel. It is built on
-ASAP7 for 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, for a fifteen-year
-automotive grade. The ports, transfers and registers are given in the
-interface specification (Kankakee-LRP interface specification). The
-algorithm follows equations (2) to (4) of the reference paper on
-inter-frame smart accumulation (I-SAT).
+ASAP7 in two speed grades, 1.0625 GHz (941 ps) and 1.125 GHz (888 ps) at
+SS, 0.63 V, 100 C, for a fifteen-year automotive grade. The ports,
+transfers and registers are given in the interface specification
+(Kankakee-LRP interface specification). The algorithm follows equations
+(2) to (4) of the reference paper on inter-frame smart accumulation
+(I-SAT).
 
 1 Levels and sizes
 ==================
@@ -48,13 +49,36 @@ of the sign-off (at most 21,000 and 115,000 um2).
 2 Clocks and resets
 ===================
 
-===========  ======  =========  =============================
-Clock        Period  Mode       Domain
-===========  ======  =========  =============================
-``clk``      941 ps  ``func``   all processing, the registers
-``reg_clk``  10 ns   ``func``   register-port handshake only
-both         10 ns   ``shift``  scan shift
-===========  ======  =========  =============================
+The clocks are given in the table below.
+
+===========  ===============  =========  =============================
+Clock        Period           Mode       Domain
+===========  ===============  =========  =============================
+``clk``      941 or 888 ps    ``func``   all processing, the registers
+``reg_clk``  10 ns            ``func``   register-port handshake only
+both         10 ns            ``shift``  scan shift
+===========  ===============  =========  =============================
+
+The two speed grades differ only in the ``clk`` period and in the top's
+port budgets that follow it (Kankakee-LRP timing, section 3). They share
+the function, the RTL, the testbench cases, the ageing derate, the
+on-chip variation, the clock uncertainty, the transition limits and the
+floorplan. Each level has one layout, which is signed off at both grades.
+The grades are listed below at SS, 0.63 V, 100 C, with the events a second
+at the workload's 1,086 cycles an event (section 4.2) and the power
+assumed for each memory in power and drop, since the kit's memories have
+no power views.
+
+==========  ==========  ===============  ================  ==================  =================
+Grade       ``clk``     Events a second  Event-cycle goal  ``fakeram_256x64``  ``fakeram_32x46``
+==========  ==========  ===============  ================  ==================  =================
+1.0625 GHz  941 ps      978,000          1,844             2.5 mW              0.8 mW
+1.125 GHz   888 ps      1,036,000        1,953             2.65 mW             0.85 mW
+==========  ==========  ===============  ================  ==================  =================
+
+Each grade's event-cycle goal gives the densest scan mode's 576,000 events
+a second. An event takes the same cycles at both grades, since both run
+one RTL, so the RTL must hold an event within 1,844 cycles.
 
 ``reg_clk`` is asynchronous to ``clk``. No flop has an asynchronous reset,
 so every flop can be a scan flop. Control flops reset synchronously, and
@@ -215,9 +239,8 @@ candidate a cycle and one cycle a pixel to read its own peak pair, and
 about 40 more to collect the next column's candidates. At 3 candidates
 that is 896 + 40 cycles, below the 1,030 beats of an event, so the bus
 and the gate's first-beat handshake set the period: the workload run
-measures 1,086 cycles an event, 978,000 events a second against the
-densest scan mode's 576,000 (at most 1,844 cycles an event). At 6
-candidates scoring would take about 1,800 cycles, which still holds.
+measures 1,086 cycles an event (run 024), within the bound of section 2.
+At 6 candidates scoring would take about 1,800 cycles, which still holds.
 
 5 Partition
 ===========
@@ -382,3 +405,6 @@ The third change recovers power (release 1.2). A memory's clock pin takes
 and writes on the same edges as before. On the cycles after an edge with
 ``ce`` low, its read port holds the last word read, where the memory's
 model showed an undefined word. Registers and ports are unchanged.
+
+Release 1.3 adds the 1.125 GHz speed grade (section 2) and changes no
+RTL.
