@@ -164,9 +164,10 @@ lrp_top.ROUTE_ADJUSTMENTS := M2 0.2 M3 0.3 M4 0.1 M5 0.15 M6 0.05 M7 0.15
 lrp_top.ROUTE_TIME_LIMIT  := 3600
 lrp_top.EMPTY_CELLS       := fakeram.*
 
-# The ECO aims past zero, since the flow's extraction and sign-off's differ
-# by about 2 ps in setup slack
-lrp_top.ECO_SETUP_MARGIN  := 5
+# The ECO aims past zero, since the flow's timing and sign-off's differ. At
+# 888 ps the top's ECO reached 5.0 ps where sign-off read 1.8 ps, on the
+# event-bus landing registers.
+lrp_top.ECO_SETUP_MARGIN  := 10
 
 # Clock trunk ECO: a cell whose trunk stack leaves its outline may move by up
 # to this many sites, and the wires of other nets within this many microns
