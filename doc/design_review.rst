@@ -203,33 +203,33 @@ R22  The scan-enable bound in the           low       The SDC comment, the timin
 3 Speed grade of 1.125 GHz
 ==========================
 
-The 1.125 GHz speed grade of release 1.3 (specification, section 2) and
-its sign-off limits were reviewed once, for budgets and limits and for
-hazards at limits and mode changes, by a reviewer who had no part in them.
-Its five findings are listed in the table below. The figures of release
-1.3 are in the release 1.3 run record.
+The plan of the 1.125 GHz speed grade of release 1.3 (specification,
+section 2) and its sign-off limits had one review, for budgets and limits
+and for hazards at limits and mode changes. Its five findings are listed
+in the table below, with the run that covers each. The figures of
+release 1.3 are in runs 026 to 029.
 
 ===  =====================================  ========  =============================================  =============================================
 ID   Failing case                           Severity  Fix                                            Covered by
 ===  =====================================  ========  =============================================  =============================================
-R23  The bench's clock period was a         high      The bench's clock constants are chosen by the  The bench diff in the release 1.3 run record.
+R23  The bench's clock period was a         high      The bench's clock constants are chosen by the  The bench diff in run 028, section 5.
      constant of 0.941 ns, and the bench              grade, and every other line of the bench is    The twelve bench runs at 941 ps, with their
      failed on any other ``+period_ns``.              unchanged.                                     results unchanged. The power check of
-     The power check runs the workload at                                                            ``lrp_part_1125`` and ``lrp_top_1125``.
-     the SDC's period within 1%, so at
+     The power check runs the workload at                                                            ``lrp_part_1125`` and ``lrp_top_1125``, run
+     the SDC's period within 1%, so at                                                               028.
      888 ps, 6% off, ``lrp_part_1125``
      would fail power and drop, and
      ``lrp_top_1125`` those and its
      ``levels`` check.
 R24  The plan held an RTL change of the     medium    Any RTL change keeps an event within           The event-cycle goal of both top
      release to the 1.125 GHz goal. Both              1,844 cycles (specification, section 2).       configurations, ``lrp_top`` and
-     grades run one RTL, so an event takes                                                           ``lrp_top_1125``.
+     grades run one RTL, so an event takes                                                           ``lrp_top_1125``, run 028.
      the same cycles at both, and a change
      to 1,942 cycles would pass that goal
      of 1,953 and fail the 1.0625 GHz goal
      of 1,844.
 R25  Partition budgets scaled by 888/941.   medium    The partition's budgets keep the top's fixed   Flat timing across the levels at 888 ps and
-     The ``win_`` budget of 470 ps (100 ps            parts, and the 53 ps come out of the           at 941 ps, setup and hold.
+     The ``win_`` budget of 470 ps (100 ps            parts, and the 53 ps come out of the           at 941 ps, setup and hold, run 028.
      of skew, 70 ps of launch, 300 ps of              partition's inside share. Minimum delays are
      wire) became 443.5 ps, the partition             not scaled. The edge rows keep
      could take about 416 ps inside, and              O + I >= 860 + 15 + 100 = 975 ps at 888 ps,
@@ -239,8 +239,8 @@ R25  Partition budgets scaled by 888/941.   medium    The partition's budgets ke
      of hold at FF, where the 941 ps grade
      needs 60 ps.
 R26  The own clock report measured the      medium    Each level's port registers are measured       The own clock report at both grades, seen to
-     top's port registers about the mean              about that level's own mean, within 5% of the  fail once on a bad input (release 1.3 run
-     of all ``clk`` registers, partitions             grade's period (47 ps at 941 ps, 44 ps at      record).
+     top's port registers about the mean              about that level's own mean, within 5% of the  fail once on a bad input (run 028,
+     of all ``clk`` registers, partitions             grade's period (47 ps at 941 ps, 44 ps at      section 6).
      included, so its figure was mostly               888 ps). The flat figure is still reported,
      the offset between the levels                    and the offset between the levels is held by
      (44.5 ps on run 020's layout, 39.3 ps            the 100 ps of skew across them (timing,

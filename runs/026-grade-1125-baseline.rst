@@ -80,24 +80,24 @@ The failing setup endpoints at SS of the 1.125 GHz configurations are
 sorted by class below. Classes without a failing endpoint give their worst
 slack.
 
-=================================  =====  =====  ========  =========
-Class                              Level  Ends   WNS (ps)  TNS (ps)
-=================================  =====  =====  ========  =========
-Edge-row buses (inputs)            part   48     -31.6     -1,258.3
-Partition admission compare        part   5      -25.3     -97.2
-Partition sums and peak compares   part   0      +38.1     0
-Row SRAM reads                     part   0      +538.6    0
-Predictor (``kp``)                 top    3      -17.2     -48.4
-Scorer, other paths                top    1      -14.8     -14.8
-Event-bus landing and ``ev_ready``  top   87     -12.3     -322.1
-DMA in and out                     top    5      -11.6     -23.2
-Partition pins to top registers    top    1      -9.3      -9.3
-Points                             top    1      -8.4      -8.4
-Collect, part select               top    1      -1.2      -1.2
-Scorer accumulator and clear       top    0      +54.4     0
-Ring SRAM reads                    top    0      +212.8    0
-Hold at FF                         both   0      +15.7     0
-=================================  =====  =====  ========  =========
+====================================  =====  =====  ========  =========
+Class                                 Level  Ends   WNS (ps)  TNS (ps)
+====================================  =====  =====  ========  =========
+Edge-row buses (inputs)               part   48     -31.6     -1,258.3
+Partition admission compare           part   5      -25.3     -97.2
+Partition sums and peak compares      part   0      +38.1     0
+Row SRAM reads                        part   0      +538.6    0
+Predictor (``kp``)                    top    3      -17.2     -48.4
+Scorer, other paths                   top    1      -14.8     -14.8
+Event-bus landing and ``ev_ready``     top   87     -12.3     -322.1
+DMA in and out                        top    5      -11.6     -23.2
+Partition pins to top registers       top    1      -9.3      -9.3
+Points                                top    1      -8.4      -8.4
+Collect, part select                  top    1      -1.2      -1.2
+Scorer accumulator and clear          top    0      +54.4     0
+Ring SRAM reads                       top    0      +212.8    0
+Hold at FF                            both   0      +15.7     0
+====================================  =====  =====  ========  =========
 
 4 Worst path of each failing class
 ==================================
