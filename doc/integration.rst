@@ -26,7 +26,8 @@ specification, which these notes point to by section and do not repeat.
 Each level passed every check of a whole run of the sign-off command at
 both grades in run 028: the partition all 28 of its checks in
 configurations ``lrp_part`` and ``lrp_part_1125``, and the top all 29 in
-``lrp_top`` and ``lrp_top_1125``. Release bars: see run 029.
+``lrp_top`` and ``lrp_top_1125``. In the same clone all four configurations passed the
+release bars (run 029), with figures equal to run 028's.
 
 Release 1.3 changes the layouts, the timing views and the constraints. The
 RTL, the bench cases, the ports and their function, the floorplan, the
@@ -608,7 +609,8 @@ Event period at the workload                                          at most 1,
 
 Both levels passed every check of the sign-off command at both grades in
 run 028, the partition 28 checks in each configuration and the top 29.
-Release bars: see run 029.
+All four configurations then passed the release bars in run 029, the
+partition with 29 checks and the top with 30.
 
 The partition's figures are given below for both configurations of run
 028, with those of release 1.2 (run 024) beside them.

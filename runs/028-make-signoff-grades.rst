@@ -237,6 +237,11 @@ Three figures lost margin against run 024 and stand as weaknesses:
   at TT on the same pin, against the 120 ps data limit that it applies
   there.
 
+Other figures moved within their limits, with causes not analysed: the
+top's port registers spread 21.2 ps about their mean in sign-off (11.5
+ps in run 024, 44.4 ps allowed at 888 ps), its clock skew rose to 38.3 ps
+(35.1 ps), and the partition's drop rose as given above.
+
 6 Own clock report on a bad input
 =================================
 

@@ -73,6 +73,10 @@ Run  Commit   Configuration   Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Over
 028  5d30e85  lrp_part_1125   sign-off       +8.0      0         +10.3      0         0    5,949       38.7
 028  5d30e85  lrp_top         sign-off       +25.6     0         +5.8       0         0    4,511       168.6
 028  5d30e85  lrp_top_1125    sign-off       +6.6      0         +5.8       0         0    4,511       178.3
+029  5d30e85  lrp_part        release        +61.0     0         +10.3      0         0    5,949       36.6
+029  5d30e85  lrp_part_1125   release        +8.0      0         +10.3      0         0    5,949       38.7
+029  5d30e85  lrp_top         release        +25.6     0         +5.8       0         0    4,511       168.6
+029  5d30e85  lrp_top_1125    release        +6.6      0         +5.8       0         0    4,511       178.3
 ===  =======  ==============  =============  ========  ========  =========  ========  ===  ==========  ==========
 
 Power is the sign-off command's power check at TT on the workload, the
@@ -89,11 +93,12 @@ hand-off (runs 020 and 022) is withdrawn. Run 026 times release 1.2's
 layouts at both grades with ``--only timing`` and lays nothing out. Run
 027 gives the sign-off command's timing on the layouts of commit
 a4dac10, the first closed at 888 ps. Run 028 is ``make signoff`` of
-release 1.3 at both grades on one layout a level.
+release 1.3 at both grades on one layout a level, and run 029 its
+release runs and hand-off.
 
 Runs 002 to 004 measure placement before any clock tree. Run 003 and 004
 were measured after slew repair on the globally placed design. Runs 005,
-007 to 011, 014, 015, 017, 020 and 022 to 028 give the sign-off command's own figures, the
+007 to 011, 014, 015, 017, 020 and 022 to 029 give the sign-off command's own figures, the
 others the flow's own final report. Run 016 gives the trunk ECO stage's own
 timing after it ran on the timing-ECO databases of run 014, and the area
 of those databases. The top's area was not recorded before run 010. Run 013 changed the RTL and the bench and laid nothing
