@@ -146,9 +146,28 @@ proc median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+# The input net of a leaf buffer
+proc leaf_parent {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input isInputSignal]} {
+      return [$input getNet]
+    }
+  }
+  return ""
+}
+
 # The memory joins the nearest leaf of its own clock whose registers lie
 # within CLOCK_MEMORY_WINDOW of that clock's median, so that it is clocked
-# with the registers of its own branch
+# with the registers of its own branch. A parent net takes at most
+# CLOCK_MEMORY_PER_PARENT memory branches (0 for no bound): four gates and
+# their wires on one third-level net of the partition left 58 ps of clock
+# transition at SS against 60 ps.
+set per_parent $::env(CLOCK_MEMORY_PER_PARENT)
+set parent_memories [dict create]
 set memory_index 0
 foreach entry $memory_pins {
   lassign $entry iterm old_net gate
@@ -167,7 +186,12 @@ foreach entry $memory_pins {
       continue
     }
     set driver [net_driver $net]
-    if {$driver eq "NULL"} {
+    set parent [leaf_parent $net]
+    if {$driver eq "NULL" || $parent eq ""} {
+      continue
+    }
+    if {$per_parent > 0 && [dict exists $parent_memories [$parent getName]] &&
+        [dict get $parent_memories [$parent getName]] >= $per_parent} {
       continue
     }
     lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -178,18 +202,14 @@ foreach entry $memory_pins {
     }
   }
   if {$best eq ""} {
-    fail "no leaf of $old_net for [[$iterm getInst] getName]"
+    fail "no leaf of $old_net within the window and the parent bound for [[$iterm getInst] getName]"
   }
 
   # A memory's clock pin weighs as much as a leaf's registers, so it gets a
   # leaf buffer of its own beside the chosen leaf's, on the same parent net
   set leaf_buffer [[net_driver $best] getInst]
-  set parent ""
-  foreach input [$leaf_buffer getITerms] {
-    if {[$input isInputSignal]} {
-      set parent [$input getNet]
-    }
-  }
+  set parent [leaf_parent $best]
+  dict incr parent_memories [$parent getName]
 
   # The memory's clock pin is driven by a leaf buffer of its own beside the
   # pin, as strong as the memory's pin load needs for the clock transition

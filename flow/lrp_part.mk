@@ -116,20 +116,21 @@ lrp_part.PLACE_ROUTABILITY_DRIVEN := 1
 # eight buffers deep whatever its settings. In the regular flavour that
 # was 335 ps from the clock pin (at most 300), in the super-low one 240 ps
 # at the tree stage, for some 340 cells of leakage.
-lrp_part.SRAM_NAME              := fakeram_256x64
-lrp_part.SRAM_CLOCK_PIN         := clk
-lrp_part.CLOCK_BUFFERS          := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-lrp_part.CLOCK_ROOT             := BUFx24_ASAP7_75t_SL
-lrp_part.CLOCK_MEMORY_BUFFER    := BUFx12f_ASAP7_75t_SL
-lrp_part.CLOCK_MEMORY_GATE      := ICGx4_ASAP7_75t_SL
-lrp_part.CLOCK_MEMORY_WINDOW    := 10
-lrp_part.CLOCK_TRUNK_LAYERS     := M5-M6
-lrp_part.CLOCK_TRUNK_LAYER_LIST := M5 M6
-lrp_part.CLOCK_WIRE_LAYER       := M5
-lrp_part.CTS_MAX_SKEW           := 40
-lrp_part.CTS_MAX_SLEW           := 55
-lrp_part.CTS_CLUSTER_SIZE       := 64
-lrp_part.CTS_BUFFER_DISTANCE    := 100
+lrp_part.SRAM_NAME               := fakeram_256x64
+lrp_part.SRAM_CLOCK_PIN          := clk
+lrp_part.CLOCK_BUFFERS           := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+lrp_part.CLOCK_ROOT              := BUFx24_ASAP7_75t_SL
+lrp_part.CLOCK_MEMORY_BUFFER     := BUFx12f_ASAP7_75t_SL
+lrp_part.CLOCK_MEMORY_GATE       := ICGx4_ASAP7_75t_SL
+lrp_part.CLOCK_MEMORY_WINDOW     := 10
+lrp_part.CLOCK_MEMORY_PER_PARENT := 1
+lrp_part.CLOCK_TRUNK_LAYERS      := M5-M6
+lrp_part.CLOCK_TRUNK_LAYER_LIST  := M5 M6
+lrp_part.CLOCK_WIRE_LAYER        := M5
+lrp_part.CTS_MAX_SKEW            := 40
+lrp_part.CTS_MAX_SLEW            := 55
+lrp_part.CTS_CLUSTER_SIZE        := 64
+lrp_part.CTS_BUFFER_DISTANCE     := 100
 
 # ----------------------------------------------------------------------------
 # Repair and routing

@@ -134,14 +134,15 @@ lrp_top.PLACE_ROUTABILITY_DRIVEN := 0
 # Clock tree
 # ----------------------------------------------------------------------------
 
-lrp_top.SRAM_NAME              := fakeram_32x46
-lrp_top.SRAM_CLOCK_PIN         := clk
-lrp_top.CLOCK_MEMORY_BUFFER    := BUFx12f_ASAP7_75t_R
-lrp_top.CLOCK_MEMORY_GATE      := ICGx4_ASAP7_75t_R
-lrp_top.CLOCK_MEMORY_WINDOW    := 10
-lrp_top.CLOCK_TRUNK_LAYERS     := M6-M7
-lrp_top.CLOCK_TRUNK_LAYER_LIST := M6 M7
-lrp_top.CLOCK_WIRE_LAYER       := M6
+lrp_top.SRAM_NAME               := fakeram_32x46
+lrp_top.SRAM_CLOCK_PIN          := clk
+lrp_top.CLOCK_MEMORY_BUFFER     := BUFx12f_ASAP7_75t_R
+lrp_top.CLOCK_MEMORY_GATE       := ICGx4_ASAP7_75t_R
+lrp_top.CLOCK_MEMORY_WINDOW     := 10
+lrp_top.CLOCK_MEMORY_PER_PARENT := 0
+lrp_top.CLOCK_TRUNK_LAYERS      := M6-M7
+lrp_top.CLOCK_TRUNK_LAYER_LIST  := M6 M7
+lrp_top.CLOCK_WIRE_LAYER        := M6
 # At 80 ps the builder left the partitions' pins 55 ps apart once the
 # partition's own tree got faster, and skew across the levels reached
 # 103 ps in flat timing. At 40 ps they lie within 10 ps at the tree stage.
