@@ -62,7 +62,7 @@ proc net_states {cells} {
 
 # Port budgets count from the clock arrivals, so the constraints are read
 # again on the extracted wires, as the final stage reads them
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION)
+read_routed_parasitics eco_before
 read_constraints
 set setup_before [scene_slack ss max]
 set hold_before  [scene_slack ff min]
@@ -206,7 +206,7 @@ puts "router markers: $markers, antenna violations: $antennas"
 # Timing after the ECO
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION)
+read_routed_parasitics eco_after
 read_constraints
 set setup_after [scene_slack ss max]
 set hold_after  [scene_slack ff min]

@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 load_stage {ss ff}
 
 set out $::env(FLOW_OUT)
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION)
+read_routed_parasitics final_timing
 read_constraints
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@
 FLOW_LEVELS := lrp_part lrp_top
 FLOW_STAGES := floorplan macros pins taps pdn scan_swap global_place scan_stitch scan_enable place_repair \
                detail_place cts cts_repair global_route detail_route eco trunk_eco fill final
-FLOW_COMMON := flow/util.tcl flow/flow.mk constraints/timing_setup.tcl constraints/grade.tcl
+FLOW_COMMON := flow/util.tcl flow/extract.tcl flow/flow.mk constraints/timing_setup.tcl constraints/grade.tcl
 OPENROAD    ?= openroad
 
 # One layout serves both speed grades, so synthesis, the layout stages and
@@ -69,7 +69,7 @@ EXTRACTION    := $(PLATFORM_DIR)/rcx_patterns.rules
 
 FLOW_KIT_VARS := PLATFORM_DIR TECH_LEF PLACE_SITE CELL_LIBS TYPICAL_LIBS FAST_LIBS CELL_LEFS \
                  SCAN_FROM SCAN_TO CLOCK_GATE_CELLS TIE_CELLS DONT_USE FILL_CELLS \
-                 CLOCK_BUFFERS CLOCK_ROOT EXTRACTION LRP_GRADE THREADS
+                 CLOCK_BUFFERS CLOCK_ROOT EXTRACTION OPENROAD LRP_GRADE THREADS
 
 PART_VIEWS    := $(BUILD)/lrp_part/views
 

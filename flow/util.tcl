@@ -104,6 +104,26 @@ proc load_stage {{corners ss}} {
   set_dont_use $::env(DONT_USE)
 }
 
+# ----------------------------------------------------------------------------
+# Routed parasitics
+# ----------------------------------------------------------------------------
+
+# Routed timing reads the open extractor's SPEF, with the kit's via
+# resistances, as sign-off does. The layout tool's own extraction gave the
+# top's clock nets 2 to 10% less capacitance, and its hold at FF read 9.9 ps
+# where sign-off read 5.8 ps.
+proc read_routed_parasitics {name} {
+  set out $::env(FLOW_OUT)
+  write_def $out/$name.def
+  if {[catch {exec env EXTRACT_DEF=$out/$name.def EXTRACT_SPEF=$out/$name.spef \
+                $::env(OPENROAD) -threads $::env(THREADS) -no_init -no_splash -exit \
+                flow/extract.tcl > $out/$name.extract.log 2>@1} message]} {
+    fail "extraction of $name: $message, see $out/$name.extract.log"
+  }
+  file delete $out/$name.def
+  read_spef $out/$name.spef
+}
+
 proc fail {message} {
   puts "FLOW-ERROR: $message"
   exit 1

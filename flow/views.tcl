@@ -39,7 +39,14 @@ read_db $::env(FLOW_IN)
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION)
+# One extraction rule set serves every corner, so the slow corner's session
+# writes the one SPEF of the hand-off
+if {$corner eq "ss"} {
+  read_routed_parasitics $design
+} else {
+  read_routed_parasitics ${design}_$corner
+  file delete $out/${design}_$corner.spef
+}
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 report_clock_tree $out/clock_tree_$corner.rpt
 
@@ -48,11 +55,8 @@ if {$corner ne "ss"} {
 }
 
 # ----------------------------------------------------------------------------
-# Abstract, netlist and parasitics
+# Abstract and netlist
 # ----------------------------------------------------------------------------
 
-# One extraction rule set serves every corner, so one SPEF serves them all
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
 write_verilog -remove_cells $::env(FILL_CELLS) $out/$design.v
-extract_parasitics -ext_model_file $::env(EXTRACTION)
-write_spef $out/$design.spef
