@@ -10,7 +10,7 @@ CHECK_LEVELS  := lrp_part lrp_top
 # Each check reads what the flow left and fails on a missing input, so no
 # target here depends on a flow stage that make would then rebuild.
 CHECK_ENV = TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(strip $(CELL_LEFS))' EXTRACTION='$(EXTRACTION)' \
-            CHECK_BUILD=$(BUILD) CHECK_OUT=$(CHECK_OUT)
+            KIT_RC='$(PLATFORM_DIR)/setRC.tcl' CHECK_BUILD=$(BUILD) CHECK_OUT=$(CHECK_OUT)
 
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(1) -exit
 CHECK_STA      = sta -no_init -no_splash -threads $(1) -exit
@@ -22,12 +22,13 @@ CHECK_STA      = sta -no_init -no_splash -threads $(1) -exit
 CHECK_MACRO_LEFS.lrp_part := $(lrp_part.MACRO_LEFS)
 CHECK_MACRO_LEFS.lrp_top  := $(lrp_top.MACRO_LEFS)
 
-# CHECK_SPEF LEVEL: extracted again whenever the routed DEF is newer
+# CHECK_SPEF LEVEL: extracted again whenever the routed DEF or the script is newer
 define CHECK_SPEF
 .PHONY: check-spef-$(1)
 check-spef-$(1):
 	@mkdir -p $(CHECK_OUT)
-	@if [ ! -f $(CHECK_OUT)/$(1).spef ] || [ $(BUILD)/$(1)/final/final.def -nt $(CHECK_OUT)/$(1).spef ]; then \
+	@if [ ! -f $(CHECK_OUT)/$(1).spef ] || [ $(BUILD)/$(1)/final/final.def -nt $(CHECK_OUT)/$(1).spef ] || \
+	    [ scripts/extract_spef.tcl -nt $(CHECK_OUT)/$(1).spef ]; then \
 	  env $(CHECK_ENV) CHECK_LEVEL=$(1) CHECK_MACRO_LEFS='$(strip $(CHECK_MACRO_LEFS.$(1)))' \
 	    $(call CHECK_OPENROAD,$(CHECK_THREADS)) scripts/extract_spef.tcl > $(CHECK_OUT)/$(1).spef.log 2>&1; \
 	  status=$$$$?; grep '^SPEF' $(CHECK_OUT)/$(1).spef.log; exit $$$$status; \
@@ -40,10 +41,23 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call CHECK_SPEF,$(level))))
 # Flat timing and clocks
 # ----------------------------------------------------------------------------
 
-CHECK_SLOW_LIBS := $(CELL_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_32x46.lib
-CHECK_FAST_LIBS := $(FAST_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_32x46.lib
-CHECK_FLAT_ENV   = $(CHECK_ENV) CHECK_SLOW_LIBS='$(strip $(CHECK_SLOW_LIBS))' \
-                   CHECK_FAST_LIBS='$(strip $(CHECK_FAST_LIBS))'
+# The kit's clock gates carry a condition on their falling arc. Held open,
+# as in shift, the timer then disables the default arc too, so no rising
+# edge passes the gate and its registers go unclocked. The sessions read
+# copies of the sequential libraries without that condition, as the top's
+# sign-off does.
+CHECK_LIB_DIR    := $(CHECK_OUT)/liberty
+CHECK_MENDED      = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(CHECK_LIB_DIR)/$(notdir $(lib)),$(lib)))
+CHECK_SLOW_LIBS  := $(call CHECK_MENDED,$(CELL_LIBS)) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_32x46.lib
+CHECK_FAST_LIBS  := $(call CHECK_MENDED,$(FAST_LIBS)) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_32x46.lib
+CHECK_MENDED_LIBS = $(filter $(CHECK_LIB_DIR)/%,$(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS))
+CHECK_FLAT_ENV    = $(CHECK_ENV) CHECK_SLOW_LIBS='$(strip $(CHECK_SLOW_LIBS))' \
+                    CHECK_FAST_LIBS='$(strip $(CHECK_FAST_LIBS))'
+
+$(CHECK_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@perl -0777 -pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@.new
+	@cmp -s $< $@.new && { echo "LIBERTY: FAIL, no conditional clock-gate arc in $<"; exit 1; } || mv $@.new $@
 
 # Setup at SS, hold at SS and FF, in both modes, at every speed grade. Each
 # mode, corner and grade is a session of its own, because the timer keeps
@@ -51,10 +65,35 @@ CHECK_FLAT_ENV   = $(CHECK_ENV) CHECK_SLOW_LIBS='$(strip $(CHECK_SLOW_LIBS))' \
 CHECK_GRADES   := $(GRADES)
 CHECK_SESSIONS := func:ss func:ff shift:ss shift:ff
 
+# The top's constraints of each session, resolved on the top level with the
+# partitions' views, for the flat sessions to read
+.PHONY: check-flat-constraints
+check-flat-constraints: check-spef-lrp_top $(CHECK_MENDED_LIBS)
+	@status=0; \
+	for grade in $(CHECK_GRADES); do \
+	  for session in $(CHECK_SESSIONS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    env $(CHECK_FLAT_ENV) CHECK_PART_VIEWS=$(PART_VIEWS) CHECK_MACRO_LEFS='$(strip $(CHECK_MACRO_LEFS.lrp_top))' \
+	      LRP_GRADE=$$grade CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      $(call CHECK_OPENROAD,1) scripts/flat_constraints.tcl > $(CHECK_OUT)/flat_constraints_$${grade}_$${mode}_$${corner}.log 2>&1 & \
+	  done; \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for grade in $(CHECK_GRADES); do \
+	  for session in $(CHECK_SESSIONS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    log=$(CHECK_OUT)/flat_constraints_$${grade}_$${mode}_$${corner}.log; \
+	    grep "^FLAT $$grade $$mode $$corner constraints:" $$log; \
+	    grep -q "^FLAT $$grade $$mode $$corner constraints: written" $$log || \
+	      { echo "FLAT $$grade $$mode $$corner constraints: FAIL, nothing written, see $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
 # A session passes only with its verdict lines, setup and hold at SS and
 # hold at FF, so one that stops early fails however it exits.
 .PHONY: check-flat-timing
-check-flat-timing: check-spef-lrp_part check-spef-lrp_top
+check-flat-timing: check-spef-lrp_part check-flat-constraints
 	@status=0; \
 	for grade in $(CHECK_GRADES); do \
 	  for session in $(CHECK_SESSIONS); do \
@@ -80,7 +119,7 @@ check-flat-timing: check-spef-lrp_part check-spef-lrp_top
 
 # One session a grade, side by side, each closing with its summary line
 .PHONY: check-clocks
-check-clocks: check-spef-lrp_part check-spef-lrp_top
+check-clocks: check-spef-lrp_part check-flat-constraints
 	@status=0; \
 	for grade in $(CHECK_GRADES); do \
 	  env $(CHECK_FLAT_ENV) LRP_GRADE=$$grade CHECK_MODE=func CHECK_CORNER=ss \

@@ -23,6 +23,38 @@ foreach lef [concat $::env(CELL_LEFS) $::env(CHECK_MACRO_LEFS)] {
 read_def $def
 
 # ----------------------------------------------------------------------------
+# Cut resistances
+# ----------------------------------------------------------------------------
+
+# The technology LEF gives no cut layer a resistance, so every via would be
+# extracted at 0 ohm. Each cut takes the kit's own value from its RC script
+# (kohm a cut), as the sign-off extraction does.
+if {![file exists $::env(KIT_RC)]} {
+  puts "SPEF $level: FAIL, no RC script $::env(KIT_RC)"
+  exit 1
+}
+set rc_file [open $::env(KIT_RC)]
+set cuts 0
+foreach line [split [read $rc_file] \n] {
+  if {![regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohm]} {
+    continue
+  }
+  set layer [[ord::get_db_tech] findLayer $cut]
+  if {$layer eq "NULL"} {
+    puts "SPEF $level: FAIL, $::env(KIT_RC) names no layer $cut of the technology"
+    exit 1
+  }
+  $layer setResistance [expr {$kohm * 1000.0}]
+  puts [format "cut %-3s %6.2f ohm" $cut [$layer getResistance]]
+  incr cuts
+}
+close $rc_file
+if {!$cuts} {
+  puts "SPEF $level: FAIL, no cut resistance in $::env(KIT_RC)"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 
@@ -64,4 +96,4 @@ file delete $spef.new
 foreach net $dropped {
   puts "left out: $net"
 }
-puts "SPEF $level: written $spef, [llength $dropped] nets without connections left out"
+puts "SPEF $level: written $spef with $cuts cut resistances, [llength $dropped] nets without connections left out"

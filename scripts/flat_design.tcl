@@ -45,8 +45,8 @@ foreach {spef netlist} [list $top_spef $top_netlist $part_spef $part_netlist] {
 # ----------------------------------------------------------------------------
 
 switch $corner {
-  ss      { set libraries $::env(CHECK_SLOW_LIBS) ; set ::SIGNOFF_ROLE slow }
-  ff      { set libraries $::env(CHECK_FAST_LIBS) ; set ::SIGNOFF_ROLE fast }
+  ss      { set libraries $::env(CHECK_SLOW_LIBS) }
+  ff      { set libraries $::env(CHECK_FAST_LIBS) }
   default { puts "$::check_label: FAIL, unknown corner $corner" ; exit 1 }
 }
 foreach library $libraries {
@@ -88,8 +88,13 @@ if {[catch {
 # Constraints
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-set sdc [check_input constraints/lrp_top_$mode.sdc]
+# The mode's constraints as the top level resolved them, with its own
+# reference registers and the corner's derates (flat_constraints.tcl)
+set sdc [check_input $checks/lrp_top_${::grade::lrp_grade}_${mode}_${corner}.sdc]
+if {[file mtime $sdc] < [file mtime $top_spef]} {
+  puts "$::check_label: FAIL, $sdc is older than $top_spef"
+  exit 1
+}
 if {[catch {read_sdc $sdc} message]} {
   puts "$::check_label: FAIL, $sdc not read: $message"
   exit 1
