@@ -305,13 +305,14 @@ SS      359.6, 390.7, 436.6 (77.0)  166.2 to 183.1  108.6               views of
 With the ``BUFx4_ASAP7_75t_R`` at the pin, sign-off measured a mean
 latency of 427.3 ps at SS and a skew of 38.3 ps among the top's registers
 on the layout of run 028, the same at both grades (run 024: 407.6 and
-35.1 ps). The project's own flat clock report on the layouts of run 028
-gave at most 470.0 ps from the pin to any register of both levels and
-72.0 ps of skew across the levels (run 024: 449.8 and 74.0 ps). The port
-registers lie within 25.1 ps of their own level's mean arrival (44 ps
-allowed at 888 ps), and every pin of the clock nets of both levels is
-within 58.3 ps of transition at SS (run 024: 47.6 ps), the worst at the
-input of a memory clock gate in ``u_part1``. The memories' clock pins
+35.1 ps). The project's own flat clock report on the layouts of run 028,
+with the kit's via resistances (Kankakee-LRP runs, run 030), gave at most
+486.2 ps from the pin to any register of both levels and 75.3 ps of skew
+across the levels. The port registers lie within 25.2 ps of their own
+level's mean arrival (44 ps allowed at 888 ps). The clock transition at
+SS reaches 63.3 ps at the input of a memory clock gate in ``u_part1``,
+over the report's 60 ps, while the sign-off command's limit at the
+registers' clock pins at TT is met. The memories' clock pins
 arrive later than the registers' (up to 454.9 ps at SS in the run 028
 views), because each is clocked through its clock gate and a leaf buffer
 of its own.
@@ -663,27 +664,33 @@ clock pins, which the partition's timing view sets, keeps +82.1 ps at
 corner's own derates (Kankakee-LRP runs, run 027).
 
 Flat timing across the levels, a check of the project's own, passed on
-the layouts of run 028 at both grades. The worst slacks are given below
-in ps, with run 024 at 941 ps.
+the layouts of run 028 at both grades. It reads the top's constraints as
+the top's sign-off resolves them, with each partition a macro, and the
+kit's cut resistances (Kankakee-LRP runs, run 030). The worst slacks are
+given below in ps, with the top's own sign-off of run 028 beside them.
 
-================================  ===========  ===========  ===========
-Session                           1062, 028    1125, 028    1062, 024
-================================  ===========  ===========  ===========
-Setup, ``func``, SS               +52.8        +33.8        +26.5
-Hold, ``func``, SS                +4.6         +4.6         +19.4
-Hold, ``func``, FF                +13.1        +13.1        +15.9
-Setup, ``shift``, SS              +454.5       +401.5       +473.2
-Hold, ``shift``, SS               +1.4         +1.4         +14.9
-Hold, ``shift``, FF               +10.5        +10.5        +15.9
-================================  ===========  ===========  ===========
+================================  ===========  ===========  ===========  ===========
+Session                           1062, flat   1062, top    1125, flat   1125, top
+================================  ===========  ===========  ===========  ===========
+Setup, ``func``, SS               +25.6        +25.6        +6.6         +6.6
+Hold, ``func``, SS                +20.6        +20.6        +20.6        +20.6
+Hold, ``func``, FF                +5.8         +5.8         +5.8         +5.8
+Setup, ``shift``, SS              +409.6       +409.6       +356.6       +356.6
+Hold, ``shift``, SS               +20.6        +20.6        +20.6        +20.6
+Hold, ``shift``, FF               +5.8         +5.8         +5.8         +5.8
+================================  ===========  ===========  ===========  ===========
+
+The two readings agree to 0.1 ps, so no path through a partition is
+worse flat than the top reads it with the partition's views. The flat
+figures of run 028 (hold +4.6 ps in ``func`` and +1.4 ps in ``shift``
+at SS, setup +52.8 ps at 941 ps) came from the check's own inputs: its
+reference register for the event bus lay inside a partition, and its
+extraction took every via at 0 ohm.
 
 The project's clock report passed at both grades on the same layouts
 (section 4.2), and its clock-trunk layer report passed at both levels,
 with 103 and 91 trunk nets and no shape below the trunk layers outside
-pin access. Flat hold at SS is thinner than in release 1.2, +4.6 ps in
-``func`` and +1.4 ps in ``shift``. Both bind on the event bus
-(``ev_data[72]`` into its landing register), which the top's own
-sign-off reads at +20.6 ps.
+pin access.
 
 12 Estimates and open items
 ===========================
@@ -725,14 +732,14 @@ Held beat over ``rst_n``          A beat that the host holds on ``dmi_`` over ``
                                   asserted and start a new stream after it (section 8).
 No halo in the abstract           No halo was derived for the macro. Pin access from      abstract of run 028
                                   outside the die is the chip's to check.
-Clock transition off registers    The sign-off command holds the 60 ps clock limit at     run 024; clock report of run 028
+Clock transition off registers    The sign-off command holds the 60 ps clock limit at     run 024; clock report of run 030
                                   the registers' clock pins at TT, and judged the
                                   memories' gated clock nets as data. The project's
                                   clock report holds every pin of the clock nets to
-                                  60 ps at SS (58.3 ps worst in run 028, at a memory
-                                  clock gate's input, against 47.6 ps in run 024),
-                                  but does not run at TT or FF, where transitions
-                                  are shorter.
+                                  60 ps at SS and fails there: 63.3 ps at a memory
+                                  clock gate's input on run 028's layout with the
+                                  kit's via resistances (run 030). It does not run
+                                  at TT or FF, where transitions are shorter.
 Memory power by access            The memories' power follows their access rate. On the   section 10
                                   workload a row memory is accessed on 30% of the
                                   cycles and a ring memory on 15% to 17%.
@@ -742,12 +749,6 @@ Event-bus margins                 The top's worst setup at SS at 888 ps (+6.6 ps
                                   of its worst setup and hold read +10.0 and +9.9 ps.
                                   The chip's paths on ``ev_`` get no margin from the
                                   macro beyond the budgets of section 5.
-Flat hold at SS                   The project's flat timing of both levels reads +4.6 ps  section 11.3
-                                  of hold at SS in ``func`` and +1.4 ps in ``shift`` on
-                                  the layouts of run 028, against +19.4 and +14.9 ps in
-                                  run 024. Both bind on ``ev_data[72]`` into its landing
-                                  register, which the top's sign-off reads at +20.6 ps.
-                                  The cause of the difference has not been traced.
 ================================  ======================================================  ===================================
 
 The partition's routed utilization is 57.5% against the 52% at which it

@@ -94,7 +94,9 @@ layouts at both grades with ``--only timing`` and lays nothing out. Run
 027 gives the sign-off command's timing on the layouts of commit
 a4dac10, the first closed at 888 ps. Run 028 is ``make signoff`` of
 release 1.3 at both grades on one layout a level, and run 029 its
-release runs and hand-off.
+release runs and hand-off. Run 030 traces the project's flat hold on the
+event bus against the top's sign-off, mends the flat check's inputs and
+lays nothing out.
 
 Runs 002 to 004 measure placement before any clock tree. Run 003 and 004
 were measured after slew repair on the globally placed design. Runs 005,

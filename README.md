@@ -33,7 +33,7 @@ SIGNOFF PASS alone signs a configuration off.
 |---|---|---|---|
 | `lrp_part` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS at both grades, 29 checks |
 | `lrp_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS at both grades, 30 checks |
-| Own checks | all pass (flat timing, clocks, clock-trunk layers, SLVT, geometry, scan shift, four-state) | all pass | |
+| Own checks | all pass (flat timing, clocks, clock-trunk layers, SLVT, geometry, scan shift, four-state) in run 028; the clock report fails on clock transition at SS in run 030 | the same | |
 
 **Closed.** Both levels pass every check of the sign-off command at both
 grades, in `func` and `shift` at SS, TT and FF, within the locked outline
@@ -50,23 +50,31 @@ setup slack rose to +61.0 ps and +25.6 ps, and hold at FF fell to
 +10.3 ps and +5.8 ps (run 024: +16.7 ps and +15.7 ps). The block draws
 168.6 mW at 1.0625 GHz and 178.3 mW at 1.125 GHz on the workload at TT,
 and the static drop stays within 0.73% a rail in the partition and
-0.61% at the top. Every own check passes at both grades: flat timing
-across the levels
-(setup +52.8 ps at 941 ps and +33.8 ps at 888 ps, hold +4.6 ps at SS and
-+13.1 ps at FF), the clock report with each level's port registers about
-its own mean (25.1 ps in the partitions and 23.7 ps at the top, against
-44 ps at 888 ps), the clock-trunk layer report, the SLVT share (3.7% and
-7.8%), the partition's placed utilization (52.04%) and aspect, the
-channels, the four-state run and the scan-shift run of all 137 chains.
+0.61% at the top. The own checks pass at both grades, except the clock
+report's clock transition at SS since run 030 (below): flat timing
+across the levels, which since [run 030](runs/030-flat-hold-trace.rst)
+reads the top's constraints as the top's sign-off resolves them and
+agrees with it to 0.1 ps in every session (setup +25.6 ps at 941 ps and
++6.6 ps at 888 ps, hold +20.6 ps at SS and +5.8 ps at FF), the clock
+report's windows with each level's port registers about its own mean
+(25.2 ps in the partitions and 24.9 ps at the top, against 44 ps at
+888 ps), the clock-trunk layer report, the SLVT share (3.7% and 7.8%),
+the partition's placed utilization (52.04%) and aspect, the channels,
+the four-state run and the scan-shift run of all 137 chains.
 `signoff/pending` is empty.
 
-**Open.** Margins are thin in three places, each listed in
-run 028: the top's hold at FF is +5.8 ps on the event-bus inputs; flat
-hold at SS is +4.6 ps in `func` and +1.4 ps in `shift` on the same
-inputs, where the top's own sign-off reads +20.6 ps (the difference was
-not traced); and the clock transition at SS peaks at 58.3 ps against
-60 ps at a memory clock gate's input in the partition (47.6 ps in run
-024). The partition's static drop rose to 0.68% and 0.72% at 888 ps
+**Open.** The project's clock report fails since run 030: with the
+kit's via resistances in its parasitics, the clock transition at SS
+reaches 63.3 ps against 60 ps at a memory clock gate's input in the
+partition (`u_row.u_sram.u_clock_gate.u_icg/CLK` of `g_row[7]`). Run
+028's 58.3 ps came from an extraction that took every via at 0 ohm. The
+partition's layout must bring that net under 60 ps at SS, at least
+3.3 ps faster. The sign-off command, which holds the limit at the
+registers' clock pins at TT, passes. The top's hold at FF is +5.8 ps on
+the event-bus inputs, which the flat timing reads alike. Run 028's flat hold at SS (+4.6 ps in `func`,
++1.4 ps in `shift`) came from the flat check's own inputs, not from the
+layout: it took its event-bus reference register from inside a partition
+and extracted every via at 0 ohm (run 030). The partition's static drop rose to 0.68% and 0.72% at 888 ps
 (0.50% and 0.60% in run 024) with its cause not analysed. Three mutants
 survive, partition draw 0 and top draws 4 and 101; runs 011 and 013 give
 why no output at the ports can differ (argued, not proved by the tool).
@@ -178,15 +186,15 @@ brackets where release 1.3 moved it.
 | Hold slack at FF | >= 0, both grades | +10.3 ps (+16.7) | +5.8 ps (+15.7) | 028 |
 | Hold slack at SS | >= 0, both grades | +42.8 ps (+47.0) | +20.6 ps (+35.1) | 028 |
 | Scan shift (10 ns), setup slack at SS | >= 0 | +4,690 ps | 941: +410 ps (+434); 888: +357 ps | 028 |
-| Flat timing across levels | >= 0 | func: setup +52.8 ps at 941 ps (+26.5) and +33.8 ps at 888 ps, hold +13.1 ps at FF (+15.9) and +4.6 ps at SS (+19.4); shift: setup +454.5 ps at 941 ps and +401.5 ps at 888 ps, hold +1.4 ps at SS and +10.5 ps at FF (+14.9) | | own |
+| Flat timing across levels | >= 0 | func: setup +25.6 ps at 941 ps and +6.6 ps at 888 ps, hold +5.8 ps at FF and +20.6 ps at SS; shift: setup +409.6 ps at 941 ps and +356.6 ps at 888 ps, hold +20.6 ps at SS and +5.8 ps at FF (run 028's check read +4.6 ps and +1.4 ps of hold at SS) | | own, 030 |
 | Event period (workload) | at most 1,844 cycles | 1,086 cycles at 3 candidates | | 028 |
-| Skew inside a partition | 80 ps | 42.3 ps (42.4); 48.7 ps flat (own, 46.9) | | 028, own |
-| Skew across levels | 100 ps | | 72.0 ps (74.0) (own, flat) | own |
-| Insertion delay to every register | 595 ps | | 470.0 ps (449.8) (own, flat) | own |
-| Insertion inside a partition | 300 ps | 200.3 ps mean alone (196.9); 235.4 ps max flat (229.7) | | 028, own |
-| Insertion from `clk` to a partition pin | 250 ps | | 211.4 to 225.5 ps (193.1 to 217.4) (own) | own |
-| Port registers about their level's mean | 47 ps at 941, 44 ps at 888 | 22.3 ps (20.5); 25.1 ps flat per copy (own) | 21.2 ps (11.5); 23.7 ps (own); 36.1 ps about all `clk` registers, not judged | 028, own |
-| Clock slew | 60 ps | 39.3 ps at registers, TT (39.5) | 27.3 ps at registers, TT (29.5); 58.3 ps at SS on every clock pin of both levels (47.6) (own) | 028, own |
+| Skew inside a partition | 80 ps | 42.3 ps (42.4); 48.8 ps flat (own, run 030) | | 028, own |
+| Skew across levels | 100 ps | | 75.3 ps (own, flat, run 030) | own |
+| Insertion delay to every register | 595 ps | | 486.2 ps (own, flat, run 030) | own |
+| Insertion inside a partition | 300 ps | 200.3 ps mean alone (196.9); 241.7 ps max flat (own, run 030) | | 028, own |
+| Insertion from `clk` to a partition pin | 250 ps | | 218.0 to 232.3 ps (own, run 030) | own |
+| Port registers about their level's mean | 47 ps at 941, 44 ps at 888 | 22.3 ps (20.5); 25.2 ps flat per copy (own, run 030) | 21.2 ps (11.5); 24.9 ps (own, run 030); 36.4 ps about all `clk` registers, not judged | 028, own |
+| Clock slew | 60 ps | 39.3 ps at registers, TT (39.5) | 27.3 ps at registers, TT (29.5); 63.3 ps at SS on every clock pin of both levels, over the limit (own, run 030) | 028, own |
 | Data slew | 120 ps | 77.1 ps worst (84.9) | 92.0 ps worst (90.4) | 028 |
 | SLVT share | at most 28% | 3.7% (3.4%) | 7.8% (6.5%) | own |
 | Static IR drop per rail | 0.8% partition, 1.2% top | 941: 0.64% VDD, 0.68% VSS (0.50, 0.60); 888: 0.68%, 0.72% | 941: 0.58%, 0.57% (0.53, 0.66); 888: 0.61%, 0.60% | 028 |
