@@ -129,8 +129,10 @@ bench-review: $(BENCH_BIN)
 
 # The model writes these cases on every run. Every case folder is run on the
 # bench, and a pair NAME_a and NAME_b runs as one reset test through a folder
-# of links. REVIEW_R14_MODEL_ONLY names the cases that the standard bench
-# cannot run, with the reason, and every other case in the model's report
+# of links. A folder with writes between frames (regs_frames.hex) is left to
+# the settings bench and must be one of REVIEW_R14_RTL_CASES, which
+# bench-review-r14-rtl runs. REVIEW_R14_MODEL_ONLY names the cases that no
+# bench runs, with the reason, and every other case in the model's report
 # must have a folder. REVIEW_R14_MISSES works as REVIEW_MISSES does.
 REVIEW_R14_OUT        ?= $(REVIEW_R14_DIR)
 REVIEW_R14_MISSES     := tb/review_r14_misses
@@ -154,9 +156,15 @@ bench-review-r14: review-r14-cases $(BENCH_BIN)
 	model_only=" $$(awk 'NF { print $$1 }' $(REVIEW_R14_MODEL_ONLY) | tr '\n' ' ') "; \
 	reported=$$(awk '$$1 ~ /^review_r14_/ && ($$2 == "PASS" || $$2 == "FAIL") { print $$1 }' $$report); \
 	\
-	runs=""; \
+	runs=""; settings=""; \
 	for folder in $$cases/*/; do \
 	  name=$$(basename $$folder); \
+	  if [ -e $$folder/regs_frames.hex ]; then \
+	    settings="$$settings $$name"; \
+	    echo " $(REVIEW_R14_RTL_CASES) " | grep -q " $$name " \
+	      || { echo "$$cases: $$name changes the settings between frames and is not in REVIEW_R14_RTL_CASES"; bad=$$((bad + 1)); }; \
+	    continue; \
+	  fi; \
 	  case $$name in \
 	    *_a) if [ -d $$cases/$${name%_a}_b ]; then runs="$$runs $${name%_a}"; \
 	         else echo "$$cases: $$name has no $${name%_a}_b"; bad=$$((bad + 1)); fi ;; \
@@ -170,12 +178,12 @@ bench-review-r14: review-r14-cases $(BENCH_BIN)
 	  echo " $$runs " | grep -q " $$name " || { echo "$(REVIEW_R14_MISSES): $$name is not a bench case"; bad=$$((bad + 1)); }; \
 	done; \
 	for name in $$model_only; do \
-	  if echo " $$runs " | grep -q " $$name "; then \
-	    echo "$(REVIEW_R14_MODEL_ONLY): $$name has a case folder, so it belongs on the bench"; bad=$$((bad + 1)); \
+	  if echo " $$runs $$settings " | grep -q " $$name "; then \
+	    echo "$(REVIEW_R14_MODEL_ONLY): $$name has a case folder, so it belongs on a bench"; bad=$$((bad + 1)); \
 	  fi; \
 	done; \
 	for name in $$reported; do \
-	  if ! echo " $$runs " | grep -q " $$name " && ! echo "$$model_only" | grep -q " $$name "; then \
+	  if ! echo " $$runs $$settings " | grep -q " $$name " && ! echo "$$model_only" | grep -q " $$name "; then \
 	    echo "$$name: in the model report, with no case folder and no row in $(REVIEW_R14_MODEL_ONLY)"; bad=$$((bad + 1)); \
 	  fi; \
 	done; \
@@ -210,7 +218,11 @@ bench-review-r14: review-r14-cases $(BENCH_BIN)
 	  printf '%-32s %s  %s\n' "$$name" $$result "$$kind$${kind:+$${note:+, }}$$note" | sed 's/ *$$//'; \
 	done; \
 	\
-	echo "Not run on the bench, for the reasons in $(REVIEW_R14_MODEL_ONLY). The model run above covers those it generated."; \
+	for name in $$settings; do \
+	  printf '%-32s %s\n' "$$name" "settings bench, make bench-review-r14-rtl"; \
+	done; \
+	printf '%-32s %s\n' "$(REVIEW_WRAP_CASE)" "settings bench, make bench-review-wrap (make signoff)"; \
+	echo "Not run on a bench, for the reasons in $(REVIEW_R14_MODEL_ONLY). The model run above covers those it generated."; \
 	while read -r name reason; do \
 	  [ -n "$$name" ] || continue; \
 	  model=$$(awk -v name=$$name '$$1 == name { print $$2 }' $$report); \
@@ -221,8 +233,98 @@ bench-review-r14: review-r14-cases $(BENCH_BIN)
 	  esac; \
 	  printf '%-32s %s\n    %s\n' "$$name" "$$model" "$$reason"; \
 	done < $(REVIEW_R14_MODEL_ONLY); \
-	echo "bench-review-r14: $$(echo $$runs | wc -w) bench runs, $$(echo $$model_only | wc -w) not run on the bench, $$bad unexpected"; \
+	echo "bench-review-r14: $$(echo $$runs | wc -w) bench runs, $$(echo $$settings | wc -w) left to the settings bench, $$(echo $$model_only | wc -w) on no bench, $$bad unexpected"; \
 	[ $$bad -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Settings bench
+# ----------------------------------------------------------------------------
+
+# Runs one case folder as the standard bench's case test does, with the
+# writes of regs_frames.hex between frames and arrays for a frame of 1,025
+# columns. SETTINGS_MISSES works as REVIEW_MISSES does, and the reason of a
+# listed miss is the first failing check's message, which the run must
+# give again.
+SETTINGS_FILES := tb/lrp_tb_protocol.sv tb/lrp_tb_settings.sv
+SETTINGS_DIR   := $(BENCH_DIR)/settings
+SETTINGS_BIN   := $(SETTINGS_DIR)/verilator/lrp_tb_settings
+
+$(SETTINGS_BIN): $(RTL_FILES) $(MODEL_FILES) $(SETTINGS_FILES)
+	@mkdir -p $(SETTINGS_DIR)/verilator
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module lrp_tb_settings \
+	  --Mdir $(SETTINGS_DIR)/verilator -o lrp_tb_settings \
+	  $(RTL_FILES) $(MODEL_FILES) $(SETTINGS_FILES) > $(SETTINGS_DIR)/verilator.log 2>&1 \
+	  || { tail -30 $(SETTINGS_DIR)/verilator.log; exit 1; }
+
+.PHONY: settings-build
+settings-build: $(SETTINGS_BIN)
+
+define run-settings-cases
+@[ -r $(SETTINGS_MISSES) ] || { echo "$@: $(SETTINGS_MISSES) cannot be read"; exit 1; }; \
+logs=$(SETTINGS_CASES_DIR)/logs; \
+rm -rf $$logs; mkdir -p $$logs; \
+bad=$$(awk 'NF == 1' $(SETTINGS_MISSES) | wc -l); \
+[ $$bad -eq 0 ] || echo "$(SETTINGS_MISSES): $$bad rows give no message"; \
+misses=" $$(awk 'NF { print $$1 }' $(SETTINGS_MISSES) | tr '\n' ' ') "; \
+for name in $$misses; do \
+  echo " $(SETTINGS_CASES) " | grep -q " $$name " \
+    || { echo "$(SETTINGS_MISSES): $$name is not a case of $@"; bad=$$((bad + 1)); }; \
+done; \
+for name in $(SETTINGS_CASES); do \
+  log=$$logs/$$name.log; \
+  start=$$(date +%s); \
+  if [ -d $(SETTINGS_CASES_DIR)/cases/$$name ]; then \
+    $(SETTINGS_BIN) +cases=$(SETTINGS_CASES_DIR)/cases +case=$$name $(BENCH_PLUSARGS) $(BENCH_LIMIT) \
+      +period_ns=0.941 > $$log 2>&1; \
+  else \
+    echo "no case folder $(SETTINGS_CASES_DIR)/cases/$$name" > $$log; \
+  fi; \
+  seconds=$$(( $$(date +%s) - start )); \
+  verdict=$$(grep -vE '^(- |FIGURE )' $$log | tail -1); \
+  if [ "$$verdict" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+    result=PASS; message=""; \
+  else \
+    result=FAIL; \
+    message=$$(grep -m1 ' MISMATCH ' $$log | sed 's/^.* MISMATCH case [^:]*: //'); \
+    message=$${message:-$${verdict:-no verdict}}; \
+  fi; \
+  listed=$$(awk -v name=$$name '$$1 == name { sub(/^[^ \t]+[ \t]+/, ""); print; exit }' $(SETTINGS_MISSES)); \
+  if echo "$$misses" | grep -q " $$name "; then \
+    if [ $$result = PASS ]; then \
+      note="listed miss passes: remove its row from $(SETTINGS_MISSES)"; bad=$$((bad + 1)); \
+    elif [ "$$message" = "$$listed" ]; then \
+      note="listed miss"; \
+    else \
+      note="fails on another check than its row in $(SETTINGS_MISSES) gives"; bad=$$((bad + 1)); \
+    fi; \
+  else \
+    note=""; [ $$result = PASS ] || { note="not a listed miss"; bad=$$((bad + 1)); }; \
+  fi; \
+  printf '%-32s %s %5d s  %s\n' "$$name" $$result $$seconds "$$note" | sed 's/ *$$//'; \
+  [ -z "$$message" ] || echo "    $$message"; \
+done; \
+echo "$@: $(words $(SETTINGS_CASES)) run on the settings bench, $$bad unexpected"; \
+[ $$bad -eq 0 ]
+endef
+
+# The two PRIOR_EN cases of the frame-tag review, which the model writes
+# with their writes between frames
+.PHONY: bench-review-r14-rtl
+bench-review-r14-rtl: SETTINGS_CASES     = $(REVIEW_R14_RTL_CASES)
+bench-review-r14-rtl: SETTINGS_CASES_DIR = $(REVIEW_R14_RTL_DIR)
+bench-review-r14-rtl: SETTINGS_MISSES    = tb/review_r14_rtl_misses
+bench-review-r14-rtl: review-r14-rtl-cases $(SETTINGS_BIN)
+	$(run-settings-cases)
+
+# The 1,025-column frame. Its files stay in the build folder for a failing
+# run to be looked into.
+.PHONY: bench-review-wrap
+bench-review-wrap: SETTINGS_CASES     = $(REVIEW_WRAP_CASE)
+bench-review-wrap: SETTINGS_CASES_DIR = $(REVIEW_WRAP_DIR)
+bench-review-wrap: SETTINGS_MISSES    = tb/review_wrap_misses
+bench-review-wrap: review-wrap-cases $(SETTINGS_BIN)
+	$(run-settings-cases)
 
 # ----------------------------------------------------------------------------
 # Poppy, four states
