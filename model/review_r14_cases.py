@@ -638,11 +638,93 @@ def rerun(folder, candidates):
         return str(error)
 
 
+# ============================================================================
+# Files of cases that change the settings more than once
+# ============================================================================
+
+# regs_frames.hex holds one write a line as FFFF AA DDDDDDDD (frame, address,
+# data), and counts.hex gains an eighth line with their number. A write for
+# frame k must reach the block after frame k-1 has started and before frame
+# k starts. regs_mid.hex stays empty in these folders.
+FRAME_WRITES = "regs_frames.hex"
+
+
+def register_values(settings):
+    return {lrp.REG_CTRL:      settings.prior_en,
+            lrp.REG_ECHO_MIN:  settings.echo_min,
+            lrp.REG_AMB_TOL:   settings.amb_tol,
+            lrp.REG_PEAK_MIN:  settings.peak_min,
+            lrp.REG_RANGE_CFG: settings.ks_slope | (settings.ks_min << 8) |
+                               (settings.kp_slope << 16)}
+
+
+def frame_writes(settings):
+    """(frame, address, value) of each register that differs from the frame
+    before."""
+    writes = []
+    for number in range(1, len(settings)):
+        old = register_values(settings[number - 1])
+        new = register_values(settings[number])
+        writes += [(number, addr, new[addr]) for addr in sorted(new) if new[addr] != old[addr]]
+    return writes
+
+
+def write_with_settings(folder, stimulus, expected, settings):
+    write(folder, stimulus, expected)
+    writes = frame_writes(settings)
+    gen.write_lines(os.path.join(folder, FRAME_WRITES),
+                    [f"{number:04x}{addr:02x}{value:08x}" for number, addr, value in writes])
+    with open(os.path.join(folder, "counts.hex"), "a") as handle:
+        handle.write(f"{len(writes):08x}\n")
+
+
+def load_with_settings(folder):
+    """The case's stimulus and the settings of each of its frames, as the
+    files give them."""
+    data, flags, dmi, before, during = lrp.load_case(folder)
+    writes = [(int(line[:4], 16), int(line[4:6], 16), int(line[6:], 16))
+              for line in lrp.read_hex(os.path.join(folder, FRAME_WRITES))]
+    counts = lrp.read_hex(os.path.join(folder, "counts.hex"))
+    if len(counts) != 8 or int(counts[7], 16) != len(writes):
+        raise ValueError(f"{folder}: counts.hex does not give the {len(writes)} frame writes")
+
+    stimulus = gen.Stimulus(dmi=dmi, before=before, during=during)
+    stimulus.add(data, flags)
+    regs = lrp.apply_writes(lrp.REG_RESET, before)
+    settings = []
+    for number in range(len(lrp.parse_events(data, flags).frames)):
+        if number == 1:
+            regs = lrp.apply_writes(regs, during)
+        regs = lrp.apply_writes(regs, [(addr, value) for frame, addr, value in writes
+                                       if frame == number])
+        settings.append(lrp.Settings.from_regs(regs))
+    return stimulus, settings
+
+
+def rerun_with_settings(name, folder, settings, candidates):
+    """The model on the case as written, and a miss where the files give
+    other settings than the case has."""
+    try:
+        stimulus, written = load_with_settings(folder)
+    except ValueError as error:
+        return str(error), [f"{name}: {error}"]
+    misses = []
+    if written != settings:
+        misses.append(f"{name}: the files give other settings than planned (PRIOR_EN by frame "
+                      f"{[s.prior_en for s in written]}, {[s.prior_en for s in settings]} planned)")
+    return run_with_settings(stimulus, written, candidates), misses
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the Kankakee-LRP frame-end review cases")
     parser.add_argument("--out", default=os.path.join(lrp.MODEL_DIR, "..", "tests", "cases"))
     parser.add_argument("--skip-wrap", action="store_true", help="leave out the 1,025-column case")
+    parser.add_argument("--only", nargs="+", metavar="NAME",
+                        help="write and check these cases alone")
     args = parser.parse_args(argv)
+
+    def wanted(name):
+        return not args.only or name in args.only
 
     candidates = lrp.package_candidates()
     verdicts = {}
@@ -657,6 +739,8 @@ def main(argv=None):
                                  ("review_r14_cut_middle", 191, 2, "sof"),
                                  ("review_r14_cut_next", 192, 3, "next"),
                                  ("review_r14_cut_last", 201, WIDTH - 1, "long")):
+        if not wanted(name):
+            continue
         stimulus, expected = case_cut(candidates, seed, cut, how)
         write(os.path.join(args.out, name), stimulus, expected)
         result = rerun(os.path.join(args.out, name), candidates)
@@ -664,6 +748,8 @@ def main(argv=None):
 
     for name, seed, first, second in (("review_r14_shorter_shorter", 182, 3, 1),
                                       ("review_r14_shorter_longer", 183, 1, 4)):
+        if not wanted(name):
+            continue
         stimulus, expected = case_two_cuts(candidates, seed, first, second)
         write(os.path.join(args.out, name), stimulus, expected)
         result = rerun(os.path.join(args.out, name), candidates)
@@ -671,39 +757,48 @@ def main(argv=None):
 
     # Prior records off
     name = "review_r14_prior_off_cut"
-    stimulus, expected = case_prior_off_cut(candidates)
-    write(os.path.join(args.out, name), stimulus, expected)
-    record(name, check_prior_off_cut(name, rerun(os.path.join(args.out, name), candidates),
-                                     expected))
+    if wanted(name):
+        stimulus, expected = case_prior_off_cut(candidates)
+        write(os.path.join(args.out, name), stimulus, expected)
+        record(name, check_prior_off_cut(name, rerun(os.path.join(args.out, name), candidates),
+                                         expected))
 
     for name, build in (("review_r14_prior_off_after", case_prior_off_after),
                         ("review_r14_prior_off_offered", case_prior_off_offered)):
+        if not wanted(name):
+            continue
         stimulus, expected, settings = build(candidates)
-        result = run_with_settings(stimulus, settings, candidates)
-        record(name, check_prior_off_after(name, result, expected))
+        folder = os.path.join(args.out, name)
+        write_with_settings(folder, stimulus, expected, settings)
+        result, misses = rerun_with_settings(name, folder, settings, candidates)
+        record(name, misses + check_prior_off_after(name, result, expected))
 
     # Resets
     name = "review_r14_reset_supply"
-    part_a, expected_a, part_b, expected_b, held = case_reset_supply(candidates)
-    write(os.path.join(args.out, name + "_a"), part_a, expected_a)
-    write(os.path.join(args.out, name + "_b"), part_b, expected_b)
-    record(name, check_reset_supply(name, rerun(os.path.join(args.out, name + "_a"), candidates),
-                                    expected_a,
-                                    rerun(os.path.join(args.out, name + "_b"), candidates),
-                                    expected_b))
-    held_result = run(part_b, candidates, [held] + part_b.dmi)
-    record(name + "_held", check_reset_supply_held(name + "_b", held_result, expected_b))
+    if wanted(name):
+        part_a, expected_a, part_b, expected_b, held = case_reset_supply(candidates)
+        write(os.path.join(args.out, name + "_a"), part_a, expected_a)
+        write(os.path.join(args.out, name + "_b"), part_b, expected_b)
+        record(name, check_reset_supply(name,
+                                        rerun(os.path.join(args.out, name + "_a"), candidates),
+                                        expected_a,
+                                        rerun(os.path.join(args.out, name + "_b"), candidates),
+                                        expected_b))
+        held_result = run(part_b, candidates, [held] + part_b.dmi)
+        record(name + "_held", check_reset_supply_held(name + "_b", held_result, expected_b))
 
     name = "review_r14_reset_discard"
-    part_a, expected_a, part_b, expected_b, tail = case_reset_discard(candidates)
-    write(os.path.join(args.out, name + "_a"), part_a, expected_a)
-    write(os.path.join(args.out, name + "_b"), part_b, expected_b)
-    record(name, check_reset_discard(name, rerun(os.path.join(args.out, name + "_a"), candidates),
-                                     expected_a,
-                                     rerun(os.path.join(args.out, name + "_b"), candidates),
-                                     expected_b))
-    tail_result = run(part_b, candidates, tail + part_b.dmi)
-    record(name + "_tail", check_reset_discard_tail(name + "_b", tail_result, expected_b))
+    if wanted(name):
+        part_a, expected_a, part_b, expected_b, tail = case_reset_discard(candidates)
+        write(os.path.join(args.out, name + "_a"), part_a, expected_a)
+        write(os.path.join(args.out, name + "_b"), part_b, expected_b)
+        record(name, check_reset_discard(name,
+                                         rerun(os.path.join(args.out, name + "_a"), candidates),
+                                         expected_a,
+                                         rerun(os.path.join(args.out, name + "_b"), candidates),
+                                         expected_b))
+        tail_result = run(part_b, candidates, tail + part_b.dmi)
+        record(name + "_tail", check_reset_discard_tail(name + "_b", tail_result, expected_b))
 
     # Streams out of step
     for name, build, number, columns, status in (
@@ -713,6 +808,8 @@ def main(argv=None):
             ("review_r14_lost_beat", case_lost_beat, 2, (0, 2, 3), 3),
             ("review_r14_lost_tlast", case_lost_tlast, 2, range(3), 3),
             ("review_r14_gained_eof", case_gained_eof, 3, range(WIDTH), 1)):
+        if not wanted(name):
+            continue
         stimulus, expected = build(candidates)
         write(os.path.join(args.out, name), stimulus, expected)
         result = rerun(os.path.join(args.out, name), candidates)
@@ -720,17 +817,24 @@ def main(argv=None):
 
     # Frame lengths
     name = "review_r14_one_column"
-    stimulus, expected = case_one_column(candidates)
-    write(os.path.join(args.out, name), stimulus, expected)
-    record(name, check_one_column(name, rerun(os.path.join(args.out, name), candidates), expected))
+    if wanted(name):
+        stimulus, expected = case_one_column(candidates)
+        write(os.path.join(args.out, name), stimulus, expected)
+        record(name, check_one_column(name, rerun(os.path.join(args.out, name), candidates),
+                                      expected))
 
-    if not args.skip_wrap:
-        name = "review_r14_wrap"
+    name = "review_r14_wrap"
+    if wanted(name) and not args.skip_wrap:
         stimulus, expected = case_wrap(candidates)
         write(os.path.join(args.out, name), stimulus, expected)
         record(name, check_wrap(name, rerun(os.path.join(args.out, name), candidates), expected))
 
     unexpected = 0
+    for name in args.only or []:
+        if name not in verdicts and not (name == "review_r14_wrap" and args.skip_wrap):
+            print(f"{name}: not a case name of this review")
+            unexpected += 1
+
     for name, misses in verdicts.items():
         listed = name in MISSES
         if misses:
