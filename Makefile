@@ -56,10 +56,10 @@ early-top-1125: $(BUILD)/lrp_top/synth/netlist.v
 
 # Rebuilds both levels from the RTL to GDS at the flow's fixed thread count,
 # signs off the partition and then the top at each grade, each run recorded
-# in runs/signoff.csv, and runs the project's own checks. The top's run at a
-# grade reads the partition's run at that grade, so the partition goes first.
-# A failing configuration does not stop the rest, and the target fails at
-# the end if any step failed.
+# in runs/signoff.csv, and runs the project's own checks and the 1,025-column
+# review case. The top's run at a grade reads the partition's run at that
+# grade, so the partition goes first. A failing configuration does not stop
+# the rest, and the target fails at the end if any step failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) flow THREADS=4
@@ -68,6 +68,7 @@ signoff:
 	  $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --record --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
 	$(MAKE) bench-4state checks || status=1; \
+	$(MAKE) bench-review-wrap || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -83,7 +84,7 @@ CI_BUILT := $(BUILD)/lrp_part/scan_stitch/scan_stitch.odb
 CI_LANES := 4:ci-flow,early-top@ci-flow,early-top-1125@early-top \
             3:ci-equiv@ci-flow,early-part@ci-flow,early-part-1125@ci-flow,check-floorplan@ci-flow \
             4:signoff-bench-top \
-            3:model-test,bench-4state,bench-review,bench-review-r14,bench-memory,signoff-bench-part
+            3:model-test,bench-4state,bench-review,bench-review-r14,bench-review-r14-rtl,bench-memory,signoff-bench-part
 
 .PHONY: ci
 ci:

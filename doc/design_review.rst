@@ -95,8 +95,13 @@ first read drop beats up to a frame-start flag. A review of that fix
 raised R15 to R20, each with a case of its own among the frame-tag review
 cases (``model/review_r14_cases.py``). ``make bench-review-r14``, a CI
 step outside the signed-off bench, runs them on the reference model and
-runs those that the top-level testbench can drive through it. The frame tag that replaced the
-drop fixes R15 to R19, and R20 stays a listed miss. Case
+runs those that the top-level testbench can drive through it. A second
+testbench of the same checks, which writes the registers between frames
+and holds a frame of 1,025 columns, runs the two cases that change
+``PRIOR_EN`` twice (``make bench-review-r14-rtl``, a CI step) and the
+1,025-column case (``make bench-review-wrap``, in ``make signoff``). The
+frame tag that replaced the drop fixes R15 to R19, and R20 stays a listed
+miss. Case
 ``review_r14_reset_discard_tail``, in which the host goes on with its
 stream over ``rst_n``, passed with the first fix and is a listed miss with
 the tag, since the old records carry the tag that frame 0 reads. The
@@ -141,15 +146,15 @@ R17  The first fix of R14: the last beat    high      The frame tag. The extra b
      read the records of the frame before
      its previous one.
 R18  The first fix of R14: frame F had      high      The frame tag. Frames with ``PRIOR_EN`` low    Review case ``review_r14_prior_off_offered``,
-     ``PRIOR_EN`` low, and the host                   count like any other, so F+1 drops the         on the model only, as the case files hold one
-     offered it the previous frame's                  records offered to F as older.                 change of the settings. Model test of records
-     records all the same. F+1 read them                                                             offered for a frame with ``PRIOR_EN`` low.
-     in place of F's, and every later
+     ``PRIOR_EN`` low, and the host                   count like any other, so F+1 drops the         on the model and on the second testbench
+     offered it the previous frame's                  records offered to F as older.                 (``make bench-review-r14-rtl``). Model test
+     records all the same. F+1 read them                                                             of records offered for a frame with
+     in place of F's, and every later                                                                ``PRIOR_EN`` low.
      frame read one frame behind.
 R19  The first fix of R14: frame A of       high      The frame tag. The frame after the 4-column    Review case ``review_r14_wrap``, on the model
-     1,025 columns wrote its column 1024              frame drops all of A's records as older,       and on a copy of the bench with larger case
-     with index 0 and the frame-start                 whatever their column index.                   arrays. Model test of a frame past 1,024
-     flag. After a 4-column frame, the                                                               columns.
+     1,025 columns wrote its column 1024              frame drops all of A's records as older,       and on the second testbench (``make
+     with index 0 and the frame-start                 whatever their column index.                   bench-review-wrap``). Model test of a frame
+     flag. After a 4-column frame, the                                                               past 1,024 columns.
      next frame read A's column 1024 as
      its column 0, and the frame after it
      read the 4-column frame's records in

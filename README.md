@@ -233,14 +233,16 @@ notes and the review table are beside them in `doc/`. The runs are in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, in four lanes side by side: model tests, the four-state run, both review case sets, the memory-edge bench, the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the partition's flow through placement, equivalence of that netlist with the RTL, early sign-off at both levels and both speed grades, and the floorplan check |
+| `make ci` | The test command, in four lanes side by side: model tests, the four-state run, both review case sets, the frame-tag review's two `PRIOR_EN` cases on the settings bench, the memory-edge bench, the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the partition's flow through placement, equivalence of that netlist with the RTL, early sign-off at both levels and both speed grades, and the floorplan check |
 | `make bench` | All twelve bench runs in Verilator, as the sign-off command runs them |
 | `make cases` | Regenerates the bench cases and the second review's cases from the reference model |
 | `make bench-review` | The second review's six cases, outside the signed-off bench |
 | `make bench-review-r14` | The frame-tag review's cases, generated from the model and run on the model and the bench |
+| `make bench-review-r14-rtl` | The frame-tag review's two cases that change `PRIOR_EN` twice, generated from the model and run on the settings bench (`tb/lrp_tb_settings.sv`), which writes the registers between frames |
+| `make bench-review-wrap` | The frame-tag review's 1,025-column case, generated into `build/review_wrap` and run on the settings bench |
 | `make bench-memory` | The bench runs and review cases with memory-edge checks and memory models that scramble the read port on idle cycles (`verif/`) |
 | `make flow` | Synthesis and layout of both levels to GDS against the 1.125 GHz grade, and each level's hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode at each grade |
-| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command whole with `--record` on `lrp_part`, `lrp_part_1125`, `lrp_top` and `lrp_top_1125`, then the four-state run and the own checks at both grades |
+| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command whole with `--record` on `lrp_part`, `lrp_part_1125`, `lrp_top` and `lrp_top_1125`, then the four-state run, the own checks at both grades and `make bench-review-wrap` |
 | `make checks` | The own checks: flat timing at both grades, clocks at both grades (skew, insertion, each level's port registers about its own mean, transition on every clock net at SS), clock-trunk layers, SLVT share, geometry, scan shift |
 | `make check-clock-layers` | The clock-trunk layer report of both levels, a hand-off file (`build/checks/clock_layers.rpt`) |
 | `make equiv-base` | Each level's routed netlist against release 1.1's RTL, each memory with its clock gate and leaf buffer folded into one box, after `make signoff` |
