@@ -99,9 +99,13 @@ runs those that the top-level testbench can drive through it. A second
 testbench of the same checks, which writes the registers between frames
 and holds a frame of 1,025 columns, runs the two cases that change
 ``PRIOR_EN`` twice (``make bench-review-r14-rtl``, a CI step) and the
-1,025-column case (``make bench-review-wrap``, in ``make signoff``). The
-frame tag that replaced the drop fixes R15 to R19, and R20 stays a listed
-miss. Case
+1,025-column case (``make bench-review-wrap``, in ``make signoff``). Note
+that ``review_r14_prior_off_after`` gives the same outputs when frame 1 has
+``PRIOR_EN`` high, because its stream holds no records of frame 1's tag,
+so only ``review_r14_prior_off_offered`` shows that ``PRIOR_EN`` went low
+for frame 1. With both writes moved before frame 1, the first case passed
+on the testbench and the second failed. The frame tag that replaced the
+drop fixes R15 to R19, and R20 stays a listed miss. Case
 ``review_r14_reset_discard_tail``, in which the host goes on with its
 stream over ``rst_n``, passed with the first fix and is a listed miss with
 the tag, since the old records carry the tag that frame 0 reads. The
