@@ -308,8 +308,13 @@ foreach clock {clk reg_clk} {
   set memory_pins 0
   set worst 0.0
   set worst_pin ""
+  set level_worst [dict create top {0.0 none} partitions {0.0 none}]
   foreach pin $pins {
     set transition [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set level [expr {[string match u_part*/* [get_full_name $pin]] ? "partitions" : "top"}]
+    if {$transition > [lindex [dict get $level_worst $level] 0]} {
+      dict set level_worst $level [list $transition [get_full_name $pin]]
+    }
     if {[string match {fakeram*} [get_property [$pin instance] ref_name]]} {
       incr memory_pins
       set driver ""
@@ -334,6 +339,10 @@ foreach clock {clk reg_clk} {
   if {$clock eq "clk" && !$memory_pins} {
     missing "$clock transition" "no memory clock pin found on its nets"
     continue
+  }
+  dict for {level found} $level_worst {
+    lassign $found transition pin
+    record [format "%s %s transition in the %s: %.1f ps, worst %s" $check_label $clock $level $transition $pin]
   }
   judge "$clock transition" $worst $transition_max \
     [format ", %d pins (%d memory clock pins), worst %s" [llength $pins] $memory_pins $worst_pin]
