@@ -250,6 +250,70 @@ foreach entry $memory_pins {
     [dict get $leaf_arrivals $best] $mean_arrival [expr {double($best_distance) / $unit}]]
 }
 
+# ----------------------------------------------------------------------------
+# Stronger drivers on slow clock nets
+# ----------------------------------------------------------------------------
+
+# The builder's slew goal holds at its own estimate only. Routed, a memory
+# gate at the end of a long parent net read 52 ps in the partition, and a
+# trunk buffer's input 57 ps at the top, against 60 ps. A clock net above
+# the leaves whose slowest load reads over CLOCK_STRONG_SLEW (0 for none)
+# gets CLOCK_STRONG_CELL as its driver. Leaf nets keep their buffers: on
+# them a stronger driver moved the registers of the edge rows against the
+# port budgets, and cost the partition 4 ps of setup and 3 ps of hold. A
+# stronger buffer loads the net above it more, so the search repeats until
+# no net changes.
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+
+set strong_cell [[ord::get_db] findMaster $::env(CLOCK_STRONG_CELL)]
+set leaf_names {}
+foreach net [leaf_nets] {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend leaf_names [$net getName]
+      break
+    }
+  }
+}
+for {set pass 1} {$::env(CLOCK_STRONG_SLEW) > 0 && $pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getName] in $leaf_names} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+        [[$driver getInst] getMaster] eq $strong_cell} {
+      continue
+    }
+    set slew [clock_net_slew $net]
+    if {$slew > $::env(CLOCK_STRONG_SLEW)} {
+      puts [format "pass %d: %s drives %s at %.1f ps, %s to %s" $pass [[$driver getInst] getName] \
+        [$net getName] $slew [[[$driver getInst] getMaster] getName] $::env(CLOCK_STRONG_CELL)]
+      [$driver getInst] swapMaster $strong_cell
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   fail "placement is not legal after the tree: $message"

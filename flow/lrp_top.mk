@@ -140,16 +140,18 @@ lrp_top.CLOCK_MEMORY_BUFFER     := BUFx12f_ASAP7_75t_R
 lrp_top.CLOCK_MEMORY_GATE       := ICGx4_ASAP7_75t_R
 lrp_top.CLOCK_MEMORY_WINDOW     := 10
 lrp_top.CLOCK_MEMORY_PER_PARENT := 0
+lrp_top.CLOCK_STRONG_CELL       := BUFx24_ASAP7_75t_R
+lrp_top.CLOCK_STRONG_SLEW       := 45
 lrp_top.CLOCK_TRUNK_LAYERS      := M6-M7
 lrp_top.CLOCK_TRUNK_LAYER_LIST  := M6 M7
 lrp_top.CLOCK_WIRE_LAYER        := M6
 # At 80 ps the builder left the partitions' pins 55 ps apart once the
 # partition's own tree got faster, and skew across the levels reached
 # 103 ps in flat timing. At 40 ps they lie within 10 ps at the tree stage.
-lrp_top.CTS_MAX_SKEW           := 40
-lrp_top.CTS_MAX_SLEW           := 50
-lrp_top.CTS_CLUSTER_SIZE       := 32
-lrp_top.CTS_BUFFER_DISTANCE    := 100
+lrp_top.CTS_MAX_SKEW            := 40
+lrp_top.CTS_MAX_SLEW            := 50
+lrp_top.CTS_CLUSTER_SIZE        := 32
+lrp_top.CTS_BUFFER_DISTANCE     := 100
 
 # ----------------------------------------------------------------------------
 # Repair and routing
