@@ -47,3 +47,27 @@ define EQUIV_RUN
 endef
 
 comma := ,
+
+# ============================================================================
+# Survivor proofs
+# ============================================================================
+
+# Each mutant of verif/survivors.txt against the RTL, from reset, with every
+# input free. Only a proof passes: a difference or a run out of budget fails.
+SURVIVORS       := part-0 top-4 top-101
+SURVIVOR_WALL_S ?= 900
+
+.PHONY: prove-survivors
+prove-survivors prove-survivor-%: override THREADS = 4
+
+prove-survivors:
+	@status=0; \
+	for name in $(SURVIVORS); do \
+	  SURVIVOR_WALL_S=$(SURVIVOR_WALL_S) THREADS=$(THREADS) \
+	    bash tools/prove_survivor.sh $$name $(BUILD)/survivors || status=1; \
+	done; \
+	exit $$status
+
+prove-survivor-%:
+	@SURVIVOR_WALL_S=$(SURVIVOR_WALL_S) THREADS=$(THREADS) \
+	  bash tools/prove_survivor.sh $* $(BUILD)/survivors
