@@ -268,7 +268,50 @@ design review lists it, and the case stays as it is.
 5 Survivors
 ===========
 
-SURVIVORS_PLACEHOLDER
+One attempt was made to prove each survivor's level equal to the RTL
+from reset, within one hour of wall time for the three. ``make
+prove-survivor-NAME`` builds the mutated copy from its edit in
+``verif/survivors.txt`` in the build folder and runs a sequential
+equivalence check in the checker's reset mode: the original RTL as the
+synthesis tool's reference against the mutant read to gates by Yosys,
+``rst_n`` low for six ticks (at the top also ``reg_rst_n``), then the same
+free inputs on every tick, ``scan_en`` included, with registers free to
+pair in any way. Every memory is a box in both designs, compared at each
+pin on every tick, which is sound and stricter than equal contents. Top
+draw 101 changes only ``u_part0`` and is checked at the partition. ``make
+prove-survivors`` fails unless all three are proved.
+
+====  ==============================================  ========  =========  ==========
+Draw  Mutated line                                    Level     Wall time  Outcome
+====  ==============================================  ========  =========  ==========
+P0    ``lrp_part_in.sv`` 334, ``r4_hbeat == 3'd2``    lrp_part  821 s      undecided
+      stuck at 1 in ``distance_step``
+T4    ``lrp_cand_out.sv`` 51, ``cand_valid`` of       lrp_top   917 s      undecided
+      ``u_part2`` stuck at 1
+T101  ``lrp_part_in.sv`` 228, ``r4_hbeat == 3'(k)``   lrp_part  830 s      undecided
+      stuck at 1 in the gate of ``g_head[5]``
+====  ==============================================  ========  =========  ==========
+
+Each search ended at its 900 s budget with ``Verdict: INCONCLUSIVE (exit
+2): budget-exhausted``. The checker gives no bound or induction depth for
+such an end, only that no relation between the two designs' registers was
+found and that no run reached a case in which they part. The same script
+proved the unchanged partition in 91 s and refuted partition draw 98, a
+mutant the benches catch, in 123 s (a difference at ``we_in`` of
+``g_row[0].u_row.u_sram.u_mem`` after 72 frames), which is its bad-input
+demonstration. It ended undecided on the unchanged top (947 s) and on
+partition draw 21, which the benches also catch (764 s), so an undecided
+outcome here is no evidence of equivalence. A bounded search with
+SymbiYosys on draw 21 reached step 9 of 72 in 600 s and was dropped. No
+survivor was refuted, so no bench case was added.
+
+The three survivors therefore rest on the argument of run 011, section 5,
+and the traces of run 013. One open point of that argument was found by
+reasoning and not checked: for top draw 4 it also needs that no
+partition loads new candidates while partition 2 hands its rows over. The
+gate admits the next event while a collection is pending, and if that
+event's load could land inside partition 2's handover, the RTL would wait
+on its low valid where the mutant hands over stale rows.
 
 6 Not checked
 =============
