@@ -131,9 +131,11 @@ bench-review: $(BENCH_BIN)
 # bench, and a pair NAME_a and NAME_b runs as one reset test through a folder
 # of links. A folder with writes between frames (regs_frames.hex) is left to
 # the settings bench and must be one of REVIEW_R14_RTL_CASES, which
-# bench-review-r14-rtl runs. REVIEW_R14_MODEL_ONLY names the cases that no
-# bench runs, with the reason, and every other case in the model's report
-# must have a folder. REVIEW_R14_MISSES works as REVIEW_MISSES does.
+# bench-review-r14-rtl runs. REVIEW_R14_MODEL_ONLY, a locked list, names the
+# cases that the standard bench cannot run, with the reason. Those that the
+# settings bench runs (REVIEW_R14_RTL_CASES and the wrap case) are reported
+# as such, the rest run on no bench, and every other case in the model's
+# report must have a folder. REVIEW_R14_MISSES works as REVIEW_MISSES does.
 REVIEW_R14_OUT        ?= $(REVIEW_R14_DIR)
 REVIEW_R14_MISSES     := tb/review_r14_misses
 REVIEW_R14_MODEL_ONLY := tb/review_r14_model_only
@@ -178,9 +180,13 @@ bench-review-r14: review-r14-cases $(BENCH_BIN)
 	  echo " $$runs " | grep -q " $$name " || { echo "$(REVIEW_R14_MISSES): $$name is not a bench case"; bad=$$((bad + 1)); }; \
 	done; \
 	for name in $$model_only; do \
-	  if echo " $$runs $$settings " | grep -q " $$name "; then \
-	    echo "$(REVIEW_R14_MODEL_ONLY): $$name has a case folder, so it belongs on a bench"; bad=$$((bad + 1)); \
+	  if echo " $$runs " | grep -q " $$name "; then \
+	    echo "$(REVIEW_R14_MODEL_ONLY): $$name has a case folder for the standard bench, so it belongs on it"; bad=$$((bad + 1)); \
 	  fi; \
+	done; \
+	for name in $(REVIEW_R14_RTL_CASES) $(REVIEW_WRAP_CASE); do \
+	  echo "$$model_only" | grep -q " $$name " \
+	    || { echo "$(REVIEW_R14_MODEL_ONLY): $$name runs on the settings bench and has no row"; bad=$$((bad + 1)); }; \
 	done; \
 	for name in $$reported; do \
 	  if ! echo " $$runs $$settings " | grep -q " $$name " && ! echo "$$model_only" | grep -q " $$name "; then \
@@ -223,8 +229,11 @@ bench-review-r14: review-r14-cases $(BENCH_BIN)
 	done; \
 	printf '%-32s %s\n' "$(REVIEW_WRAP_CASE)" "settings bench, make bench-review-wrap (make signoff)"; \
 	echo "Not run on a bench, for the reasons in $(REVIEW_R14_MODEL_ONLY). The model run above covers those it generated."; \
+	nobench=0; \
 	while read -r name reason; do \
 	  [ -n "$$name" ] || continue; \
+	  ! echo " $(REVIEW_R14_RTL_CASES) $(REVIEW_WRAP_CASE) " | grep -q " $$name " || continue; \
+	  nobench=$$((nobench + 1)); \
 	  model=$$(awk -v name=$$name '$$1 == name { print $$2 }' $$report); \
 	  case "$$model" in \
 	    PASS) model="model PASS" ;; \
@@ -233,7 +242,7 @@ bench-review-r14: review-r14-cases $(BENCH_BIN)
 	  esac; \
 	  printf '%-32s %s\n    %s\n' "$$name" "$$model" "$$reason"; \
 	done < $(REVIEW_R14_MODEL_ONLY); \
-	echo "bench-review-r14: $$(echo $$runs | wc -w) bench runs, $$(echo $$settings | wc -w) left to the settings bench, $$(echo $$model_only | wc -w) on no bench, $$bad unexpected"; \
+	echo "bench-review-r14: $$(echo $$runs | wc -w) bench runs, $$(echo $$settings | wc -w) left to the settings bench, $$nobench on no bench, $$bad unexpected"; \
 	[ $$bad -eq 0 ]
 
 # ----------------------------------------------------------------------------
