@@ -245,9 +245,12 @@ frame. The model writes both PRIOR_EN cases with their writes between
 frames and checks them by running the files again. ``make
 bench-review-r14-rtl`` runs the two PRIOR_EN cases in CI, and ``make
 bench-review-wrap`` generates the wrap case's files at run time and runs
-it in ``make signoff``. The locked bench and the case folders are
-unchanged, and ``tb/review_r14_model_only`` now lists only the two R20
-reset cases.
+it in ``make signoff``. The locked bench, the case folders and the
+locked list ``tb/review_r14_model_only`` are unchanged. ``make
+bench-review-r14`` reports the list's three settings-bench cases as run
+there and the two R20 reset cases as run on no bench. A first version
+shortened the list, and the sign-off command's lock check failed on it in
+CI, so the list was restored.
 
 ==================================  =======  ===============================  =========
 Case                                On RTL   Size                             Run time
