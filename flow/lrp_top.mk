@@ -140,8 +140,12 @@ lrp_top.CLOCK_MEMORY_BUFFER     := BUFx12f_ASAP7_75t_R
 lrp_top.CLOCK_MEMORY_GATE       := ICGx4_ASAP7_75t_R
 lrp_top.CLOCK_MEMORY_WINDOW     := 10
 lrp_top.CLOCK_MEMORY_PER_PARENT := 0
+# Stronger drivers above the leaves moved the event-bus landing registers
+# against their port budgets: hold at FF fell to +0.9 ps with six drivers
+# changed and to +0.6 ps with two, against +6.9 ps with none, and setup at
+# SS bars more hold buffers there
 lrp_top.CLOCK_STRONG_CELL       := BUFx24_ASAP7_75t_R
-lrp_top.CLOCK_STRONG_SLEW       := 45
+lrp_top.CLOCK_STRONG_SLEW       := 0
 lrp_top.CLOCK_TRUNK_LAYERS      := M6-M7
 lrp_top.CLOCK_TRUNK_LAYER_LIST  := M6 M7
 lrp_top.CLOCK_WIRE_LAYER        := M6
