@@ -314,6 +314,86 @@ for {set pass 1} {$::env(CLOCK_STRONG_SLEW) > 0 && $pass <= 4} {incr pass} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Clock cells beside the grid's via stacks
+# ----------------------------------------------------------------------------
+
+# A row that ends beside a memory runs up to 5.2 um past its last M2 to M5
+# via stack, and a clock cell there draws its current along the M1 and M2
+# rails alone: a write gate's root at such a row end read the partition's
+# worst drop (5.6 mV, 0.80% at 888 ps). Every cell that drives a clock net
+# and lies farther than CLOCK_STACK_REACH um (0 for no bound) from the
+# nearest stack foot on either rail of its row moves onto that stack.
+proc stack_feet {} {
+  set feet [dict create]
+  foreach name {VDD VSS} {
+    set net [[ord::get_db_block] findNet $name]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+          dict lappend feet [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
+  return $feet
+}
+
+proc nearest_foot {feet y x} {
+  set best ""
+  set tolerance [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 20}]
+  dict for {rail_y xs} $feet {
+    if {abs($rail_y - $y) > $tolerance} {
+      continue
+    }
+    foreach foot_x $xs {
+      if {$best eq "" || abs($foot_x - $x) < abs($best - $x)} {
+        set best $foot_x
+      }
+    }
+  }
+  return $best
+}
+
+set reach [expr {round($::env(CLOCK_STACK_REACH) * [$block getDbUnitsPerMicron])}]
+if {$reach > 0} {
+  set feet [stack_feet]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set target ""
+    foreach rail_y [list [$box yMin] [$box yMax]] {
+      set foot [nearest_foot $feet $rail_y $x]
+      if {$foot ne "" && abs($foot - $x) > $reach && ($target eq "" || abs($foot - $x) > abs($target - $x))} {
+        set target $foot
+      }
+    }
+    if {$target ne ""} {
+      puts [format "%s moved %.2f um onto the stack at x %.2f um" [$inst getName] \
+        [expr {double($target - $x) / [$block getDbUnitsPerMicron]}] [expr {double($target) / [$block getDbUnitsPerMicron]}]]
+      $inst setLocation [expr {[$box xMin] + $target - $x}] [$box yMin]
+      incr moved
+    }
+  }
+  puts "clock cells moved onto a via stack: $moved"
+}
+
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   fail "placement is not legal after the tree: $message"

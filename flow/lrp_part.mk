@@ -126,6 +126,7 @@ lrp_part.CLOCK_MEMORY_WINDOW     := 10
 lrp_part.CLOCK_MEMORY_PER_PARENT := 1
 lrp_part.CLOCK_STRONG_CELL       := BUFx24_ASAP7_75t_SL
 lrp_part.CLOCK_STRONG_SLEW       := 45
+lrp_part.CLOCK_STACK_REACH       := 3.0
 lrp_part.CLOCK_TRUNK_LAYERS      := M5-M6
 lrp_part.CLOCK_TRUNK_LAYER_LIST  := M5 M6
 lrp_part.CLOCK_WIRE_LAYER        := M5

@@ -146,6 +146,7 @@ lrp_top.CLOCK_MEMORY_PER_PARENT := 0
 # SS bars more hold buffers there
 lrp_top.CLOCK_STRONG_CELL       := BUFx24_ASAP7_75t_R
 lrp_top.CLOCK_STRONG_SLEW       := 0
+lrp_top.CLOCK_STACK_REACH       := 0
 lrp_top.CLOCK_TRUNK_LAYERS      := M6-M7
 lrp_top.CLOCK_TRUNK_LAYER_LIST  := M6 M7
 lrp_top.CLOCK_WIRE_LAYER        := M6
