@@ -58,9 +58,10 @@ every via at 0 ohm (run 030). With the kit's via resistances the release
 The tree stage now bounds the memory branches of a parent net
 (``CLOCK_MEMORY_PER_PARENT``, 1 in the partition, no bound at the top) and
 then gives every clock net above the leaves whose slowest load reads over
-``CLOCK_STRONG_SLEW`` (45 ps at both levels, at the stage's own estimate)
-the strongest clock buffer as its driver (commits bb9094b and 8622d41).
-Leaf nets keep their buffers. The trials at the tree stage, on the
+``CLOCK_STRONG_SLEW`` (45 ps in the partition at the stage's own
+estimate, none at the top, as below) the strongest clock buffer as its
+driver (commits bb9094b, 8622d41 and b8ece13). Leaf nets keep their
+buffers. The trials at the tree stage, on the
 partition's placement of this flow and on release 1.3's top placement,
 read as follows (the stage's estimate, SS).
 
@@ -90,8 +91,34 @@ Partition, routed, 888 ps              One a parent    And stronger
 Worst clock pin at SS                  52.3 ps         49.2 ps
 Setup at SS, flow                      +7.3 ps         +5.1 ps
 Hold at FF, flow                       +7.5 ps         +6.6 ps
-Setup and hold, sign-off (slack only)  +8.8, +8.2 ps   run 032
+Setup and hold, sign-off (slack only)  +8.8, +8.2 ps   +6.3, +7.1 ps
 =====================================  ==============  ==============
+
+The right-hand column's sign-off figures are those of the final
+partition (commit 9bc4f4c, section 3.1), which also moves twelve clock
+cells at its row ends.
+
+At the top the same rule changed six drivers at 45 ps, and its ECO then
+kept +0.9 ps of hold at FF on the event-bus landing, whose hold repair
+stops at setup's margin there. At 50 ps two drivers changed and hold
+read +0.6 ps. Without the rule the top reads +9.4 ps of setup at SS and
++6.9 ps of hold at FF in the flow, so the top keeps its tree as built
+(``CLOCK_STRONG_SLEW`` 0, commit b8ece13).
+
+The own clock report, on the sign-off extraction, reads the worst clock
+pin of each level as follows (``make check-clocks``, 888 ps). Release
+1.2's layouts were rebuilt from commit dc38bbf for its column.
+
+===================================  ==============  ==============  ==============
+Worst clock pin at SS                Release 1.2     Release 1.3     Commit b8ece13
+===================================  ==============  ==============  ==============
+Partitions                           50.0 ps         63.3 ps         49.2 ps
+Top                                  50.1 ps         56.5 ps         53.1 ps
+===================================  ==============  ==============  ==============
+
+The partition's worst pin is now row 5's memory gate, 59.2 um from its
+leaf. The top's is ``clkbuf_3_4_0_clk/A``, on a trunk net. Run 032 gives
+the figures of the final layouts.
 
 2 Hold at FF, flow against sign-off
 ===================================
@@ -203,7 +230,31 @@ The cause is the row ends that lie 2 to 5 um past their last via stack
 (0.9, 2.1, 4.0 and 5.2 um at the four memory columns). One M5 pair inside
 each row end beside a memory halved the two roots' drop in a trial (4.43
 to 2.02 mV and 4.79 to 2.21 mV). That is a change of the grid, which
-this release keeps, so the figure stays open within its 0.8% limit.
+this release keeps.
+
+``make signoff`` at commit b8ece13 then failed ``lrp_part_1125`` on the
+drop: VSS 0.803% against 0.8% at 888 ps, 5.62 mV at the same root, which
+the new tree had left 4 um past the last stack beside a second root
+(``clkbuf_0__08605_``) and some 200 hold buffers of the memory's write
+data. ``lrp_part`` passed at 941 ps with 0.758%. The tree stage now moves
+every cell that drives a clock net and lies more than 3.0 um from the
+nearest stack foot on either rail of its row onto that stack
+(``CLOCK_STACK_REACH``, commit 9bc4f4c). Twelve cells moved, all at the
+row ends of x = 76.95 um, each 3.1 to 4.6 um west, among them the roots
+of rows 4 and 5 and row 5's write gate. The sign-off command's ``ir``
+check on ``lrp_part_1125`` then read as follows.
+
+===========================  ==============  ==============  ==============
+Drop at 888 ps               Run 028         Commit b8ece13  Commit 9bc4f4c
+===========================  ==============  ==============  ==============
+VDD                          0.68%           n/a             0.555%
+VSS                          0.72%           0.803% (fail)   0.57%
+VSS worst point              row 5's root    row 5's root    ``clkbuf_0__08648_``
+                                                             (106.5, 138.8)
+===========================  ==============  ==============  ==============
+
+The new worst point lies at the row ends of x = 108.16 um, 2.4 um past
+their last stack, inside the reach.
 
 3.2 Top port registers about their mean
 ---------------------------------------
@@ -319,6 +370,7 @@ on its low valid where the mutant hands over stale rows.
 6 Not checked
 =============
 
-The partition's grid fix of 3.1 was tried on the drop only. The top's
-tree with stronger drivers was judged at the tree stage only before run
-032. Neither port spread nor skew at the top was changed.
+The grid fix of 3.1 was tried on the drop only, and is not taken. The
+partition of commit 9bc4f4c was judged by ``--only ir,slack,electrical``
+at 888 ps before run 032. Neither port spread nor skew at the top was
+changed by a setting of its own.
