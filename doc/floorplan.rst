@@ -128,7 +128,19 @@ Memory clock gates                one SLVT ICGx4 each, on the parent net of a le
                                   whose registers lie within 10 ps of the median
                                   of the ungated leaves, driving one SLVT
                                   BUFx12f beside the memory's clock pin
+Memory gates on one parent net    at most one
+Stronger drivers                  BUFx24 on each net above the leaves whose
+                                  slowest load reads over 45 ps at the tree
+                                  stage's estimate
+Clock cells at row ends           moved onto the nearest M2 to M5 via stack when
+                                  more than 3.0 um from it
 ================================  =============================================
+
+Release 1.4 adds the last three settings. In release 1.3 four memory
+gates shared one parent net with five leaf buffers, and their clock pins
+read 63.3 ps at SS on the sign-off extraction. A write gate's root at a
+row end 4 um past the last via stack of its rails gave the partition's
+worst static drop (run 031).
 
 The tree builder would give the memories a tree of their own, clocked well
 before the registers. Each memory's clock gate (in its wrapper) leaves the
