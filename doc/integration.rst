@@ -72,7 +72,9 @@ The two netlists of a level are identical. Each Liberty view is
 written in a session with its corner alone, from constraints without the
 clock port's driving cell, so a view's clock-to-output times and clock
 tree paths are its own corner's. The SPEF comes from the one set of
-extraction rules that the kit gives, and serves every corner. Each SDC
+extraction rules that the kit gives, with the kit's via resistances, as
+sign-off extracts, and serves every corner. Since release 1.4 the timing
+views are written on that SPEF too (run 031). Each SDC
 is a mode's source in ``constraints/`` as the timer reads it on the
 routed netlist at one grade, in a session of its own with ``LRP_GRADE``
 set to that grade. The mode is ``func`` or ``shift`` and the grade
