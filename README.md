@@ -15,77 +15,89 @@ has one layout, signed off at both grades.
 
 ## Status
 
-Release 1.3 adds a 1.125 GHz speed grade (888 ps at SS) to release 1.2's
-design, with the same RTL, bench cases, floorplan and limits. Each level
-has one layout, laid out against the 1.125 GHz grade and signed off at
-both grades. `make signoff` at commit 5d30e85, in a clean clone with an
-empty build folder, built both levels from the RTL to GDS and views once
-and ran the sign-off command `signoff` whole with `--record` on the four
-configurations `lrp_part`, `lrp_part_1125`, `lrp_top` and `lrp_top_1125`,
-then the four-state run and every own check at both grades
-([run 028](runs/028-make-signoff-grades.rst)). In the same clone the
-sign-off command then passed the release bars on all four configurations
-([run 029](runs/029-release-1.3.rst)), and `make handoff` passed at
-commit d62952c, whose flow inputs equal 5d30e85.
+Release 1.4 is in progress. It keeps release 1.3's function, RTL, bench,
+cases, limits, outline, pins, macro places and power grid, and works
+through release 1.3's open list at its causes
+([run 030](runs/030-flat-hold-trace.rst),
+[run 031](runs/031-release-1.4-causes.rst)). `make signoff` at commit
+9bc4f4c, in a clean clone with an empty build folder, built both levels
+from the RTL to GDS and views once, ran the sign-off command `signoff`
+whole with `--record` on the four configurations `lrp_part`,
+`lrp_part_1125`, `lrp_top` and `lrp_top_1125`, then the four-state run,
+every own check at both grades and the 1,025-column review case
+([run 032](runs/032-make-signoff-1.4.rst)). The release bars and
+`make handoff` have not yet been run on these layouts, so release 1.3
+(commit 5d30e85) stays the released design until they pass.
 SIGNOFF PASS alone signs a configuration off.
 
-| Level | 1.0625 GHz (941 ps) | 1.125 GHz (888 ps) | Release bars (run 029) |
+| Level | 1.0625 GHz (941 ps) | 1.125 GHz (888 ps) | Release bars |
 |---|---|---|---|
-| `lrp_part` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS at both grades, 29 checks |
-| `lrp_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS at both grades, 30 checks |
-| Own checks | all pass (flat timing, clocks, clock-trunk layers, SLVT, geometry, scan shift, four-state) in run 028; the clock report fails on clock transition at SS in run 030 | the same | |
+| `lrp_part` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | not yet run |
+| `lrp_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | not yet run |
+| Own checks | all pass (flat timing, clocks, clock-trunk layers, SLVT, geometry, scan shift, four-state, the wrap case) | all pass | |
 
 **Closed.** Both levels pass every check of the sign-off command at both
 grades, in `func` and `shift` at SS, TT and FF, within the locked outline
-goals, and each top run's `levels` check finds the partition's run of
-its own grade on the same GDS and RTL. At 888 ps the partition reads
-+8.0 ps of setup slack at SS and the top +6.6 ps, where release 1.2's
-layouts failed by 31.6 ps and 17.2 ps ([run 026](runs/026-grade-1125-baseline.rst)).
-The flow now times each corner in a mode of its own, so hold at FF is
-repaired against FF's own derates, which shortened the hold-buffer
-chains on the port paths (216 ps in place of 261 ps on the worst
-edge-row input, 138 ps in place of 195 ps on the worst event-bus input;
-[run 027](runs/027-grade-1125-layouts.rst), run 028). At 941 ps
-setup slack rose to +61.0 ps and +25.6 ps, and hold at FF fell to
-+10.3 ps and +5.8 ps (run 024: +16.7 ps and +15.7 ps). The block draws
-168.6 mW at 1.0625 GHz and 178.3 mW at 1.125 GHz on the workload at TT,
-and the static drop stays within 0.73% a rail in the partition and
-0.61% at the top. The own checks pass at both grades, except the clock
-report's clock transition at SS since run 030 (below): flat timing
-across the levels, which since [run 030](runs/030-flat-hold-trace.rst)
-reads the top's constraints as the top's sign-off resolves them and
-agrees with it to 0.1 ps in every session (setup +25.6 ps at 941 ps and
-+6.6 ps at 888 ps, hold +20.6 ps at SS and +5.8 ps at FF), the clock
-report's windows with each level's port registers about its own mean
-(25.2 ps in the partitions and 24.9 ps at the top, against 44 ps at
-888 ps), the clock-trunk layer report, the SLVT share (3.7% and 7.8%),
-the partition's placed utilization (52.04%) and aspect, the channels,
-the four-state run and the scan-shift run of all 137 chains.
-`signoff/pending` is empty.
+goals. The flow's routed timing now reads the extraction that sign-off
+uses, so the flow's hold at FF and sign-off's agree within 1 ps (top
++10.8 ps and +10.3 ps, partition +6.2 ps and +7.1 ps; release 1.3 read
++9.9 ps and +5.8 ps at the top). The flat check reads the top's
+constraints as the top's sign-off resolves them, on the same
+extraction, and agrees with the top's sign-off in every session: setup
++28.8 ps at 941 ps and +9.8 ps at 888 ps, hold +26.7 ps at SS and
++10.3 ps at FF (run 028's check read +4.6 ps of hold at SS on its own
+inputs). The worst clock pin at SS reads 49.8 ps in the partitions
+(63.3 ps for release 1.3 and 50.0 ps for release 1.2 on the same
+extraction) and 55.4 ps at the top (56.5 ps and 50.1 ps). The
+partition's static drop is 0.52% and 0.54% at 941 ps and 0.56% and
+0.57% at 888 ps (VDD, VSS), down from 0.68% and 0.72%, after the clock
+cells at its row ends moved onto the grid's via stacks. The block draws
+168.6 mW at 1.0625 GHz and 178.4 mW at 1.125 GHz on the workload at TT.
+The three review cases that ran on the model only pass on the RTL on a
+settings bench of their own, the two `PRIOR_EN` cases in CI and the wrap
+case in `make signoff`. `signoff/pending` is empty.
 
-**Open.** The project's clock report fails since run 030: with the
-kit's via resistances in its parasitics, the clock transition at SS
-reaches 63.3 ps against 60 ps at a memory clock gate's input in the
-partition (`u_row.u_sram.u_clock_gate.u_icg/CLK` of `g_row[7]`). Run
-028's 58.3 ps came from an extraction that took every via at 0 ohm. The
-partition's layout must bring that net under 60 ps at SS, at least
-3.3 ps faster. The sign-off command, which holds the limit at the
-registers' clock pins at TT, passes. The top's hold at FF is +5.8 ps on
-the event-bus inputs, which the flat timing reads alike. Run 028's flat hold at SS (+4.6 ps in `func`,
-+1.4 ps in `shift`) came from the flat check's own inputs, not from the
-layout: it took its event-bus reference register from inside a partition
-and extracted every via at 0 ohm (run 030). The partition's static drop rose to 0.68% and 0.72% at 888 ps
-(0.50% and 0.60% in run 024) with its cause not analysed. Three mutants
-survive, partition draw 0 and top draws 4 and 101; runs 011 and 013 give
-why no output at the ports can differ (argued, not proved by the tool).
-R20 (a beat held on the DMA-in stream over `rst_n`) is left to the host.
-The sign-off command holds the clock transition limit at the registers'
+**Open.** The release bars and the hand-off of release 1.4 are still to
+run. The partition's hold at FF is +7.1 ps (release 1.3: +10.3 ps) on
+the edge-row inputs, whose setup at SS binds at 888 ps (+6.3 ps), so the
+flow's 15 ps hold margin is not reached there. The top's worst clock pin
+at SS (55.4 ps) stays above release 1.2's 50.1 ps: stronger drivers on
+its trunk cost the event-bus landing its hold at FF, and were left out
+(run 031). The top's port registers spread 20.2 ps about their mean in
+sign-off (11.5 ps in release 1.2); run 031 gives the cause, in the tree's
+wire estimate by branch, and no change was made for it. The grid change
+that would give every row end beside a memory its own via stack was
+found and tried but not taken, since this release keeps the grid. The
+three surviving mutants (partition draw 0, top draws 4 and 101) ended
+undecided in a bounded equivalence attempt, so they rest on the argument
+of runs 011 and 013, which has one unchecked point for top draw 4
+(run 031, section 5). The review case `prior_off_after` gives the same
+outputs whether `PRIOR_EN` is high or low in its first frame. R20 (a
+beat held on the DMA-in stream over `rst_n`) is left to the host. The
+sign-off command holds the clock transition limit at the registers'
 clock pins at TT; the project's clock report judges every clock pin at
 SS, but not at TT or FF. Power and drop are estimates, as the memories
 have only typical views. The DRC deck runs on the windows that the
 sign-off command draws. An older release's commit meets today's lock
 check only with its own release's limits and bench (design review,
 R27).
+
+## Release 1.4
+
+Release 1.4 is to be the design of commit 9bc4f4c, whose `make signoff`
+is [run 032](runs/032-make-signoff-1.4.rst). Against release 1.3 it
+changes the flow and the project's own checks only:
+
+| Change | Why | Run |
+|---|---|---|
+| Routed timing (the ECO, the final report, the timing views and the hand-off SPEF) reads the open extractor's SPEF with the kit's via resistances | the layout tool's own extraction read the top's hold at FF 4.1 ps better than sign-off | 031 |
+| At most one memory clock gate on a parent clock net in the partition | four gates on one net read 63.3 ps at SS | 031 |
+| The strongest clock buffer on partition clock nets above the leaves whose slowest load reads over 45 ps | the partition's worst clock pin, 52.3 to 49.2 ps | 031 |
+| Clock cells more than 3 um from a via stack at the partition's row ends move onto it | the partition's drop at 888 ps, 0.803% to 0.57% on VSS | 031 |
+| The flat check takes the top's resolved constraints, the kit's via resistances and the mended clock-gate libraries | its hold read 16 ps below the top's sign-off | 030 |
+| The clock report gives the worst clock pin of each level | the partition's pin was hidden behind the top's | 031 |
+| A settings bench runs the three review cases that ran on the model only | the cases ran on no RTL | 031 |
+| `make prove-survivors` tries to prove the survivors equal from reset | all three ended undecided | 031 |
 
 ## Release 1.3
 
@@ -177,39 +189,39 @@ The table gives each target of the specification against the measured
 result and the run that measured it, at 1.0625 GHz (941 ps) and
 1.125 GHz (888 ps) where the figure depends on the grade. "Own" marks
 the project's own checks in `scripts/`, run by `make signoff` after the
-whole runs of run 028. Run 024's figure (release 1.2) follows in
-brackets where release 1.3 moved it.
+whole runs of run 032. Run 028's figure (release 1.3) follows in
+brackets where release 1.4 moved it.
 
 | Target | Limit | `lrp_part` | `lrp_top` | Run |
 |---|---|---|---|---|
-| Core clock at SS, setup slack | 941 and 888 ps, slack >= 0 | 941: +61.0 ps (+21.4); 888: +8.0 ps | 941: +25.6 ps (+6.7); 888: +6.6 ps | 028 |
-| Hold slack at FF | >= 0, both grades | +10.3 ps (+16.7) | +5.8 ps (+15.7) | 028 |
-| Hold slack at SS | >= 0, both grades | +42.8 ps (+47.0) | +20.6 ps (+35.1) | 028 |
-| Scan shift (10 ns), setup slack at SS | >= 0 | +4,690 ps | 941: +410 ps (+434); 888: +357 ps | 028 |
-| Flat timing across levels | >= 0 | func: setup +25.6 ps at 941 ps and +6.6 ps at 888 ps, hold +5.8 ps at FF and +20.6 ps at SS; shift: setup +409.6 ps at 941 ps and +356.6 ps at 888 ps, hold +20.6 ps at SS and +5.8 ps at FF (run 028's check read +4.6 ps and +1.4 ps of hold at SS) | | own, 030 |
-| Event period (workload) | at most 1,844 cycles | 1,086 cycles at 3 candidates | | 028 |
-| Skew inside a partition | 80 ps | 42.3 ps (42.4); 48.8 ps flat (own, run 030) | | 028, own |
-| Skew across levels | 100 ps | | 75.3 ps (own, flat, run 030) | own |
-| Insertion delay to every register | 595 ps | | 486.2 ps (own, flat, run 030) | own |
-| Insertion inside a partition | 300 ps | 200.3 ps mean alone (196.9); 241.7 ps max flat (own, run 030) | | 028, own |
-| Insertion from `clk` to a partition pin | 250 ps | | 218.0 to 232.3 ps (own, run 030) | own |
-| Port registers about their level's mean | 47 ps at 941, 44 ps at 888 | 22.3 ps (20.5); 25.2 ps flat per copy (own, run 030) | 21.2 ps (11.5); 24.9 ps (own, run 030); 36.4 ps about all `clk` registers, not judged | 028, own |
-| Clock slew | 60 ps | 39.3 ps at registers, TT (39.5) | 27.3 ps at registers, TT (29.5); 63.3 ps at SS on every clock pin of both levels, over the limit (own, run 030) | 028, own |
-| Data slew | 120 ps | 77.1 ps worst (84.9) | 92.0 ps worst (90.4) | 028 |
-| SLVT share | at most 28% | 3.7% (3.4%) | 7.8% (6.5%) | own |
-| Static IR drop per rail | 0.8% partition, 1.2% top | 941: 0.64% VDD, 0.68% VSS (0.50, 0.60); 888: 0.68%, 0.72% | 941: 0.58%, 0.57% (0.53, 0.66); 888: 0.61%, 0.60% | 028 |
-| Power at the workload, TT | reported at each grade | 941: 36.6 mW (36.9); 888: 38.7 mW | 941: 168.6 mW with the partitions (169.9); 888: 178.3 mW | 028 |
-| Die area, locked goal | 21,000 um2 partition, 115,000 um2 top | 20,927 um2 (127.06 x 164.70 um) | 114,750 um2 (564.41 x 203.31 um) | 028 |
+| Core clock at SS, setup slack | 941 and 888 ps, slack >= 0 | 941: +59.3 ps (+61.0); 888: +6.3 ps (+8.0) | 941: +28.8 ps (+25.6); 888: +9.8 ps (+6.6) | 032 |
+| Hold slack at FF | >= 0, both grades | +7.1 ps (+10.3) | +10.3 ps (+5.8) | 032 |
+| Hold slack at SS | >= 0, both grades | +32.7 ps (+42.8) | +26.7 ps (+20.6) | 032 |
+| Scan shift (10 ns), setup slack at SS | >= 0 | +4,687 ps | 941: +447 ps (+410); 888: +394 ps (+357) | 032 |
+| Flat timing across levels | >= 0 | func: setup +28.8 ps at 941 ps and +9.8 ps at 888 ps, hold +26.7 ps at SS and +10.3 ps at FF; shift: setup +447.4 ps and +394.4 ps, hold +26.7 ps at SS and +10.3 ps at FF, equal to the top's sign-off | | own |
+| Event period (workload) | at most 1,844 cycles | 1,086 cycles at 3 candidates | | 032 |
+| Skew inside a partition | 80 ps | 44.4 ps (42.3); 50.4 ps flat (own) | | 032, own |
+| Skew across levels | 100 ps | | 54.0 ps (own, flat) | own |
+| Insertion delay to every register | 595 ps | | 454.4 ps (own, flat) | own |
+| Insertion inside a partition | 300 ps | 203.0 ps mean alone (200.3); 244.5 ps max flat (own) | | 032, own |
+| Insertion from `clk` to a partition pin | 250 ps | | 206.5 to 209.8 ps (own) | own |
+| Port registers about their level's mean | 47 ps at 941, 44 ps at 888 | 23.1 ps (22.3); 25.9 ps flat per copy (own) | 20.2 ps (21.2); 17.8 ps (own); 26.9 ps about all `clk` registers, not judged | 032, own |
+| Clock slew | 60 ps | 36.6 ps at registers, TT (39.3); 49.8 ps at SS on every clock pin (own) | 28.8 ps at registers, TT (27.3); 55.4 ps at SS on every clock pin (own) | 032, own |
+| Data slew | 120 ps | 79.0 ps worst (77.1) | 101.1 ps worst (92.0) | 032 |
+| SLVT share | at most 28% | 4.3% (3.7%) | 8.0% (7.8%) | own |
+| Static IR drop per rail | 0.8% partition, 1.2% top | 941: 0.52% VDD, 0.54% VSS (0.64, 0.68); 888: 0.56%, 0.57% (0.68, 0.72) | 941: 0.57%, 0.62% (0.58, 0.57); 888: 0.61%, 0.65% (0.61, 0.60) | 032 |
+| Power at the workload, TT | reported at each grade | 941: 36.6 mW; 888: 38.7 mW | 941: 168.6 mW with the partitions; 888: 178.4 mW | 032 |
+| Die area, locked goal | 21,000 um2 partition, 115,000 um2 top | 20,927 um2 (127.06 x 164.70 um) | 114,750 um2 (564.41 x 203.31 um) | 032 |
 | Partition aspect | 1.3 | 1.301 | | own |
-| Partition utilization, placed | 52 +- 1% | 52.04% placed (51.98%); 57.53% routed, reported only | | own, 028 |
+| Partition utilization, placed | 52 +- 1% | 52.04% placed; 57.56% routed, reported only | | own, 032 |
 | Channels between partitions | at most 12 um | | 11.90 um | own |
 | Scan chains | at most 300 flops, one clock | 28 chains of 288 to 289 | 24 `clk` chains of 258 to 259, 1 `reg_clk` chain of 73 | own (scan shift) |
-| Routing layers | M1-M6 partition, M1-M7 top, power M8-M9 | none above M6 | none above M7 | 028 |
-| Clock trunk layers | M5-M6 partition, M6-M7 top | none outside pin access (5,757 pin-access shapes) | none outside pin access (7,112 pin-access shapes) | own |
-| Cells after synthesis | 24,000 planned per partition, 18,000 top | 26,272 (26,165) | 18,003 (18,010) | 028 |
-| Coverage, lines and branches | 90% | 100%, 99.2% | 99.6%, 99.3% | 028 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 028 |
-| DRC (kit deck), router violations | 0 | 0, 0 | 0, 0 | 028 |
+| Routing layers | M1-M6 partition, M1-M7 top, power M8-M9 | none above M6 | none above M7 | 032 |
+| Clock trunk layers | M5-M6 partition, M6-M7 top | none outside pin access (5,397 pin-access shapes) | none outside pin access (7,640 pin-access shapes) | own |
+| Cells after synthesis | 24,000 planned per partition, 18,000 top | 26,272 | 17,937 (18,003) | 032 |
+| Coverage, lines and branches | 90% | 100%, 99.2% | 99.6%, 99.3% | 032 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 032 |
+| DRC (kit deck), router violations | 0 | 0, 0 | 0, 0 | 032 |
 
 Power and IR drop are estimates, because the SRAMs have only typical
 views. The top's power counts its own cells and memories and each
@@ -241,10 +253,11 @@ notes and the review table are beside them in `doc/`. The runs are in
 | `make bench-review-r14-rtl` | The frame-tag review's two cases that change `PRIOR_EN` twice, generated from the model and run on the settings bench (`tb/lrp_tb_settings.sv`), which writes the registers between frames |
 | `make bench-review-wrap` | The frame-tag review's 1,025-column case, generated into `build/review_wrap` and run on the settings bench |
 | `make bench-memory` | The bench runs and review cases with memory-edge checks and memory models that scramble the read port on idle cycles (`verif/`) |
-| `make flow` | Synthesis and layout of both levels to GDS against the 1.125 GHz grade, and each level's hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode at each grade |
+| `make flow` | Synthesis and layout of both levels to GDS against the 1.125 GHz grade, and each level's hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode at each grade. Routed timing reads the open extractor's parasitics, as sign-off does |
 | `make signoff` | Rebuilds both levels to GDS, runs the sign-off command whole with `--record` on `lrp_part`, `lrp_part_1125`, `lrp_top` and `lrp_top_1125`, then the four-state run, the own checks at both grades and `make bench-review-wrap` |
 | `make checks` | The own checks: flat timing at both grades, clocks at both grades (skew, insertion, each level's port registers about its own mean, transition on every clock net at SS), clock-trunk layers, SLVT share, geometry, scan shift |
 | `make check-clock-layers` | The clock-trunk layer report of both levels, a hand-off file (`build/checks/clock_layers.rpt`) |
+| `make prove-survivors` | The sequential equivalence attempt, from reset, of each surviving mutant's level against the RTL (about 45 minutes; passes only if all three are proved, [run 031](runs/031-release-1.4-causes.rst)) |
 | `make equiv-base` | Each level's routed netlist against release 1.1's RTL, each memory with its clock gate and leaf buffer folded into one box, after `make signoff` |
 | `make power-report` | Power tables by group, unit, memory, register, clock gate, clock-tree cell and threshold voltage from each level's sign-off run (`build/power`) |
 | `make handoff` | The hand-off set of both levels at both grades in `build/handoff`, with a manifest, after `make signoff` |
