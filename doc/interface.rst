@@ -63,7 +63,8 @@ A transfer on a valid/ready pair takes place on a rising clock edge at
 which both are high. A source holds its data, ``ev_last``, ``ev_sof``,
 ``ev_eof`` and ``tlast`` steady from the cycle in which it raises valid until
 that transfer, and does not lower valid before it. The block follows the
-same rule on its outputs, except in reset (section 6).
+same rule on its outputs, except in reset (section 6). While ``rst_n`` is
+asserted, the event source may lower ``ev_valid`` without a transfer.
 
 2 Event bus
 ===========
@@ -105,7 +106,7 @@ The block may look at a waiting beat before it raises ``ev_ready`` for it, so
 ``ev_ready`` rises at the earliest two cycles after ``ev_valid`` first shows
 an event's first beat. A frame's first event is taken only after the
 previous frame has been completely scored and written out (its frame-end
-pass, section 2.3).
+pass, section 2.3), except for a held beat with ``ev_sof`` (section 2.4).
 
 2.3 Frame end
 -------------
@@ -114,7 +115,10 @@ The beat that carries ``ev_last`` and ``ev_eof`` ends a frame of N columns.
 The block then runs a frame-end pass without bus data, which completes
 column N-1, and scores and writes out the frame's remaining columns. All
 32 x N points and 32 x N next records of the frame are written out without
-any further event. The bus is not read during the pass.
+any further event. After ``ev_eof`` the block takes no beat during the
+pass, so the next frame's first beat waits until the frame has been written
+out. After a framing error it takes and discards beats during the pass,
+and takes and holds a beat with ``ev_sof`` (section 2.4).
 
 2.4 Framing errors
 ------------------
@@ -123,7 +127,7 @@ The cases below are framing errors. Each sets ``STATUS.FRAME_ERR`` and
 ends the frame in progress as ``ev_eof`` does. Beats that follow are taken
 and discarded up to the next beat with ``ev_sof``, which starts a new
 frame. The same discarding applies after ``rst_n`` and whenever no frame is
-in progress.
+in progress, and sets no error.
 
 =====================================  ===============================================
 Case                                   Outcome
@@ -145,7 +149,9 @@ A beat with ``ev_sof`` always starts a frame when it is taken while no frame
 is in progress, even if it also carries ``ev_last`` (a one-beat event,
 which is then a short event of that frame). A beat with ``ev_sof`` that the
 block took while it was still ending a frame is held, and starts the next
-frame once the previous one has been written out.
+frame once the previous one has been written out. Because ``ev_ready``
+comes from a register, the block takes at most the one beat after a held
+beat, and holds it too.
 
 3 Prior records and next records
 ================================
@@ -214,10 +220,15 @@ no ``tlast`` on the 16th beat                   As above; the read goes on up to
                                                 including the next beat with ``tlast``.
 ==============================================  ========================================
 
+``DMI_ERR`` is set when the read that found the error ends, at its beat
+with ``tlast`` or at the beat of the next frame that ends the frame's reads
+(section 3.4).
+
 So a stream that lost or gained beats is back in step after its next
 ``tlast``. The block reads a column's records after it has scored the
 column three before it, so the read of column c can wait for the point
-and next-record streams.
+and next-record streams. A frame with ``CTRL.PRIOR_EN`` high waits on
+``dmi_`` for each of its column reads, and the event bus waits with it.
 
 3.4 Frame tags and frame ends
 -----------------------------
@@ -271,16 +282,18 @@ an AXI4-Stream source does in reset, and after the reset it starts a new
 stream. The records that the block wrote for a frame that ``rst_n`` cut
 short may end without ``tlast`` and without the frame-end flag, and the
 host must not offer them, nor go on with the beats that it offered before
-the reset. Records that the host supplies for frame 0 carry tag 3, also
-when the block wrote them before the reset (section 3.3).
+the reset. Records that the host supplies for frame 0 carry tag 3
+(section 3.3). They may be the stored records of a frame that was completed
+before the reset, with the tag set to 3.
 
 3.5 DMA out
 -----------
 
 The block writes the next records of every column of every frame, in
 column order, 16 beats a column, whatever ``CTRL.PRIOR_EN`` is. The beats
-of each frame's last column carry the frame-end flag. A column's
-records may lead or trail its points by any number of beats.
+of each frame's last column carry the frame-end flag. An invalid next
+record has all 46 bits at 0. A column's records may lead or trail its
+points by any number of beats.
 
 4 Points
 ========
@@ -315,8 +328,9 @@ The requester sets ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises
 raises ``reg_ack`` once the access is done, with the read data on
 ``reg_rdata`` (0 for a write). The requester then lowers ``reg_req``, and the
 block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
-An access takes about 12 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``,
-because it crosses to the ``clk`` domain and back.
+At the rated clocks (``reg_clk`` at 100 MHz, ``clk`` at either grade) an
+access takes 5 ``reg_clk`` cycles, 50 ns, from ``reg_req`` rising to
+``reg_ack`` rising, because it crosses to the ``clk`` domain and back.
 
 5.2 Registers
 -------------
@@ -336,13 +350,19 @@ Address  Name       Access  Reset       Fields
 0x18     STATUS     R/W1C   0x00000000  [0] FRAME_ERR, [1] DMI_ERR, [8] FRAME_ACTIVE (R)
 =======  =========  ======  ==========  ================================================
 
-A read returns the last value written. The processing uses a copy of
-CTRL, ECHO_MIN, AMB_TOL, PEAK_MIN and RANGE_CFG that is taken when a frame
-starts, so a write takes effect at the next frame start and never inside a
-frame. FRAME_ERR and DMI_ERR are sticky and are cleared by writing 1 to
-them. If an error is set in the same cycle as a clearing write, the error
-stays set. FRAME_ACTIVE is high from a frame's first beat until its last
-point and record have been written out.
+A read returns the register as it stands in one ``clk`` cycle between
+``reg_req`` rising and ``reg_ack`` rising, so a settings register reads the
+last value written. The processing uses a copy of CTRL, ECHO_MIN, AMB_TOL,
+PEAK_MIN and RANGE_CFG that is taken when a frame's first beat is taken or,
+for a held beat (section 2.4), once the previous frame has been written
+out. A write therefore takes effect at the next frame start and never
+inside a frame. FRAME_ERR and DMI_ERR are sticky and are cleared by writing
+1 to them. If an error is set in the same cycle as a clearing write, the
+error stays set. FRAME_ACTIVE is high from a frame's first beat until its
+last point and record have been written out. It rises 4 ``clk`` cycles
+after the frame's first beat is taken, or for a held beat 5 cycles after
+FRAME_ACTIVE fell at the end of the previous frame. It falls 1 ``clk``
+cycle after the last of the frame's points and records is taken.
 
 6 Resets
 ========
