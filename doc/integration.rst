@@ -422,9 +422,10 @@ sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` before it raises
 then lowers ``reg_req`` and starts no new request before ``reg_ack`` is
 low. Inside, the request and acknowledge levels each pass a two-stage
 synchronizer, and the held address and data cross under a bound of one
-``clk`` period, so an access takes about 12 ``reg_clk`` cycles. Settings
-written in a frame take effect at the next frame start (interface
-specification, section 5.2).
+``clk`` period. The time that an access takes at the rated clocks is given
+in the interface specification, section 5.1. Settings written in a frame
+take effect at the next frame start (interface specification, section
+5.2).
 
 8 DMA contract
 ==============
@@ -444,7 +445,7 @@ Each frame                          Store the frame's ``dmo_`` beats as written,
 ``CTRL.PRIOR_EN`` high              Offer the stored beats of the previous frame on ``dmi_``,
                                     unchanged and in order (interface, section 3.3). The macro
                                     reads the previous frame's tag, one column read per column,
-                                    and checks every beat.
+                                    waits on ``dmi_`` for each read, and checks every beat.
 ``CTRL.PRIOR_EN`` low               Offer nothing. Every prior record of the frame is invalid.
                                     Records offered all the same are dropped by the next frame
                                     that reads, as an older frame's (interface, section 3.4).
@@ -455,8 +456,10 @@ Frame cut by a framing error        Offer its records as written. Its last colum
 Records offered early               Allowed. A beat of the next frame's tag is not taken until
                                     that frame reads.
 ``rst_n``                           Withdraw any beat on ``dmi_`` while it is asserted, and
-                                    never offer records written before it. Records supplied
-                                    for frame 0 after it carry tag 3.
+                                    never offer the records of the frame that it cut short.
+                                    Records supplied for frame 0 after it carry tag 3, and may
+                                    be those of a frame completed before it, with the tag set
+                                    to 3 (interface, section 3.4).
 Next records                        Take every column of every frame, whatever
                                     ``CTRL.PRIOR_EN`` is (interface, section 3.5). A column's
                                     records may lead or trail its points.
