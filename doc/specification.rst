@@ -78,7 +78,9 @@ Grade       ``clk``     Events a second  Event-cycle goal  ``fakeram_256x64``  `
 
 Each grade's event-cycle goal gives the densest scan mode's 576,000 events
 a second. An event takes the same cycles at both grades, since both run
-one RTL, so the RTL must hold an event within 1,844 cycles.
+one RTL, so the RTL must hold every event on the bus within 1,844 cycles.
+The frame-end pass is no event on the bus, and the rate holds over a frame
+only from the least frame length of section 4.2.
 
 ``reg_clk`` is asynchronous to ``clk``. No flop has an asynchronous reset,
 so every flop can be a scan flop. Control flops reset synchronously, and
@@ -241,6 +243,23 @@ that is 896 + 40 cycles, below the 1,030 beats of an event, so the bus
 and the gate's first-beat handshake set the period: the workload run
 measures 1,086 cycles an event (run 024), within the bound of section 2.
 At 6 candidates scoring would take about 1,800 cycles, which still holds.
+
+The frame's last event and its frame-end pass take longer than an event
+period. A frame of N columns (N of 2 or more) takes N event periods and a
+fixed number of cycles more, from its first beat to the first beat of the
+next frame, which waits. It keeps the event-cycle goal G of section 2, and
+with it the densest mode's 576,000 events a second, when N is at least that
+number over G less the event period. The figures below, in cycles, were
+measured with no stalls. The pass is counted from the first beat of the
+frame's last event to its last output.
+
+==========  ============  ===================  ===========  ===========  ===========
+Candidates  Event period  Last event and pass  Frame, more  Least N at   Least N at
+                                                            941 ps       888 ps
+==========  ============  ===================  ===========  ===========  ===========
+3           1,086         3,975                2,843        4            4
+6           1,806         7,145                3,133        83           22
+==========  ============  ===================  ===========  ===========  ===========
 
 5 Partition
 ===========
