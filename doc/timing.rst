@@ -118,11 +118,14 @@ clocks, and the scan ports take 5,000 ps on their chain's clock.
 The partition has no locked budgets. Its budgets follow from where the
 other end of each port sits in the top:
 
-* The top's broadcast registers (``bin_``, ``cfg_``, the registered reset
-  and ``part_index``) sit under each partition, so the wire to the pin is
+* The top's broadcast registers (``bin_``, the registered reset and
+  ``part_index``) sit under each partition, so the wire to the pin is
   short.
 * The top's collect and predict registers (``cand_``, ``win_``) sit in the
   north strip, above the partitions.
+* The ``cfg_`` buses come from the settings copy in the register block, in
+  the west strip, and run along the north strip to each partition's north
+  edge (Kankakee-LRP floorplans, section 2).
 * The edge buses go from partition to partition across a channel of at
   most 12 um.
 
@@ -148,6 +151,7 @@ Ports                          Dir     Max    Inside 1062  Inside 1125  Outside 
 =============================  ======  =====  ===========  ===========  ==============================================
 broadcast                      in      350    563          510          100 skew, 70 launch, 180 wire from under the
                                                                         partition
+``cfg_*``                      in      350    563          510          the broadcast budget, see below
 ``win_*``, ``cand_ready``      in      470    443          390          100 skew, 70 launch, 300 wire from the north
                                                                         strip
 ``cand_valid``, ``cand_data``  out     470    443          390          100 skew, 300 wire to the north strip, 30
@@ -157,6 +161,13 @@ broadcast                      in      350    563          510          100 skew
 scan in ``func``               both    470    443          390          as the north strip
 scan in ``shift``              both    5,000  4,972        4,972        half of the shift period
 =============================  ======  =====  ===========  ===========  ==============================================
+
+The ``cfg_`` inputs keep the broadcast budget of 350 ps. Their route from
+the west strip to the farther partitions is longer than the 180 ps of wire
+in that budget allow. Each ``cfg_`` pin feeds an input register directly,
+so the partition uses little of its inside share on it, and the top times
+the route against the partition's timing views, which hold that inside
+delay.
 
 Budgets scaled with the period would break the flat paths, since the top's
 parts stay as they are. Scaled by 888/941 the ``win_`` budget would become
@@ -263,12 +274,10 @@ Maximum delay 5,000 ps, ``scan_en`` to   Only where ``scan_en_free`` is set (sec
 The maximum delays ignore clock latency, and the hold exceptions are
 ``set_false_path -hold`` in both directions and from both reset pins.
 
-The sign-off configurations list the same crossings. The resets take the
-scheme ``reset`` in functional mode. Shift mode selects the scan input of
-every swapped flop, so its reset paths are not the functional ones, and
-the resets are listed there as ``other``. The
-request and acknowledge levels are synchroniser crossings, and the held
-address, write data and read data are qualified by them.
+The top's sign-off configurations list the same crossings. The resets take
+the scheme ``reset`` and are listed in ``func`` only. The request and
+acknowledge levels are synchroniser crossings, and the held address, write
+data and read data are qualified by them.
 
 6 Modes and the flow
 ====================
