@@ -245,16 +245,15 @@ measures 1,086 cycles an event (run 024), within the bound of section 2.
 At 6 candidates scoring would take about 1,800 cycles, which still holds.
 
 The frame's last event and its frame-end pass take longer than an event
-period. A frame of N columns (N of 2 or more) takes N event periods and a
-fixed number of cycles more, from its first beat to the first beat of the
-next frame, which waits. It keeps the event-cycle goal G of section 2, and
-with it the densest mode's 576,000 events a second, when N is at least that
-number over G less the event period. The figures below, in cycles, were
-measured with no stalls. The pass is counted from the first beat of the
+period. A frame of N columns (N of 2 or more) takes N event periods P and
+F cycles more, from its first beat to the first beat of the next frame,
+which waits. It keeps the event-cycle goal G of section 2, and with it the
+densest mode's 576,000 events a second, when N is at least F / (G - P).
+The figures below, in cycles, were measured with no stalls. The pass is counted from the first beat of the
 frame's last event to its last output.
 
 ==========  ============  ===================  ===========  ===========  ===========
-Candidates  Event period  Last event and pass  Frame, more  Least N at   Least N at
+Candidates  Event period  Last event and pass  F            Least N at   Least N at
                                                             941 ps       888 ps
 ==========  ============  ===================  ===========  ===========  ===========
 3           1,086         3,975                2,843        4            4

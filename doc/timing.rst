@@ -164,7 +164,7 @@ scan in ``shift``              both    5,000  4,972        4,972        half of 
 
 The ``cfg_`` inputs keep the broadcast budget of 350 ps. Their route from
 the west strip to the farther partitions is longer than the 180 ps of wire
-in that budget allow. Each ``cfg_`` pin feeds an input register directly,
+in that budget allows. Each ``cfg_`` pin feeds an input register directly,
 so the partition uses little of its inside share on it, and the top times
 the route against the partition's timing views, which hold that inside
 delay.
