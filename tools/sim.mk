@@ -392,3 +392,64 @@ bench-memory:
 	done; \
 	echo "bench-memory: $$(( $(words $(MEMORY_EDGE_RUNS)) - fails )) passed, $$fails failed"; \
 	[ $$fails -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Event periods at CANDIDATES 3 and 6
+# ----------------------------------------------------------------------------
+
+# The bench is built once for each count from a copy of the package, and the
+# model writes its cases at that count. Every event of every frame must be
+# held within the event-cycle goal, and the outputs must match the model's.
+PERIOD_CANDIDATES := 3 6
+PERIOD_CASES      := prior_on prior_off
+PERIOD_DIR        := $(BENCH_DIR)/period
+PERIOD_FILES      := tb/lrp_tb_protocol.sv tb/lrp_tb_period.sv
+
+define PERIOD_BUILD
+$(PERIOD_DIR)/c$(1)/lrp_pkg.sv: rtl/lrp_pkg.sv
+	@mkdir -p $$(@D)
+	@sed -E 's/(localparam int CANDIDATES *= *)[0-9]+;/\1$(1);/' $$< > $$@
+	@grep -q "CANDIDATES *= *$(1);" $$@ || { echo "bench-period: CANDIDATES not set in $$@"; exit 1; }
+
+$(PERIOD_DIR)/c$(1)/verilator/lrp_tb_period: $(PERIOD_DIR)/c$(1)/lrp_pkg.sv $(RTL_FILES) $(MODEL_FILES) $(PERIOD_FILES)
+	@mkdir -p $$(@D)
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module lrp_tb_period \
+	  --Mdir $$(@D) -o lrp_tb_period \
+	  $$< $(filter-out rtl/lrp_pkg.sv,$(RTL_FILES)) $(MODEL_FILES) $(PERIOD_FILES) \
+	  > $(PERIOD_DIR)/c$(1)/verilator.log 2>&1 \
+	  || { tail -30 $(PERIOD_DIR)/c$(1)/verilator.log; exit 1; }
+endef
+
+$(foreach count,$(PERIOD_CANDIDATES),$(eval $(call PERIOD_BUILD,$(count))))
+
+.PHONY: bench-period
+bench-period: $(foreach count,$(PERIOD_CANDIDATES),$(PERIOD_DIR)/c$(count)/verilator/lrp_tb_period)
+	@fails=0; \
+	for count in $(PERIOD_CANDIDATES); do \
+	  folder=$(PERIOD_DIR)/c$$count; \
+	  rm -rf $$folder/cases $$folder/logs; mkdir -p $$folder/logs; \
+	  if ! $(PYTHON) tb/period_cases.py --candidates $$count --out $$folder/cases > $$folder/cases.log 2>&1; then \
+	    cat $$folder/cases.log; echo "bench-period: the model's cases at CANDIDATES $$count failed"; \
+	    fails=$$((fails + 1)); continue; \
+	  fi; \
+	  for name in $(PERIOD_CASES); do \
+	    log=$$folder/logs/$$name.log; \
+	    start=$$(date +%s.%N); \
+	    $$folder/verilator/lrp_tb_period +cases=$$folder/cases +case=$$name $(BENCH_LIMIT) \
+	      +period_ns=0.941 > $$log 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    verdict=$$(grep -vE '^(- |PERIOD )' $$log | tail -1); \
+	    if [ "$$verdict" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+	      result=PASS; \
+	    else \
+	      result=FAIL; fails=$$((fails + 1)); \
+	    fi; \
+	    printf 'CANDIDATES %s %-10s %s %6.1f s\n' $$count $$name $$result $$seconds; \
+	    grep '^PERIOD ' $$log | sed 's/^PERIOD /    /'; \
+	    [ $$result = PASS ] || grep -m5 ' MISMATCH ' $$log | sed 's/^.* MISMATCH case [^:]*: /    /'; \
+	    [ $$result = PASS ] || echo "    $${verdict:-no verdict}, see $$log"; \
+	  done; \
+	done; \
+	echo "bench-period: $$(( $(words $(PERIOD_CANDIDATES)) * $(words $(PERIOD_CASES)) - fails )) passed, $$fails failed"; \
+	[ $$fails -eq 0 ]
