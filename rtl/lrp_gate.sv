@@ -68,6 +68,7 @@ module lrp_gate
   logic             frame_over;
   logic             next_is_last;
   logic             any_scored;
+  logic             read_room;
   logic             read_ready;
   logic             collect_ready;
   logic             score_ready;
@@ -87,9 +88,14 @@ module lrp_gate
   assign next_is_last = ended && (started == scored + CNT_W'(1));
   assign admit_ok     = frame_busy && !predict_lead[CNT_W-1] && !collect_lead[CNT_W-1];
 
+  // A read overwrites the ring slot of the column four before it, which is
+  // free once the column three before it is scored. Column 3's slot holds no
+  // column of the frame, and column 0 is scored without a left neighbour, so
+  // its read need not wait for that scoring.
+  assign read_room  = at_least(scored + CNT_W'(2), read) || (!any_scored && read == CNT_W'(3));
   assign read_ready = frame_busy && !prep_busy && !read_go
                       && at_least(reached, read + CNT_W'(1))
-                      && at_least(scored + CNT_W'(2), read);
+                      && read_room;
 
   assign collect_ready = frame_busy && !collect_busy && !collect_go
                          && at_least(started, collected + CNT_W'(1))
@@ -222,5 +228,28 @@ module lrp_gate
       frame_base <= frame_base + started[1:0];
     end
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Armed once this block has been in reset, as its registers power up in
+  // any state. Only the assertion reads the flag.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  // Scoring still reads the records of the column left of the one it
+  // scores, so the column being read lies at most three past that one
+  logic [CNT_W-1:0] oldest_kept;
+
+  assign oldest_kept = any_scored ? scored - CNT_W'(1) : '0;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !check_armed)
+                   read_go |-> at_least(oldest_kept + CNT_W'(3), read));
 
 endmodule
