@@ -106,6 +106,11 @@ module lrp_score
   // Sequencer: own pair, then each candidate against nine neighbours
   // ==========================================================================
 
+  // Only row 0 has an item of its own for the pair. The last neighbour of a
+  // pixel reads row r+1 of the next column, so the next pixel's pair is read
+  // beside it from this column's slot at the same address, and that item
+  // waits for room in the output buffers instead.
+
   logic        active;
   logic        at_own;
   logic [1:0]  slot_m;
@@ -122,9 +127,11 @@ module lrp_score
   logic        col_ok;
   logic [4:0]  nb_row;
   logic        pixel_end;
+  logic        fetch_own;
 
-  assign issue     = active && (!at_own || room);
   assign pixel_end = !at_own && index == 3'(CANDIDATES - 1) && dc == 2'd2 && dr == 2'd2;
+  assign fetch_own = pixel_end && row != 5'd31;
+  assign issue     = active && (!(at_own || fetch_own) || room);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,8 +172,8 @@ module lrp_score
             dc    <= '0;
             index <= index + 3'd1;
             if (pixel_end) begin
-              at_own <= 1'b1;
-              row    <= row + 5'd1;
+              index <= '0;
+              row   <= row + 5'd1;
               if (row == 5'd31) begin
                 active     <= 1'b0;
                 score_done <= 1'b1;
@@ -194,7 +201,8 @@ module lrp_score
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_ce
-    assign pair_ce[s] = issue && item_i.present && item_i.slot == 2'(s);
+    assign pair_ce[s] = issue && ((item_i.present && item_i.slot == 2'(s))
+                                  || (fetch_own && slot_m == 2'(s)));
     assign rec_ce[s]  = issue && !at_own && item_i.present && item_i.slot == 2'(s);
   end
 
@@ -206,6 +214,7 @@ module lrp_score
 
   logic                r_valid;
   item_t               r_item;
+  logic                r_fetch;
   logic [PAIR_W-1:0]   r_pair;
   logic [REC_W-1:0]    r_rec;
   logic [PAIR_W-1:0]   own_pair;
@@ -227,15 +236,16 @@ module lrp_score
   end
 
   always_ff @(posedge clk) begin
-    r_item <= item_i;
+    r_item  <= item_i;
+    r_fetch <= fetch_own;
   end
 
   assign r_pair = r_item.present ? pair_rdata[r_item.slot*PAIR_W +: PAIR_W] : '0;
   assign r_rec  = (r_item.present && !r_item.own) ? rec_rdata[r_item.slot*REC_W +: REC_W] : '0;
 
   always_ff @(posedge clk) begin
-    if (r_valid && r_item.own) begin
-      own_pair <= r_pair;
+    if (r_valid && (r_item.own || r_fetch)) begin
+      own_pair <= pair_rdata[slot_m*PAIR_W +: PAIR_W];
     end
   end
 
