@@ -475,9 +475,11 @@ module lrp_tb_period;
       for (int column = 0; column <= last && column < 4; column++) begin
         line = {line, $sformatf(" %0d", periods[column])};
       end
-      $display("PERIOD frame %0d columns %0d events 0-3%s steady %0d to %0d last event %0d pass %0d longest %0d",
-               frame, columns[frame], line, steady_low, steady_high, periods[last],
-               frame_out[frame] - frame_last[frame], longest);
+      $display("PERIOD frame %0d columns %0d events 0-3%s steady %0d to %0d last event %0d longest %0d",
+               frame, columns[frame], line, steady_low, steady_high, periods[last], longest);
+      $display("PERIOD frame %0d pass %0d cycles from the last beat, %0d from the last event's first beat",
+               frame, frame_out[frame] - frame_last[frame],
+               frame_out[frame] - first_taken[frame][last]);
     end
   endtask
 
