@@ -215,9 +215,9 @@ no ``tlast`` on the 16th beat                   As above; the read goes on up to
 ==============================================  ========================================
 
 So a stream that lost or gained beats is back in step after its next
-``tlast``. The block reads a column's records after it has scored the
-column three before it, so the read of column c can wait for the point
-and next-record streams.
+``tlast``. From column 4 on, the block reads a column's records after it
+has scored the column three before it, so the read of column c can wait
+for the point and next-record streams.
 
 3.4 Frame tags and frame ends
 -----------------------------
@@ -384,9 +384,11 @@ so no outcome depends on timing.
 Requests                                        Outcome
 ==============================================  ==============================================
 Register write while a frame is in progress     Takes effect at the next frame start.
-DMA-in write and the scorer on the record ring  Column c is written only after the column
-                                                three before it has been scored, into the
-                                                slot that scoring has freed.
+DMA-in write and the scorer on the record ring  From column 4 on, column c is written only
+                                                after the column three before it has been
+                                                scored, into the slot that scoring has
+                                                freed. Columns 0 to 3 go into slots that
+                                                hold no column of the frame.
 Back-pressure on ``pt_`` or ``dmo_``            The scorer stops, and the next event waits at
                                                 ``ev_ready``. Nothing is dropped or reordered.
 Next event while the frame-end pass runs        It waits at ``ev_ready`` until the frame has

@@ -219,8 +219,9 @@ The top orders its steps by column, not by time:
   c-2 has been scored.
 * score column m once columns m-1, m and m+1 are collected and their
   records read (a column outside the frame needs neither).
-* read the records of column c once column c-3 has been scored and the
-  first beat of event c has reached the partitions.
+* read the records of column c once the first beat of event c has
+  reached the partitions and, from column 4 on, column c-3 has been
+  scored. Columns 0 to 3 go into slots that hold no column of the frame.
 * predict column c's windows once its records are read.
 * admit event e (e >= 1) once column e-1's windows are loaded and column
   e-2 has been collected. Admit a frame's first event once the previous
@@ -234,13 +235,21 @@ then scores columns N-3, N-2 and N-1.
 --------------
 
 Scoring sets the event period once it exceeds the bus. A column takes
-32 x (9 x ``CANDIDATES`` + 1) cycles of scoring, one neighbour and
-candidate a cycle and one cycle a pixel to read its own peak pair, and
-about 40 more to collect the next column's candidates. At 3 candidates
-that is 896 + 40 cycles, below the 1,030 beats of an event, so the bus
-and the gate's first-beat handshake set the period: the workload run
-measures 1,086 cycles an event (run 024), within the bound of section 2.
-At 6 candidates scoring would take about 1,800 cycles, which still holds.
+32 x 9 x ``CANDIDATES`` + 1 cycles of scoring, one neighbour and candidate
+a cycle. A pixel's own peak pair is read in the cycle in which the pixel
+above it reads its last neighbour, the same row of the next column, and
+row 0's pair takes a cycle of its own. Collecting the next column's
+candidates takes about 45 cycles more. At 3 candidates that is 865 + 45
+cycles, below the 1,030 beats of an event, so the bus and the gate's
+first-beat handshake set the period: the workload run measures 1,086
+cycles an event (run 024), within the bound of section 2.
+
+At 6 candidates scoring sets the period, 1,775 cycles with no stalls. With
+``PRIOR_EN`` high, the first event of a frame whose admission waits for a
+read into a freed slot (event 4) takes 49 cycles more, 1,824 in all. That
+read and the window prediction after it take 99 cycles from the end of a
+column's scoring, against the 50 of the collection that admitted the event
+before. Every event is held within the bound of section 2.
 
 5 Partition
 ===========
