@@ -392,3 +392,76 @@ bench-memory:
 	done; \
 	echo "bench-memory: $$(( $(words $(MEMORY_EDGE_RUNS)) - fails )) passed, $$fails failed"; \
 	[ $$fails -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Reset order
+# ----------------------------------------------------------------------------
+
+# The register port across power-up and the reset orders that the
+# integration notes allow. The four-state runs start the register side
+# unknown as well as with its request set, and the plain frame there must
+# leave no control output unknown.
+RESET_ORDER_FILES    := tb/lrp_tb_protocol.sv tb/lrp_tb_reset_order.sv
+RESET_ORDER_DIR      := $(BENCH_DIR)/reset_order
+RESET_ORDER_BIN      := $(RESET_ORDER_DIR)/verilator/lrp_tb_reset_order
+RESET_ORDER_RUNS     := +test=power_up +test=access_cut +test=reg_cut +test=plain_frame \
+                        +test=power_up,+period_ns=0.888 +test=access_cut,+period_ns=0.888
+RESET_ORDER_4STATE   := +test=all,+start=unknown +test=plain_frame,+start=one \
+                        +test=power_up,+start=one
+
+# RESET_ORDER_VERDICT LOG STATUS: PASS only on exit 0 with BENCH PASS as
+# the bench's verdict and no failure printed. The simulators print lines
+# of their own after it.
+define RESET_ORDER_VERDICT
+if [ $(2) -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -1)" = "BENCH PASS" ] \
+   && ! grep -qE 'BENCH FAIL|%Error|Error:' $(1); then \
+  result=PASS; \
+else \
+  result=FAIL; fails=$$((fails + 1)); \
+fi
+endef
+
+$(RESET_ORDER_BIN): $(RTL_FILES) $(MODEL_FILES) $(RESET_ORDER_FILES)
+	@mkdir -p $(RESET_ORDER_DIR)/verilator
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module lrp_tb_reset_order \
+	  --Mdir $(RESET_ORDER_DIR)/verilator -o lrp_tb_reset_order \
+	  $(RTL_FILES) $(MODEL_FILES) $(RESET_ORDER_FILES) > $(RESET_ORDER_DIR)/verilator.log 2>&1 \
+	  || { tail -30 $(RESET_ORDER_DIR)/verilator.log; exit 1; }
+
+.PHONY: bench-reset-order
+bench-reset-order: $(RESET_ORDER_BIN)
+	@fails=0; \
+	for run in $(RESET_ORDER_RUNS); do \
+	  name=$${run//+/}; name=$${name//,/_}; name=$${name//=/_}; \
+	  log=$(RESET_ORDER_DIR)/$$name.log; \
+	  period=+period_ns=0.941; case $$run in *period_ns*) period= ;; esac; \
+	  start=$$(date +%s.%N); \
+	  $(RESET_ORDER_BIN) $${run//,/ } $$period $(BENCH_LIMIT) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  $(call RESET_ORDER_VERDICT,$$log,$$status); \
+	  printf '%-36s %s %6.1f s\n' "$$name" $$result $$seconds; \
+	  [ $$result = PASS ] || grep -m5 -E 'MISMATCH|Error' $$log | sed 's/^/    /'; \
+	done; \
+	echo "bench-reset-order: $$(( $(words $(RESET_ORDER_RUNS)) - fails )) passed, $$fails failed"; \
+	[ $$fails -eq 0 ]
+
+.PHONY: bench-reset-order-4state
+bench-reset-order-4state:
+	@mkdir -p $(RESET_ORDER_DIR)/poppy
+	@fails=0; \
+	for run in $(RESET_ORDER_4STATE); do \
+	  name=$${run//+/}; name=$${name//,/_}; name=$${name//=/_}; \
+	  log=$(RESET_ORDER_DIR)/poppy/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  poppy sim --timescale 1ns/1ps --top lrp_tb_reset_order --seed 1 --threads $(BENCH_THREADS) \
+	    $(RTL_FILES) $(MODEL_FILES) $(RESET_ORDER_FILES) $${run//,/ } +period_ns=0.941 > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  $(call RESET_ORDER_VERDICT,$$log,$$status); \
+	  printf '%-36s %s %6.1f s\n' "$$name" $$result $$seconds; \
+	  [ $$result = PASS ] || grep -m5 -E 'MISMATCH|unknown|rror' $$log | sed 's/^/    /'; \
+	done; \
+	echo "bench-reset-order-4state: $$(( $(words $(RESET_ORDER_4STATE)) - fails )) passed, $$fails failed"; \
+	[ $$fails -eq 0 ]
