@@ -26,6 +26,7 @@ module lrp_reg_if (
 
   logic req_q;
   logic ack_sync;
+  logic start;
 
   // ==========================================================================
   // Input flops
@@ -39,10 +40,16 @@ module lrp_reg_if (
     end
   end
 
+  // The fields follow the pins only while no request level stands, and
+  // hold from the edge that raises it until after it falls. The clk side
+  // never samples them while they change, even where a requester that is
+  // reset in mid-access changes its pins before reg_rst_n has acted.
   always_ff @(posedge reg_clk) begin
-    access_we    <= reg_we;
-    access_addr  <= reg_addr;
-    access_wdata <= reg_wdata;
+    if (!req_level && !start) begin
+      access_we    <= reg_we;
+      access_addr  <= reg_addr;
+      access_wdata <= reg_wdata;
+    end
   end
 
   // ==========================================================================
@@ -58,14 +65,14 @@ module lrp_reg_if (
     .q     (ack_sync)
   );
 
-  // The request level rises one cycle after the input flops have taken the
-  // address and data, so the clk side never samples them while they change
+  assign start = !req_level && !reg_ack && !ack_sync && req_q;
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       req_level <= 1'b0;
       reg_ack   <= 1'b0;
     end else begin
-      if (!req_level && !reg_ack && !ack_sync && req_q) begin
+      if (start) begin
         req_level <= 1'b1;
       end else if (req_level && ack_sync) begin
         req_level <= 1'b0;

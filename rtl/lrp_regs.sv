@@ -8,6 +8,7 @@ module lrp_regs
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               reg_rst_n,
 
   // Crossing from the reg_clk domain
   input  logic               req_level,
@@ -34,6 +35,9 @@ module lrp_regs
 );
 
   logic               req_sync;
+  logic               reg_rst_sync_n;
+  logic               port_open;
+  logic               take;
   logic               pending;
   logic               hold_we;
   logic [7:0]         hold_addr;
@@ -65,14 +69,30 @@ module lrp_regs
     .q     (req_sync)
   );
 
-  // Address and data are taken only while the synchronized request is high
-  // and not yet acknowledged, when the reg_clk side holds them steady
+  // The reg_rst_n pin, synchronized into clk and registered once more
+  lrp_reset_sync u_port_reset (
+    .clk       (clk),
+    .rst_n_in  (reg_rst_n),
+    .rst_n_out (reg_rst_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    port_open <= reg_rst_sync_n;
+  end
+
+  // A request is taken only while reg_rst_n's copy is high. The copy falls
+  // within four clk cycles of the pin, long before the reg_clk side clears
+  // its request level, and rises three cycles after the pin, by when the
+  // synchronized level has followed that clear. A request level left from
+  // power-up, or from an access that reg_rst_n cut, is never taken.
+  assign take = req_sync && port_open && !ack_level && !pending;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending   <= 1'b0;
       ack_level <= 1'b0;
     end else begin
-      pending <= req_sync && !ack_level && !pending;
+      pending <= take;
       if (pending) begin
         ack_level <= 1'b1;
       end else if (!req_sync) begin
@@ -82,7 +102,7 @@ module lrp_regs
   end
 
   always_ff @(posedge clk) begin
-    if (req_sync && !ack_level && !pending) begin
+    if (take) begin
       hold_we    <= access_we;
       hold_addr  <= access_addr;
       hold_wdata <= access_wdata;

@@ -142,6 +142,7 @@ module lrp_top
   lrp_regs u_regs (
     .clk           (clk),
     .rst_n         (regs_rst_n),
+    .reg_rst_n     (reg_rst_n),
     .req_level     (req_level),
     .access_we     (access_we),
     .access_addr   (access_addr),

@@ -70,7 +70,7 @@ reason = "request and acknowledge levels of the four-phase register handshake, e
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_if.access_we", "u_reg_if.access_addr", "u_reg_if.access_wdata", "u_regs.access_rdata"]
-reason = "held steady by the handshake while they cross, and taken only while the synchronized request or acknowledge level is high"
+reason = "held steady by the handshake while they cross, and taken only while the synchronized request or acknowledge level is high. The request fields follow the pins only while no request level stands, and the read data is loaded once for each access before the acknowledge level rises"
 
 # ----------------------------------------------------------------------------
 # Structure
