@@ -381,11 +381,13 @@ Scan              Section 9 below. ``scan_en`` low in functional mode.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous at the pins and pass a
 two-stage synchronizer in their own domain inside the macro, which then
-registers each once more before it fans out. No flop has an asynchronous
+registers each once more before it fans out. ``reg_rst_n`` also passes
+one in ``clk``, and the register file takes no request while that copy
+is low. No flop has an asynchronous
 reset. The chip may assert and release either at any time, in any order,
 and needs no sequence between them. Each must be held low for at least
 four cycles of its own clock, with that clock running, and must be free
-of glitches. Inside, each pin is bounded to its synchronizer by one
+of glitches. Inside, each pin is bounded to its synchronizers by one
 ``clk`` period of the grade, 941 or 888 ps.
 
 The table below gives what the chip must do after each reset alone. The
