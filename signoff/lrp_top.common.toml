@@ -60,7 +60,7 @@ reason = "the RTL declares the scan ports and ties scan_out low, layout swaps in
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "asynchronous resets at the pins, each into a two-stage lrp_reset_sync in its own clock domain"
+reason = "asynchronous resets at the pins, each into a two-stage lrp_reset_sync in its own clock domain, and reg_rst_n also into one in clk that closes the register port while it is asserted"
 
 [[crossing]]
 scheme = "synchroniser"
