@@ -392,3 +392,97 @@ bench-memory:
 	done; \
 	echo "bench-memory: $$(( $(words $(MEMORY_EDGE_RUNS)) - fails )) passed, $$fails failed"; \
 	[ $$fails -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# DMA-in host bench
+# ----------------------------------------------------------------------------
+
+# A bench whose host stores the block's next records and offers them on
+# DMA-in, early or once a frame is written out, with frame 0's last beats
+# lost, and a withdrawal of a DMA-in beat as rst_n falls. The model writes
+# the cases on every run. The build enables the RTL's assertions, and a run
+# passes only if none of them fails. The run withdraw_live withdraws a beat
+# outside reset, which the DMA-in ready assertion must report, so it passes
+# only with that report. DMI_LOSS_CANDIDATES builds the model's cases and
+# the RTL at another CANDIDATES, from a copy of the package as the
+# cell-count runs do.
+DMI_LOSS_CANDIDATES ?= 3
+DMI_LOSS_DIR        := $(BUILD)/dmi_loss/c$(DMI_LOSS_CANDIDATES)
+DMI_LOSS_BIN        := $(DMI_LOSS_DIR)/verilator/lrp_tb_dmi_loss
+DMI_LOSS_FILES      := tb/lrp_tb_protocol.sv tb/lrp_tb_dmi_loss.sv
+DMI_LOSS_PKG        := $(if $(filter 3,$(DMI_LOSS_CANDIDATES)),rtl/lrp_pkg.sv,$(DMI_LOSS_DIR)/lrp_pkg.sv)
+DMI_LOSS_RTL        := $(DMI_LOSS_PKG) $(filter-out rtl/lrp_pkg.sv,$(RTL_FILES))
+DMI_RESET_CASE      := dmi_intact_n2
+
+$(DMI_LOSS_DIR)/lrp_pkg.sv: rtl/lrp_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(localparam int CANDIDATES *= *)[0-9]+;/\1$(DMI_LOSS_CANDIDATES);/' $< > $@
+	@grep -q "CANDIDATES *= *$(DMI_LOSS_CANDIDATES);" $@ || { echo "$@: CANDIDATES not set"; exit 1; }
+
+$(DMI_LOSS_BIN): $(DMI_LOSS_RTL) $(MODEL_FILES) $(DMI_LOSS_FILES)
+	@mkdir -p $(DMI_LOSS_DIR)/verilator
+	verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module lrp_tb_dmi_loss \
+	  --Mdir $(DMI_LOSS_DIR)/verilator -o lrp_tb_dmi_loss \
+	  $(DMI_LOSS_RTL) $(MODEL_FILES) $(DMI_LOSS_FILES) > $(DMI_LOSS_DIR)/verilator.log 2>&1 \
+	  || { tail -30 $(DMI_LOSS_DIR)/verilator.log; exit 1; }
+
+.PHONY: dmi-loss-cases dmi-reset-cases bench-dmi-loss bench-dmi-reset
+
+dmi-loss-cases:
+	rm -rf $(DMI_LOSS_DIR)/cases
+	@mkdir -p $(DMI_LOSS_DIR)
+	set -o pipefail; $(PYTHON) model/dmi_loss_cases.py --candidates $(DMI_LOSS_CANDIDATES) \
+	  --out $(DMI_LOSS_DIR)/cases 2>&1 | tee $(DMI_LOSS_DIR)/model.log
+	grep -qx 'dmi_loss_cases: 0 misses' $(DMI_LOSS_DIR)/model.log
+
+dmi-reset-cases:
+	rm -rf $(DMI_LOSS_DIR)/cases/$(DMI_RESET_CASE)
+	@mkdir -p $(DMI_LOSS_DIR)
+	set -o pipefail; $(PYTHON) model/dmi_loss_cases.py --candidates $(DMI_LOSS_CANDIDATES) \
+	  --only $(DMI_RESET_CASE) --out $(DMI_LOSS_DIR)/cases 2>&1 | tee $(DMI_LOSS_DIR)/model_reset.log
+	grep -qx 'dmi_loss_cases: 0 misses' $(DMI_LOSS_DIR)/model_reset.log
+
+# RUNS: plusargs of each run, with commas for spaces. A run named in
+# EXPECT_ASSERT passes only if the DMA-in ready assertion reports it.
+define run-dmi-bench
+@logs=$(DMI_LOSS_DIR)/logs; mkdir -p $$logs; \
+fails=0; total=0; start_all=$$(date +%s); \
+for run in $(RUNS); do \
+  args=$${run//,/ }; \
+  test=$$(echo "$$args" | sed -nE 's/.*\+test=([^ ]*).*/\1/p'); \
+  name=$$(echo "$$args" | sed -nE 's/.*\+case=([^ ]*).*/\1/p'); \
+  [ "$$test" = loss ] || name=$${test}_$$name; \
+  log=$$logs/$$name.log; \
+  start=$$(date +%s.%N); \
+  $(DMI_LOSS_BIN) $$args +cases=$(DMI_LOSS_DIR)/cases $(BENCH_LIMIT) +period_ns=0.941 > $$log 2>&1; \
+  status=$$?; \
+  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+  verdict=$$(grep -vE '^(- |FIGURE )' $$log | tail -1); \
+  first=$$(grep -m1 -E 'MISMATCH|%Error' $$log | cut -c1-200); \
+  if echo " $(EXPECT_ASSERT) " | grep -q " $$name "; then \
+    if [ "$$verdict" = "BENCH PASS" ] && grep -E '^.*%Error.*lrp_dmi\.sv' $$log | grep -q 'Assertion failed'; then \
+      result=PASS; note="DMA-in ready assertion reported, as it must be"; \
+    else \
+      result=FAIL; note="the DMA-in ready assertion did not report the withdrawn beat: $${first:-$$verdict}"; \
+    fi; \
+  elif [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+    result=PASS; note=""; \
+  else \
+    result=FAIL; note="$${first:-$${verdict:-no verdict}}"; \
+  fi; \
+  total=$$((total + 1)); [ $$result = PASS ] || fails=$$((fails + 1)); \
+  printf '%-34s %s %6.1f s  %s\n' "$$name" $$result $$seconds "$$note" | sed 's/ *$$//'; \
+done; \
+echo "$@: $$((total - fails)) passed, $$fails failed, $$(( $$(date +%s) - start_all )) s at CANDIDATES $(DMI_LOSS_CANDIDATES)"; \
+[ $$fails -eq 0 ] && [ $$total -gt 0 ]
+endef
+
+bench-dmi-loss: RUNS = $$(cd $(DMI_LOSS_DIR)/cases && for case in dmi_*; do echo +test=loss,+case=$$case; done)
+bench-dmi-loss: dmi-loss-cases $(DMI_LOSS_BIN)
+	$(run-dmi-bench)
+
+bench-dmi-reset: RUNS          = +test=withdraw,+case=$(DMI_RESET_CASE) +test=withdraw_live,+case=$(DMI_RESET_CASE)
+bench-dmi-reset: EXPECT_ASSERT = withdraw_live_$(DMI_RESET_CASE)
+bench-dmi-reset: dmi-reset-cases $(DMI_LOSS_BIN)
+	$(run-dmi-bench)
