@@ -39,6 +39,9 @@ module lrp_dmi
   localparam int DMA_EOF     = DMA_SOF + 1;
   localparam int DMA_TAG_LSB = DMA_SOF + 2;
 
+  // A read gives up after 65,536 cycles without a beat on the pins
+  localparam int WAIT_W = 16;
+
   logic               active;
   logic [COL_W-1:0]   column;
   logic [4:0]         beat;
@@ -58,6 +61,8 @@ module lrp_dmi
   logic               peek_newer;
   logic               started;
   logic               frame_ended;
+  logic [WAIT_W-1:0]  wait_count;
+  logic               wait_over;
 
   // ==========================================================================
   // Landing flops
@@ -113,15 +118,34 @@ module lrp_dmi
   assign started = second || beat != '0;
 
   // ==========================================================================
+  // Read wait
+  // ==========================================================================
+
+  // Cycles of the read in progress with dmi_tvalid low, counted from the
+  // landing and look-ahead flops, so the pin drives no new path. A host
+  // that lost a column's last beats never ends the read with tlast, and the
+  // beats of the next frame that would end it may wait for this very read.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active || land_valid || peek_valid) begin
+      wait_count <= '0;
+    end else begin
+      wait_count <= wait_count + WAIT_W'(1);
+    end
+  end
+
+  assign wait_over = &wait_count;
+
+  // ==========================================================================
   // Column read
   // ==========================================================================
 
   // Each beat writes two rows, so ready is offered at most every third
   // cycle and no beat of the next column is ever taken early.
   //
-  // The frame's reads end at a tlast beat with the frame-end flag, or at a
-  // waiting beat of the next frame, which is left on the pins. The later
-  // reads of the frame end at once with no record.
+  // The frame's reads end at a tlast beat with the frame-end flag, at a
+  // waiting beat of the next frame, which is left on the pins, or when the
+  // read has waited too long for a beat. The later reads of the frame end
+  // at once with no record.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active      <= 1'b0;
@@ -186,6 +210,11 @@ module lrp_dmi
             active      <= 1'b0;
             read_done   <= 1'b1;
             dmi_err     <= started;
+            frame_ended <= 1'b1;
+          end else if (wait_over) begin
+            active      <= 1'b0;
+            read_done   <= 1'b1;
+            dmi_err     <= 1'b1;
             frame_ended <= 1'b1;
           end
         end
