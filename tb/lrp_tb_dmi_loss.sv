@@ -572,10 +572,10 @@ module lrp_tb_dmi_loss;
 
   // A beat of the frame's tag is shown for 1 to SHOWN_MAX cycles, from
   // 0 to OFFSETS-1 cycles after frame 0's first event beat is taken. rst_n
-  // falls in the last of them, and at the next clk edge every source
-  // withdraws and every sink drops its ready. Cycles with dmi_tready high
-  // and dmi_tvalid low are counted, in reset and outside it, to show that
-  // each case was reached.
+  // falls in the last of them, and at the next clk edge, or with rst_n,
+  // every source withdraws and every sink drops its ready. Cycles with
+  // dmi_tready high and dmi_tvalid low are counted, in reset and outside
+  // it, to show that each case was reached.
   //
   // These drives come a little after the clk edge, as a source's clock to
   // output delay does, so that no edge samples them while they change.
@@ -617,7 +617,7 @@ module lrp_tb_dmi_loss;
     while (ev_taken == 0) @(negedge clk);
   endtask
 
-  task automatic withdraw_once(input int offset, input int shown);
+  task automatic withdraw_once(input int offset, input int shown, input bit with_pin);
     start_frame_zero();
     repeat (offset) @(posedge clk);
     #(DRIVE_NS);
@@ -626,8 +626,10 @@ module lrp_tb_dmi_loss;
 
     @(negedge clk);
     rst_n = 1'b0;
-    @(posedge clk);
-    #(DRIVE_NS);
+    if (!with_pin) begin
+      @(posedge clk);
+      #(DRIVE_NS);
+    end
     traffic    = 1'b0;
     ev_valid   = 1'b0;
     dmi_tvalid = 1'b0;
@@ -692,11 +694,12 @@ module lrp_tb_dmi_loss;
       "withdraw": begin
         for (int offset = 0; offset < OFFSETS; offset++) begin
           for (int shown = 1; shown <= SHOWN_MAX; shown++) begin
-            withdraw_once(offset, shown);
+            withdraw_once(offset, shown, 1'b0);
+            withdraw_once(offset, shown, 1'b1);
           end
         end
         $display("[%0t] %0d withdrawals, %0d beats taken before them, %0d cycles with dmi_tready high and dmi_tvalid low in reset",
-                 $time, OFFSETS * SHOWN_MAX, dmi_taken, unheld_in_reset);
+                 $time, 2 * OFFSETS * SHOWN_MAX, dmi_taken, unheld_in_reset);
         if (unheld_in_reset == 0) begin
           fail("no withdrawal left dmi_tready high without dmi_tvalid, so the case was not reached");
         end
