@@ -254,7 +254,7 @@ module lrp_dmi
   // ==========================================================================
 
   // Armed once this block has been in reset, as its registers power up in
-  // any state. Only the assertions read the flag.
+  // any state. Only the assertions read the flags.
   logic check_armed = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -263,9 +263,25 @@ module lrp_dmi
     end
   end
 
-  // Ready rises only for a waiting beat, and never for the next frame's
+  // Ready rises only for a waiting beat, and never for the next frame's.
+  // The host withdraws a beat when the rst_n pin falls, up to four cycles
+  // before this block's reset, so ready without valid is judged four
+  // cycles late and only if no reset has come by then.
+  logic [3:0] unheld;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unheld <= '0;
+    end else begin
+      unheld <= {unheld[2:0], dmi_tready && !dmi_tvalid};
+    end
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n || !check_armed)
-                   dmi_tready |-> dmi_tvalid && dmi_tdata[DMA_TAG_LSB +: 2] != frame_tag);
+                   !unheld[3]);
+
+  assert property (@(posedge clk) disable iff (!rst_n || !check_armed)
+                   dmi_tready && dmi_tvalid |-> dmi_tdata[DMA_TAG_LSB +: 2] != frame_tag);
 
   // No beat taken for the rest of a frame
   assert property (@(posedge clk) disable iff (!rst_n || !check_armed)
