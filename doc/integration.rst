@@ -442,9 +442,11 @@ Case                                Host action
 Each frame                          Store the frame's ``dmo_`` beats as written, flags and tag
                                     included.
 ``CTRL.PRIOR_EN`` high              Offer the stored beats of the previous frame on ``dmi_``,
-                                    unchanged and in order (interface, section 3.3). The macro
-                                    reads the previous frame's tag, one column read per column,
-                                    and checks every beat.
+                                    unchanged and in order (interface, section 3.3). From the
+                                    frame's first event beat until the last of them is offered,
+                                    never leave ``dmi_tvalid`` low for 65,536 ``clk`` cycles in
+                                    a row. The macro reads the previous frame's tag, one column
+                                    read per column, and checks every beat.
 ``CTRL.PRIOR_EN`` low               Offer nothing. Every prior record of the frame is invalid.
                                     Records offered all the same are dropped by the next frame
                                     that reads, as an older frame's (interface, section 3.4).
@@ -464,7 +466,11 @@ Next records                        Take every column of every frame, whatever
 
 Errors on ``dmi_`` set ``STATUS.DMI_ERR`` and make the affected records
 invalid. A stream that lost or gained beats is back in step after its next
-``tlast``, and one that lost or gained columns at the next frame.
+``tlast``, and one that lost or gained columns at the next frame. A read
+that waits 65,536 cycles for a beat, as after a lost last ``tlast``, ends
+the frame's reads with ``DMI_ERR``, so such a stream too is back in step
+at the next frame. The bound is about 62 us at 1.0625 GHz, or 35 event
+periods at the limit of 1,844 cycles.
 
 9 Test mode
 ===========

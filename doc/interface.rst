@@ -193,7 +193,9 @@ ended the frame (section 2.4). A frame of one column carries both flags.
 
 For a frame with ``CTRL.PRIOR_EN`` high, the host offers on ``dmi_`` the
 records that the block wrote on ``dmo_`` for the previous frame, as they
-were written. Frame f reads the records tagged (f - 1) modulo 4, so
+were written. From the frame's first event beat until it has offered them,
+the host never leaves ``dmi_tvalid`` low for 65,536 ``clk`` cycles in a
+row. Frame f reads the records tagged (f - 1) modulo 4, so
 records that a host supplies for frame 0 are tagged 3. With
 ``CTRL.PRIOR_EN`` low for the frame, the block reads nothing from
 ``dmi_`` and every prior record of the frame is invalid. With it high, the
@@ -212,10 +214,13 @@ column index or frame-start flag wrong          ``STATUS.DMI_ERR`` is set, and a
 ``tlast`` before the 16th beat                  As above; the read ends with that beat.
 no ``tlast`` on the 16th beat                   As above; the read goes on up to and
                                                 including the next beat with ``tlast``.
+no beat for 65,536 cycles in a row              As above; the read ends, and so do the
+(``dmi_tvalid`` low)                            frame's reads (section 3.4).
 ==============================================  ========================================
 
 So a stream that lost or gained beats is back in step after its next
-``tlast``. The block reads a column's records after it has scored the
+``tlast``, and one that lost the last ``tlast`` of a frame's records at
+the next frame. The block reads a column's records after it has scored the
 column three before it, so the read of column c can wait for the point
 and next-record streams.
 
@@ -243,9 +248,10 @@ records)                                      frame's reads end. If the read in 
                                               ``DMI_ERR`` for them.
 ============================================  ==============================================
 
-A read that ends on a beat with the frame-end flag ends the frame's reads
-too, and the records of the columns after it are invalid, with no
-``DMI_ERR`` for them. So a frame after a shortened frame is not held up,
+A read that ends on a beat with the frame-end flag, or after 65,536 cycles
+with no beat (section 3.3), ends the frame's reads too, and the records of
+the columns after it are invalid, with no ``DMI_ERR`` for them. So a frame
+after a shortened frame is not held up,
 a frame that reads fewer columns than were offered leaves the rest to be
 discarded by the next frame that reads, and a stream that is one column
 ahead or behind sets ``DMI_ERR`` for that frame and is back in step at the
