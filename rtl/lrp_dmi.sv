@@ -39,6 +39,9 @@ module lrp_dmi
   localparam int DMA_EOF     = DMA_SOF + 1;
   localparam int DMA_TAG_LSB = DMA_SOF + 2;
 
+  // A read gives up after 65,536 cycles without a beat on the pins
+  localparam int WAIT_W = 16;
+
   logic               active;
   logic [COL_W-1:0]   column;
   logic [4:0]         beat;
@@ -58,6 +61,8 @@ module lrp_dmi
   logic               peek_newer;
   logic               started;
   logic               frame_ended;
+  logic [WAIT_W-1:0]  wait_count;
+  logic               wait_over;
 
   // ==========================================================================
   // Landing flops
@@ -113,15 +118,34 @@ module lrp_dmi
   assign started = second || beat != '0;
 
   // ==========================================================================
+  // Read wait
+  // ==========================================================================
+
+  // Cycles of the read in progress with dmi_tvalid low, counted from the
+  // landing and look-ahead flops, so the pin drives no new path. A host
+  // that lost a column's last beats never ends the read with tlast, and the
+  // beats of the next frame that would end it may wait for this very read.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active || land_valid || peek_valid) begin
+      wait_count <= '0;
+    end else begin
+      wait_count <= wait_count + WAIT_W'(1);
+    end
+  end
+
+  assign wait_over = &wait_count;
+
+  // ==========================================================================
   // Column read
   // ==========================================================================
 
   // Each beat writes two rows, so ready is offered at most every third
   // cycle and no beat of the next column is ever taken early.
   //
-  // The frame's reads end at a tlast beat with the frame-end flag, or at a
-  // waiting beat of the next frame, which is left on the pins. The later
-  // reads of the frame end at once with no record.
+  // The frame's reads end at a tlast beat with the frame-end flag, at a
+  // waiting beat of the next frame, which is left on the pins, or when the
+  // read has waited too long for a beat. The later reads of the frame end
+  // at once with no record.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active      <= 1'b0;
@@ -187,6 +211,11 @@ module lrp_dmi
             read_done   <= 1'b1;
             dmi_err     <= started;
             frame_ended <= 1'b1;
+          end else if (wait_over) begin
+            active      <= 1'b0;
+            read_done   <= 1'b1;
+            dmi_err     <= 1'b1;
+            frame_ended <= 1'b1;
           end
         end
       end
@@ -225,7 +254,7 @@ module lrp_dmi
   // ==========================================================================
 
   // Armed once this block has been in reset, as its registers power up in
-  // any state. Only the assertions read the flag.
+  // any state. Only the assertions read the flags.
   logic check_armed = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -234,9 +263,25 @@ module lrp_dmi
     end
   end
 
-  // Ready rises only for a waiting beat, and never for the next frame's
+  // Ready rises only for a waiting beat, and never for the next frame's.
+  // The host withdraws a beat when the rst_n pin falls, up to four cycles
+  // before this block's reset, so ready without valid is judged four
+  // cycles late and only if no reset has come by then.
+  logic [3:0] unheld;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unheld <= '0;
+    end else begin
+      unheld <= {unheld[2:0], dmi_tready && !dmi_tvalid};
+    end
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n || !check_armed)
-                   dmi_tready |-> dmi_tvalid && dmi_tdata[DMA_TAG_LSB +: 2] != frame_tag);
+                   !unheld[3]);
+
+  assert property (@(posedge clk) disable iff (!rst_n || !check_armed)
+                   dmi_tready && dmi_tvalid |-> dmi_tdata[DMA_TAG_LSB +: 2] != frame_tag);
 
   // No beat taken for the rest of a frame
   assert property (@(posedge clk) disable iff (!rst_n || !check_armed)
