@@ -527,6 +527,7 @@ bench-reset-order-4state:
 	echo "bench-reset-order-4state: $$(( $(words $(RESET_ORDER_4STATE)) - fails )) passed, $$fails failed"; \
 	[ $$fails -eq 0 ]
 
+# ----------------------------------------------------------------------------
 # DMA-in host bench
 # ----------------------------------------------------------------------------
 
