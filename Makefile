@@ -82,7 +82,7 @@ signoff:
 # clash, so only ci-flow builds or checks the placed partition's stages.
 CI_BUILT := $(BUILD)/lrp_part/scan_stitch/scan_stitch.odb
 CI_LANES := 4:ci-flow,early-top@ci-flow,early-top-1125@early-top \
-            3:ci-equiv@ci-flow,early-part@ci-flow,early-part-1125@ci-flow,check-floorplan@ci-flow \
+            3:bench-period,bench-reset-order,bench-reset-order-4state,bench-dmi-loss,bench-dmi-reset,ci-equiv@ci-flow,early-part@ci-flow,early-part-1125@ci-flow,check-floorplan@ci-flow \
             4:signoff-bench-top \
             3:model-test,bench-4state,bench-review,bench-review-r14,bench-review-r14-rtl,bench-memory,signoff-bench-part
 
