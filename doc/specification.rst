@@ -404,7 +404,7 @@ memory sees a clock edge only on the cycles on which it reads or writes.
 The RTL was frozen at commit a627a8e, after the last changes that the
 first whole pass of both levels asked for. A later RTL change needs a
 reason from a sign-off report, a review finding, a failing test or a
-recorded analysis, and is recorded in the runs. Three changes have been
+recorded analysis, and is recorded in the runs. Four changes have been
 made since. Commit ea8e412
 arms the partition's window-set assertion only after its reset, as the
 top's gate-level runs from random starts asked, and leaves the
@@ -435,3 +435,16 @@ model showed an undefined word. Registers and ports are unchanged.
 
 Release 1.3 adds the 1.125 GHz speed grade (section 2) and changes no
 RTL.
+
+The fourth change (release 1.5) is confined to the top and mends what
+tests on the RTL showed. A DMA-in column read ends after 65,536 cycles
+without a beat (``lrp_dmi``), so a stream that lost a frame's last beats
+cannot stop the block (interface specification, section 3.3). The
+register port takes a request only while a ``clk`` copy of ``reg_rst_n``
+is high, and its request fields hold while a request level stands
+(``lrp_regs``, ``lrp_reg_if``), so no order of the resets gives an access
+that was not requested. The DMA-in ready assertion allows for the cycles
+before the reset acts. The record reads of columns 0 to 3 no longer wait
+for scoring, and a pixel's own peak pair is read beside the last
+neighbour of the pixel before (``lrp_gate``, ``lrp_score``), so every
+event is held within 1,844 cycles at 6 candidates too (section 4.2).
