@@ -258,16 +258,21 @@ period. A frame of N columns (N of 2 or more) takes N event periods P and
 F cycles more, from its first beat to the first beat of the next frame,
 which waits. It keeps the event-cycle goal G of section 2, and with it the
 densest mode's 576,000 events a second, when N is at least F / (G - P).
-The figures below, in cycles, were measured with no stalls. The pass is counted from the first beat of the
-frame's last event to its last output.
+The figures below, in cycles, were measured with no stalls and with
+``PRIOR_EN`` low. The pass is counted from the first beat of the frame's
+last event to its last output.
 
 ==========  ============  ===================  ===========  ===========  ===========
 Candidates  Event period  Last event and pass  F            Least N at   Least N at
                                                             941 ps       888 ps
 ==========  ============  ===================  ===========  ===========  ===========
-3           1,086         3,975                2,843        4            4
-6           1,806         7,145                3,133        83           22
+3           1,086         3,913                2,781        4            4
+6           1,775         7,021                3,133        46           18
 ==========  ============  ===================  ===========  ===========  ===========
+
+With ``PRIOR_EN`` high a frame takes the same cycles, so the least N is
+the same. At 6 candidates event 4 takes 49 cycles more and the last event
+and pass 49 fewer (6,972), and at 3 candidates nothing changes.
 
 5 Partition
 ===========
