@@ -338,6 +338,7 @@ block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
 At the rated clocks (``reg_clk`` at 100 MHz, ``clk`` at either grade) an
 access takes 5 ``reg_clk`` cycles, 50 ns, from ``reg_req`` rising to
 ``reg_ack`` rising, because it crosses to the ``clk`` domain and back.
+An access requested as ``reg_rst_n`` ends takes one cycle more.
 
 5.2 Registers
 -------------
