@@ -16,30 +16,7 @@ read_constraints
 # Clock trunk layers
 # ----------------------------------------------------------------------------
 
-# Wire of each clock net above the leaf buffers, by layer, read from the
-# written DEF. A net counts as trunk when it reaches no clock pin of a
-# register or memory.
-proc trunk_nets {} {
-  set trunks {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && ([$master isSequential] || [$master getName] eq $::env(SRAM_NAME))} {
-        set leaf 1
-        break
-      }
-    }
-    if {!$leaf} {
-      lappend trunks [$net getName]
-    }
-  }
-  return $trunks
-}
-
+# Wire of each trunk net by layer, read from the written DEF
 proc trunk_layers {def file} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set wanted [dict create]

@@ -246,6 +246,13 @@ dict for {name shapes} $strays {
       lappend tries $shift $try_orient
     }
   }
+
+  # A partition stays in place, and only the stray trunk nets at its clock
+  # pin are routed again
+  set partition [[$inst getMaster] isBlock]
+  if {$partition} {
+    set tries [list 0 $orient]
+  }
   set kept 0
   foreach {shift try_orient} $tries {
     set x [expr {[lindex $location 0] + $shift * $site}]
@@ -261,13 +268,19 @@ dict for {name shapes} $strays {
     }
     # The trunk nets and the cell's own nets go, and every net over the pin
     set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
+    if {$partition} {
+      foreach net_name [lsort -unique $shapes] {
+        lappend nets [$block findNet $net_name]
       }
+    } else {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets $net
+        }
+      }
+      set nets [lsort -unique [concat $nets [nets_over [access_box $inst]]]]
     }
-    set nets [lsort -unique [concat $nets [nets_over [access_box $inst]]]]
     foreach net $nets {
       set wire [$net getWire]
       if {$wire ne "NULL"} {

@@ -366,30 +366,49 @@ proc clock_pin_arrival {pin scene} {
 # Clock trunk nets
 # ----------------------------------------------------------------------------
 
-# A trunk net carries the clock from a root to tree buffers only
+# A trunk net is a clock net above the leaf buffers: among its loads is a
+# tree buffer, a partition's clock pin, or a clock gate whose output is a
+# trunk net. A net into registers or memories alone is a leaf net.
 proc trunk_nets {} {
+  set ::trunk_found [dict create]
   set names {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set loads 0
-    set tree 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      incr loads
-      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        set tree 0
-        break
-      }
-    }
-    if {$loads > 0 && $tree} {
+    if {[$net getSigType] eq "CLOCK" && [trunk_net $net]} {
       lappend names [$net getName]
     }
   }
   return $names
+}
+
+proc trunk_net {net} {
+  set name [$net getName]
+  if {[dict exists $::trunk_found $name]} {
+    return [dict get $::trunk_found $name]
+  }
+  dict set ::trunk_found $name 0
+  set partition [expr {[info exists ::env(PART_NAME)] ? $::env(PART_NAME) : {}}]
+  set trunk 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master] || $master eq $partition} {
+      set trunk 1
+    } elseif {[string match ICG* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [trunk_net [$output getNet]]} {
+          set trunk 1
+        }
+      }
+    }
+    if {$trunk} {
+      break
+    }
+  }
+  dict set ::trunk_found $name $trunk
+  return $trunk
 }
 
 # Cells on trunk nets get two free sites on each side, in every stage that
@@ -488,13 +507,16 @@ proc trunk_strays {{only {}}} {
   return $strays
 }
 
-# Cells with a pin on a trunk net
+# Cells with a pin on a trunk net. Partitions are left out: they stay where
+# the floorplan put them, and their clock pin is reached inside their outline.
 proc trunk_cells {} {
   set block [ord::get_db_block]
   set cells [dict create]
   foreach name [trunk_nets] {
     foreach iterm [[$block findNet $name] getITerms] {
-      dict set cells [$iterm getInst] 1
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        dict set cells [$iterm getInst] 1
+      }
     }
   }
   return [dict keys $cells]

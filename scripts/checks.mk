@@ -147,7 +147,8 @@ check-clock-layers:
 	@mkdir -p $(CHECK_OUT)
 	@$(PYTHON) scripts/clock_layers.py \
 	  $(foreach level,$(CHECK_LEVELS),--level $(level) $(BUILD)/$(level)/final/final.def $(CHECK_TRUNK_LAYER.$(level))) \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(PART_VIEWS)/lrp_part.lef --report $(CHECK_OUT)/clock_layers.rpt
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(PART_VIEWS)/lrp_part.lef --partition $(lrp_top.PART_NAME) \
+	  --report $(CHECK_OUT)/clock_layers.rpt
 
 .PHONY: check-slvt
 check-slvt:

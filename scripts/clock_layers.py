@@ -9,7 +9,7 @@ import re
 import sys
 
 TREE_BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)\w*_ASAP7_75t_")
-TREE_CELL = re.compile(r"^(BUF|INV|CKINV|HB|ICG)\w*_ASAP7_75t_")
+CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_")
 ROUTE_STARTS = {"ROUTED", "NEW", "FIXED", "COVER"}
 
 
@@ -241,7 +241,37 @@ def inside(box, outline):
 # One level
 # ============================================================================
 
-def check_level(level, def_path, lowest, lefs, report, offenders):
+# Each net's name, its (instance, pin) pairs and its statement
+def net_statements(text):
+    for statement in (section(text, "NETS") or "").split(";\n"):
+        head = statement.split("+", 1)[0].split()
+        if len(head) < 2 or head[0] != "-":
+            continue
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+", 1)[0])
+        yield head[1], pins, statement
+
+
+# A trunk net is a clock net above the leaf buffers: among its loads is a
+# tree buffer, a partition's clock pin, or a clock gate whose output is a
+# trunk net. A net into registers or memories alone is a leaf net.
+def trunk_nets(loads, gate_outputs, cells, partitions):
+    found = {}
+
+    def trunk(name):
+        if name not in found:
+            found[name] = False
+            for instance, _ in loads.get(name, []):
+                master = cells.get(instance, ("", None))[0]
+                if (TREE_BUFFER.match(master) or master in partitions
+                        or CLOCK_GATE.match(master) and trunk(gate_outputs.get(instance))):
+                    found[name] = True
+                    break
+        return found[name]
+
+    return {name for name in loads if trunk(name)}
+
+
+def check_level(level, def_path, lowest, lefs, partitions, report, offenders):
     if not os.path.isfile(def_path):
         print(f"CLOCK LAYERS {level}: FAIL, no routed DEF {def_path}")
         return False
@@ -256,28 +286,32 @@ def check_level(level, def_path, lowest, lefs, report, offenders):
     rules = ndr_widths(text)
     floor = metal(lowest)
 
+    def output(instance, pin):
+        return pin in library.outputs.get(cells.get(instance, ("", None))[0], set())
+
+    clock = {}
+    loads = {}
+    gate_outputs = {}
+    for name, pins, statement in net_statements(text):
+        loads[name] = [(instance, pin) for instance, pin in pins
+                       if instance != "PIN" and not output(instance, pin)]
+        for instance, pin in pins:
+            if output(instance, pin) and CLOCK_GATE.match(cells.get(instance, ("", None))[0]):
+                gate_outputs[instance] = name
+        if "+ USE CLOCK" in statement:
+            clock[name] = (pins, statement)
+    trunk = trunk_nets(loads, gate_outputs, cells, partitions) & set(clock)
+
     nets = 0
     unplaced = []
     unrouted = []
     access = {}
     other = {}
+    other_length = 0
     longest = (0, "-")
     rows = []
-    for statement in (section(text, "NETS") or "").split(";\n"):
-        if "+ USE CLOCK" not in statement:
-            continue
-        head = statement.split("+", 1)[0].split()
-        if len(head) < 2 or head[0] != "-":
-            continue
-        name = head[1]
-        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+", 1)[0])
-        loads = [(instance, pin) for instance, pin in pins if instance != "PIN"
-                 and pin not in library.outputs.get(cells.get(instance, ("", None))[0], set())]
-
-        # A trunk net runs from a root (the port, a buffer or a clock gate) to
-        # tree buffers only. A net into registers, memories, partitions or
-        # clock gates is a leaf net.
-        if not loads or not all(TREE_BUFFER.match(cells.get(instance, ("", None))[0]) for instance, _ in loads):
+    for name, (pins, statement) in clock.items():
+        if name not in trunk:
             continue
         nets += 1
         outlines = []
@@ -314,6 +348,7 @@ def check_level(level, def_path, lowest, lefs, report, offenders):
             table[layer] = table.get(layer, 0) + 1
             near = None
             if not owner:
+                other_length += length
                 if length > longest[0]:
                     longest = (length, f"{name} on {layer}")
                 near = min((outside(box, outline), instance) for instance, outline in outlines
@@ -323,7 +358,8 @@ def check_level(level, def_path, lowest, lefs, report, offenders):
 
     report.write(f"{level}: every shape of a clock trunk net below {lowest}\n")
     report.write(f"Routed DEF {def_path}\n")
-    report.write("A shape is pin access when it lies inside the outline of a tree cell on its net.\n\n")
+    report.write("A shape is pin access when it lies inside the outline of a cell on its net, "
+                 "a partition's included.\n\n")
     report.write(f"{'net':<34} {'layer':<5} {'shape':<22} {'length um':>9}  {'box um':<40} class\n")
     for name, layer, kind, length, box, owner, near in rows:
         where = " ".join(f"{value / dbu:.3f}" for value in box)
@@ -341,7 +377,8 @@ def check_level(level, def_path, lowest, lefs, report, offenders):
     passed = others == 0 and not unrouted and not unplaced
     summary = (f"CLOCK LAYERS {level}: {'PASS' if passed else 'FAIL'}, {nets} trunk nets, "
                f"shapes below {lowest}: pin access {sum(access.values())} ({by_layer(access)}), "
-               f"other {others} ({by_layer(other)}), longest other {longest[0] / dbu:.3f} um "
+               f"other {others} ({by_layer(other)}), {other_length / dbu:.3f} um of wire, "
+               f"longest other {longest[0] / dbu:.3f} um "
                f"({longest[1]}), {len(unrouted)} unrouted, {len(unplaced)} unplaced cells")
     report.write(summary + "\n")
     print(summary)
@@ -354,6 +391,7 @@ def main():
                         metavar=("LEVEL", "DEF", "LOWEST"))
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--partition", nargs="*", default=[], help="cells that are partitions")
     parser.add_argument("--offenders", help="file for the cells nearest to each other shape")
     args = parser.parse_args()
 
@@ -361,7 +399,7 @@ def main():
     offenders = set()
     with open(args.report, "w") as report:
         for level, def_path, lowest in args.level:
-            passed &= check_level(level, def_path, lowest, args.lef, report, offenders)
+            passed &= check_level(level, def_path, lowest, args.lef, set(args.partition), report, offenders)
     if args.offenders:
         with open(args.offenders, "w") as listing:
             listing.writelines(f"{instance}\n" for instance in sorted(offenders))
