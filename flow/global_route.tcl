@@ -99,4 +99,5 @@ if {[catch {check_placement -verbose} message]} {
 
 report_clock_tree $out/clock_tree.rpt
 
+free_trunk_cells
 save_stage -routed

@@ -573,8 +573,10 @@ proc draw_trunk_keepouts {} {
 # Power straps on M3 up to the lowest trunk layer leave no track for the
 # via onto a pin below them. Cells on trunk nets that come within 0.1 um of
 # such a strap, or of another such cell in its row or the rows next to it,
-# move to the nearest place clear of both, in their row or the rows around
-# it, and the rest is legalized around them.
+# move to the nearest place clear of both and of fixed cells, in their row
+# or the rows around it, and the rest is legalized around them. They stay
+# locked, so that the repairs' legalizing does not move them back under a
+# strap, and the stage frees them before it is saved.
 proc place_trunk_cells_clear {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -600,6 +602,15 @@ proc place_trunk_cells_clear {} {
         lappend zones [list [expr {[$sbox xMin] - $margin}] [expr {[$sbox yMin] - $margin}] \
           [expr {[$sbox xMax] + $margin}] [expr {[$sbox yMax] + $margin}]]
       }
+    }
+  }
+
+  # Fixed cells by row, taps among them
+  set fixed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend fixed [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
 
@@ -636,7 +647,9 @@ proc place_trunk_cells_clear {} {
             }
           }
           set rect [list [expr {$left - 2 * $site}] $row_y [expr {$left + $width + 2 * $site}] [expr {$row_y + $height}]]
-          if {$orient eq {} || [overlaps_any $rect $zones] || [overlaps_any $rect $taken]} {
+          set row_fixed [expr {[dict exists $fixed $row_y] ? [dict get $fixed $row_y] : {}}]
+          if {$orient eq {} || [overlaps_any $rect $zones] || [overlaps_any $rect $taken] ||
+              [overlaps_any $rect $row_fixed]} {
             continue
           }
           set best [list $left $row_y $orient]
@@ -661,10 +674,15 @@ proc place_trunk_cells_clear {} {
     $inst setPlacementStatus LOCKED
   }
   detailed_placement
-  foreach inst [trunk_cells] {
-    $inst setPlacementStatus PLACED
-  }
   puts "trunk cells moved clear of the straps: $moved"
+}
+
+proc free_trunk_cells {} {
+  foreach inst [trunk_cells] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
 }
 
 proc overlaps_any {rect boxes} {
