@@ -174,11 +174,26 @@ deep, whatever its settings. In RVT buffers it reached 335 to 339 ps from
 the clock pin in flat timing, over the 300 ps budget, and SLVT buffers
 bring it to 241 to 243 ps for some 340 cells.
 
-The tree has 113 trunk nets, the nets from the clock pin or a clock gate
-to tree buffers only (the memory gates' eight output nets among them). Below M5 a trunk net may only reach a tree cell's pin
-through a via stack inside that cell's outline (specification, section 1).
-The routing stages hold the trunk to that as follows, and the clock-layer
-report checks it on the routed layout.
+A trunk net is a clock net above the leaf buffers: among its loads is a
+tree buffer, a clock gate that drives tree buffers, or, at the top, a
+partition's clock pin. A net into registers or memories alone is a leaf
+net. The partition's tree has the trunk nets given in the table below.
+
+=============================================================  =====
+Trunk nets                                                     Count
+=============================================================  =====
+Into tree buffers only (the memory gates' outputs among them)     99
+Parent nets of the memory clock gates                              8
+Into the other clock gates                                        12
+All                                                              119
+=============================================================  =====
+
+Below M5 a trunk net may only reach a cell's pin through a via stack
+inside that cell's outline (specification, section 1). A clock gate on a
+trunk net is reached as a buffer is, since its clock pin also lies on M1.
+These buffers and gates are the tree cells below. The routing stages hold
+the trunk to that rule as follows, and the clock-layer report checks it on
+the routed layout.
 
 ==================================  ==============================================
 Step                                Effect
@@ -187,7 +202,8 @@ Two free sites each side            Room for the via stacks of a tree cell's pin
 Clear of the power straps           A tree cell within 0.1 um of an M5 strap, or
                                     of another tree cell in its row or the next,
                                     moves to the nearest clear place and is held
-                                    there while the rest is legalized
+                                    there to the end of global routing, while
+                                    the repairs are legalized around it
 Keep-outs around each tree cell     No via of M2 to M4 from 11 nm inside its edges
                                     to 81 nm outside, and no M2 to M4 metal from
                                     30 nm outside, with power nets exempt
@@ -430,9 +446,29 @@ registers and 17 ps apart, inside the 100 ps across the levels (74.0 ps
 in the project's flat clock report). Run 020 had 380.3, 396.5 and 440.2
 ps at SS (skew 59.9 ps) and pins 175.7 to 191.8 ps. Release 1.1 (run 017) had 383.8,
 402.6 and 417.0 ps at SS, pins 183.8 to 192.9 ps, and its partitions'
-registers within 20 ps of the top's. The trunk has 86 nets, the memory gates' eight output nets among them, held to M6 and M7 by the same steps
-as in the partition (section 1.5), with keep-outs of M2 to M5 and the
-same trunk ECO below M6. ``clk`` and
+registers within 20 ps of the top's.
+
+The top's tree has the trunk nets given in the table below, with the
+definition of section 1.5.
+
+=============================================================  =====
+Trunk nets                                                     Count
+=============================================================  =====
+Into tree buffers only (the memory gates' outputs among them)     98
+Parent nets of the eight memory clock gates                        6
+Into the collector banks' two clock gates                          1
+To the partitions' clock pins                                      4
+All                                                              109
+=============================================================  =====
+
+They are held to M6 and M7 by the same steps as in the partition (section
+1.5), with keep-outs of M2 to M5 and the same trunk ECO below M6. A
+partition's clock pin lies on M5, one layer below the top's trunk, and
+counts as pin access only inside the partition's outline. The partition's
+abstract blocks all of M6 over the partition, so each of the four nets
+drops from M6 to M5 about 0.1 um south of the outline and reaches the pin
+on M5. These 16 shapes (0.59 um of M5 in all) fail the clock-layer report
+at the top and stand as an open item. ``clk`` and
 ``reg_clk`` are the roots of their trees, so after the grid is built their
 pins move onto the lowest trunk layer across their edge, ``clk`` onto M7
 and ``reg_clk`` onto M6, at the nearest track 0.3 um clear of that layer's
