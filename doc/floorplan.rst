@@ -467,8 +467,10 @@ partition's clock pin lies on M5, one layer below the top's trunk, and
 counts as pin access only inside the partition's outline. The partition's
 abstract blocks all of M6 over the partition, so each of the four nets
 drops from M6 to M5 about 0.1 um south of the outline and reaches the pin
-on M5. These 16 shapes (0.59 um of M5 in all) fail the clock-layer report
-at the top and stand as an open item. ``clk`` and
+on M5. The trunk ECO leaves the partitions in place and routes only these
+nets again, which does not mend them. Their 16 shapes (0.59 um of M5 in
+all) fail the clock-layer report at the top and stand as an open item.
+``clk`` and
 ``reg_clk`` are the roots of their trees, so after the grid is built their
 pins move onto the lowest trunk layer across their edge, ``clk`` onto M7
 and ``reg_clk`` onto M6, at the nearest track 0.3 um clear of that layer's
