@@ -366,30 +366,49 @@ proc clock_pin_arrival {pin scene} {
 # Clock trunk nets
 # ----------------------------------------------------------------------------
 
-# A trunk net carries the clock from a root to tree buffers only
+# A trunk net is a clock net above the leaf buffers: among its loads is a
+# tree buffer, a partition's clock pin, or a clock gate whose output is a
+# trunk net. A net into registers or memories alone is a leaf net.
 proc trunk_nets {} {
+  set ::trunk_found [dict create]
   set names {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set loads 0
-    set tree 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      incr loads
-      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        set tree 0
-        break
-      }
-    }
-    if {$loads > 0 && $tree} {
+    if {[$net getSigType] eq "CLOCK" && [trunk_net $net]} {
       lappend names [$net getName]
     }
   }
   return $names
+}
+
+proc trunk_net {net} {
+  set name [$net getName]
+  if {[dict exists $::trunk_found $name]} {
+    return [dict get $::trunk_found $name]
+  }
+  dict set ::trunk_found $name 0
+  set partition [expr {[info exists ::env(PART_NAME)] ? $::env(PART_NAME) : {}}]
+  set trunk 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master] || $master eq $partition} {
+      set trunk 1
+    } elseif {[string match ICG* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [trunk_net [$output getNet]]} {
+          set trunk 1
+        }
+      }
+    }
+    if {$trunk} {
+      break
+    }
+  }
+  dict set ::trunk_found $name $trunk
+  return $trunk
 }
 
 # Cells on trunk nets get two free sites on each side, in every stage that
@@ -488,13 +507,16 @@ proc trunk_strays {{only {}}} {
   return $strays
 }
 
-# Cells with a pin on a trunk net
+# Cells with a pin on a trunk net. Partitions are left out: they stay where
+# the floorplan put them, and their clock pin is reached inside their outline.
 proc trunk_cells {} {
   set block [ord::get_db_block]
   set cells [dict create]
   foreach name [trunk_nets] {
     foreach iterm [[$block findNet $name] getITerms] {
-      dict set cells [$iterm getInst] 1
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        dict set cells [$iterm getInst] 1
+      }
     }
   }
   return [dict keys $cells]
@@ -551,8 +573,10 @@ proc draw_trunk_keepouts {} {
 # Power straps on M3 up to the lowest trunk layer leave no track for the
 # via onto a pin below them. Cells on trunk nets that come within 0.1 um of
 # such a strap, or of another such cell in its row or the rows next to it,
-# move to the nearest place clear of both, in their row or the rows around
-# it, and the rest is legalized around them.
+# move to the nearest place clear of both and of fixed cells, in their row
+# or the rows around it, and the rest is legalized around them. They stay
+# locked, so that the repairs' legalizing does not move them back under a
+# strap, and the stage frees them before it is saved.
 proc place_trunk_cells_clear {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -578,6 +602,15 @@ proc place_trunk_cells_clear {} {
         lappend zones [list [expr {[$sbox xMin] - $margin}] [expr {[$sbox yMin] - $margin}] \
           [expr {[$sbox xMax] + $margin}] [expr {[$sbox yMax] + $margin}]]
       }
+    }
+  }
+
+  # Fixed cells by row, taps among them
+  set fixed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend fixed [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
 
@@ -614,7 +647,9 @@ proc place_trunk_cells_clear {} {
             }
           }
           set rect [list [expr {$left - 2 * $site}] $row_y [expr {$left + $width + 2 * $site}] [expr {$row_y + $height}]]
-          if {$orient eq {} || [overlaps_any $rect $zones] || [overlaps_any $rect $taken]} {
+          set row_fixed [expr {[dict exists $fixed $row_y] ? [dict get $fixed $row_y] : {}}]
+          if {$orient eq {} || [overlaps_any $rect $zones] || [overlaps_any $rect $taken] ||
+              [overlaps_any $rect $row_fixed]} {
             continue
           }
           set best [list $left $row_y $orient]
@@ -639,10 +674,15 @@ proc place_trunk_cells_clear {} {
     $inst setPlacementStatus LOCKED
   }
   detailed_placement
-  foreach inst [trunk_cells] {
-    $inst setPlacementStatus PLACED
-  }
   puts "trunk cells moved clear of the straps: $moved"
+}
+
+proc free_trunk_cells {} {
+  foreach inst [trunk_cells] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
 }
 
 proc overlaps_any {rect boxes} {
