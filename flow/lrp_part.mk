@@ -129,6 +129,7 @@ lrp_part.CLOCK_STRONG_SLEW       := 45
 lrp_part.CLOCK_STACK_REACH       := 3.0
 lrp_part.CLOCK_TRUNK_LAYERS      := M5-M6
 lrp_part.CLOCK_TRUNK_LAYER_LIST  := M5 M6
+lrp_part.CLOCK_PIN_OPENING       := clk M6 0.3 0.4
 lrp_part.CLOCK_WIRE_LAYER        := M5
 lrp_part.CTS_MAX_SKEW            := 40
 lrp_part.CTS_MAX_SLEW            := 55

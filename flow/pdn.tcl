@@ -127,4 +127,27 @@ foreach {port layer_name} $clock_pins {
   puts [format "clock pin %s on %s at %.3f um along its edge" $port $layer_name [expr {double($best) / $dbu}]]
 }
 
+# ----------------------------------------------------------------------------
+# Opening over the partition's clock pin
+# ----------------------------------------------------------------------------
+
+# The top's trunk layers start one layer above the partition's clock pin.
+# The layer above the pin is kept free of the partition's wires over the
+# pin (CLOCK_PIN_OPENING: port, layer, half width and depth in um), and the
+# abstract leaves it open there, so that the top's via onto the pin stands
+# inside the partition's outline.
+if {[info exists ::env(CLOCK_PIN_OPENING)]} {
+  lassign $::env(CLOCK_PIN_OPENING) port layer_name half_width depth
+  set pin [[$block findBTerm $port] getBBox]
+  set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set half_width [expr {round($half_width * $dbu)}]
+  set depth [expr {round($depth * $dbu)}]
+  if {[$pin yMin] != [$die yMin]} {
+    fail "clock pin opening: $port is not on the south edge"
+  }
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+    [expr {$centre - $half_width}] [$die yMin] [expr {$centre + $half_width}] [expr {[$die yMin] + $depth}]
+  puts [format "clock pin opening on %s over %s, %.3f um wide" $layer_name $port [expr {2.0 * $half_width / $dbu}]]
+}
+
 save_stage

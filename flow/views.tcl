@@ -59,4 +59,47 @@ if {$corner ne "ss"} {
 # ----------------------------------------------------------------------------
 
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
+
+# The opening over the clock pin stays open in the abstract: the layer's
+# obstruction is cut into the parts around it
+if {[info exists ::env(CLOCK_PIN_OPENING)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set layer_name [lindex $::env(CLOCK_PIN_OPENING) 1]
+  set opening {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer_name && ![$obstruction isExceptPGNetsObstruction]} {
+      set opening [lmap value [list [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+        [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]] {expr {double($value) / $dbu}}]
+    }
+  }
+  if {$opening eq {}} {
+    fail "no opening on $layer_name over the clock pin"
+  }
+  lassign $opening ox0 oy0 ox1 oy1
+  set channel [open $out/$design.lef]
+  set text [read $channel]
+  close $channel
+  set pattern "(\n\\s*LAYER $layer_name ;\\s*\n)(\\s*)RECT\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s*;"
+  set start [string first "\n  OBS" $text]
+  if {$start < 0 || ![regexp -indices -start $start $pattern $text all head indent x0 y0 x1 y1]} {
+    fail "no $layer_name obstruction in the abstract"
+  }
+  lassign [lmap range [list $x0 $y0 $x1 $y1] {string range $text {*}$range}] x0 y0 x1 y1
+  set indent [string range $text {*}$indent]
+  set parts {}
+  foreach rect [list [list $x0 $y0 $ox0 $y1] [list $ox1 $y0 $x1 $y1] [list $ox0 $oy1 $ox1 $y1] [list $ox0 $y0 $ox1 $oy0]] {
+    lassign $rect rx0 ry0 rx1 ry1
+    if {$rx1 > $rx0 && $ry1 > $ry0} {
+      lappend parts [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$rect]
+    }
+  }
+  set text [string replace $text [lindex $all 0] [lindex $all 1] "[string range $text {*}$head][join $parts \n]"]
+  set channel [open $out/$design.lef w]
+  puts -nonewline $channel $text
+  close $channel
+  puts [format "abstract: %s open over the clock pin at %.3f to %.3f um" $layer_name $ox0 $ox1]
+}
 write_verilog -remove_cells $::env(FILL_CELLS) $out/$design.v
