@@ -85,6 +85,11 @@ West   ``edge_w_in``, then ``edge_w_out``                36% to 50%, 50% to 64%
 East   ``edge_e_out``, then ``edge_e_in``                36% to 50%, 50% to 64%
 =====  ================================================  ===========================
 
+M6 is kept free of the partition's wires over ``clk``, 0.3 um each side
+of the pin's centre and 0.4 um into the die, and the abstract leaves that
+opening in its M6 obstruction. The top's clock net then drops from its
+M6 trunk onto the pin inside the partition's outline (section 2.5).
+
 Lane r of ``bin_data`` lies under column r / 2, the column that holds row
 r. Bit i of ``edge_w_in`` faces bit i of ``edge_e_out`` at the same height,
 and bit i of ``edge_w_out`` faces bit i of ``edge_e_in``, so that the top's
@@ -454,22 +459,20 @@ definition of section 1.5.
 =============================================================  =====
 Trunk nets                                                     Count
 =============================================================  =====
-Into tree buffers only (the memory gates' outputs among them)     98
-Parent nets of the eight memory clock gates                        6
-Into the collector banks' two clock gates                          1
+Into tree buffers only (the memory gates' outputs among them)    101
+Parent nets of the eight memory clock gates                        5
+Into the collector banks' two clock gates                          2
 To the partitions' clock pins                                      4
-All                                                              109
+All                                                              112
 =============================================================  =====
 
 They are held to M6 and M7 by the same steps as in the partition (section
 1.5), with keep-outs of M2 to M5 and the same trunk ECO below M6. A
 partition's clock pin lies on M5, one layer below the top's trunk, and
-counts as pin access only inside the partition's outline. The partition's
-abstract blocks all of M6 over the partition, so each of the four nets
-drops from M6 to M5 about 0.1 um south of the outline and reaches the pin
-on M5. The trunk ECO leaves the partitions in place and routes only these
-nets again, which does not mend them. Their 16 shapes (0.59 um of M5 in
-all) fail the clock-layer report at the top and stand as an open item.
+counts as pin access only inside the partition's outline. The abstract
+blocks M6 over the partition except for the opening over ``clk`` (section
+1.3), so each of the four nets drops from M6 onto its pin inside the
+outline.
 ``clk`` and
 ``reg_clk`` are the roots of their trees, so after the grid is built their
 pins move onto the lowest trunk layer across their edge, ``clk`` onto M7

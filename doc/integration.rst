@@ -703,10 +703,9 @@ extraction took every via at 0 ohm.
 
 The project's clock report passed at both grades on the same layouts
 (section 4.2). Its clock-trunk layer report counts every clock net above
-the leaf buffers, 119 trunk nets in the partition and 109 at the top
-(Kankakee-LRP floorplans, sections 1.5 and 2.5). The partition has no
-shape below the trunk layers outside pin access. The top has 16, at the
-four partitions' clock pins, given in section 12.
+the leaf buffers, 119 trunk nets in the partition and 112 at the top
+(Kankakee-LRP floorplans, sections 1.5 and 2.5). Neither level has a
+shape below its trunk layers outside pin access.
 
 12 Estimates and open items
 ===========================
@@ -759,13 +758,6 @@ Clock transition off registers    The sign-off command holds the 60 ps clock lim
 Memory power by access            The memories' power follows their access rate. On the   section 10
                                   workload a row memory is accessed on 30% of the
                                   cycles and a ring memory on 15% to 17%.
-Clock drops at the partitions     Each net to a partition's ``clk`` pin drops from M6     Kankakee-LRP floorplans,
-                                  to the pin's M5 about 0.1 um south of the partition's   section 2.5
-                                  outline, since the partition's abstract blocks all of
-                                  M6 over it. The four drops hold 16 shapes below the
-                                  top's trunk layers outside pin access, 0.59 um of M5
-                                  in all, and fail the clock-trunk layer report at the
-                                  top.
 Event-bus margins                 The top's worst setup at SS at 888 ps (+6.6 ps) and     section 11.3, final report of
                                   its worst hold at FF (+5.8 ps) are both on ``ev_data``  run 028
                                   into the landing registers. The flow's own estimates

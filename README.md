@@ -59,11 +59,10 @@ case in `make signoff`.
 
 **Open.** The release bars and the hand-off of release 1.4 are still to
 run. The clock-trunk layer report now counts every clock net above the
-leaf buffers (119 trunk nets in the partition, 109 at the top). The
-partition is clean. At the top, each net to a partition's `clk` pin drops
-from M6 to the pin's M5 about 0.1 um outside the partition's outline,
-since the partition's abstract blocks all of M6 over it: 16 shapes and
-0.59 um of M5 in all, a miss listed in `signoff/pending`. The partition's hold at FF is +7.1 ps (release 1.3: +10.3 ps) on
+leaf buffers (119 trunk nets in the partition, 112 at the top), and
+both levels are clean. The partition keeps M6 open over its `clk` pin,
+in its layout and its abstract, so the top's nets drop onto the pins
+inside the partitions' outlines. The partition's hold at FF is +7.1 ps (release 1.3: +10.3 ps) on
 the edge-row inputs, whose setup at SS binds at 888 ps (+6.3 ps), so the
 flow's 15 ps hold margin is not reached there. The top's worst clock pin
 at SS (55.4 ps) stays above release 1.2's 50.1 ps: stronger drivers on
