@@ -249,13 +249,17 @@ notes and the review table are beside them in `doc/`. The runs are in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, in four lanes side by side: model tests, the four-state run, both review case sets, the frame-tag review's two `PRIOR_EN` cases on the settings bench, the memory-edge bench, the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the partition's flow through placement, equivalence of that netlist with the RTL, early sign-off at both levels and both speed grades, and the floorplan check |
+| `make ci` | The test command, in four lanes side by side: model tests, the four-state run, both review case sets, the frame-tag review's two `PRIOR_EN` cases on the settings bench, the memory-edge bench, the DMA-in host, reset-order and event-period benches, the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the partition's flow through placement, equivalence of that netlist with the RTL, early sign-off at both levels and both speed grades, and the floorplan check |
 | `make bench` | All twelve bench runs in Verilator, as the sign-off command runs them |
 | `make cases` | Regenerates the bench cases and the second review's cases from the reference model |
 | `make bench-review` | The second review's six cases, outside the signed-off bench |
 | `make bench-review-r14` | The frame-tag review's cases, generated from the model and run on the model and the bench |
 | `make bench-review-r14-rtl` | The frame-tag review's two cases that change `PRIOR_EN` twice, generated from the model and run on the settings bench (`tb/lrp_tb_settings.sv`), which writes the registers between frames |
 | `make bench-review-wrap` | The frame-tag review's 1,025-column case, generated into `build/review_wrap` and run on the settings bench |
+| `make bench-dmi-loss` | The DMA-in host bench: frame 0's last record beats lost, offered stored or early, then every later frame checked against the model and `STATUS` read (`tb/lrp_tb_dmi_loss.sv`) |
+| `make bench-dmi-reset` | The DMA-in host bench's beats withdrawn as `rst_n` falls, and once outside reset, which the ready assertion must report |
+| `make bench-reset-order` | The register port across power-up and the reset orders of the integration notes, every register read against its reset value (`tb/lrp_tb_reset_order.sv`); `make bench-reset-order-4state` runs it in four states |
+| `make bench-period` | Every event of two 12-column frames timed at the pins against 1,844 cycles, and the outputs against the model, at 3 and 6 candidates (`tb/lrp_tb_period.sv`) |
 | `make bench-memory` | The bench runs and review cases with memory-edge checks and memory models that scramble the read port on idle cycles (`verif/`) |
 | `make flow` | Synthesis and layout of both levels to GDS against the 1.125 GHz grade, and each level's hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode at each grade. Routed timing reads the open extractor's parasitics, as sign-off does |
 | `make signoff` | Rebuilds both levels to GDS, runs the sign-off command whole with `--record` on `lrp_part`, `lrp_part_1125`, `lrp_top` and `lrp_top_1125`, then the four-state run, the own checks at both grades and `make bench-review-wrap` |
