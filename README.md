@@ -15,6 +15,25 @@ has one layout, signed off at both grades.
 
 ## Status
 
+**Release 1.5 (in progress, not signed off).** Release 1.5 mends four
+RTL faults (a DMA-in stream that lost its last beats stopped the block;
+a reset order let the register file do an unrequested access; the event
+period at 6 candidates; the clock-trunk report's scope) and lays both
+levels out once ([run 033](runs/033-release-1.5-faults.rst)).
+`make signoff` at commit 7ea4235, in a clean clone with an empty build
+folder, ended with exit status 2
+([run 034](runs/034-make-signoff-1.5.rst)): `lrp_part`,
+`lrp_part_1125`, `lrp_top` and `lrp_top_1125` each gave SIGNOFF PASS
+(setup at SS +55.1, +2.1, +27.9 and +8.9 ps; hold at FF +8.0, +8.0,
++10.1 and +10.1 ps), the four-state run, the wrap case and every other
+own check passed, and the own clock check failed: the clock transition
+at SS reads 60.8 ps against at most 60 ps at one top leaf buffer's input
+(`clkbuf_leaf_0__07138_/A`, 87 um from its driver on the trunk). That
+item is open; its mend needs a new top layout and a new `make signoff`.
+The release bars and the hand-off were not run. Release 1.3 (commit
+5d30e85) stays the released design. The rest of this section describes
+release 1.4.
+
 Release 1.4 is in progress. It keeps release 1.3's function, RTL, bench,
 cases, limits, outline, pins, macro places and power grid, and works
 through release 1.3's open list at its causes
