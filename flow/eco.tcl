@@ -71,11 +71,79 @@ puts [format "before ECO: setup at SS %.1f ps, hold at FF %.1f ps" $setup_before
 set cells_before [cell_states]
 set nets_before  [net_states $cells_before]
 
+set margin     [expr {double($::env(ECO_SETUP_MARGIN))}]
+set hold_floor [expr {min($hold_before, double($::env(HOLD_MARGIN)))}]
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
+
+# Stronger drivers on slow trunk nets. The tree stage's step for this runs on
+# estimated wires and is off at the top, where it moved the event-bus landing
+# registers against their port budgets; routed, a leaf buffer's input at the
+# end of a long trunk net can then read over the clock transition limit.
+# Here each trunk net whose slowest load reads over ECO_CLOCK_SLEW ps at SS
+# (0 for none), timed on its extracted wires, gets CLOCK_STRONG_CELL as its
+# driver. A swap stands only while hold at FF stays at its floor and setup
+# at SS at its margin, or as good as before where that was less.
+proc trunk_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+
+set clock_swaps 0
+set clock_goal [expr {double($::env(ECO_CLOCK_SLEW))}]
+if {$clock_goal > 0} {
+  set strong_cell [[ord::get_db] findMaster $::env(CLOCK_STRONG_CELL)]
+  if {$strong_cell eq "NULL"} {
+    fail "no cell $::env(CLOCK_STRONG_CELL) in the libraries"
+  }
+  set setup_floor [expr {min($setup_before, double($::env(ECO_SETUP_MARGIN)))}]
+  foreach name [trunk_nets] {
+    set net [[ord::get_db_block] findNet $name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] ||
+        [$driver getMaster] eq $strong_cell || [$driver isDoNotTouch]} {
+      continue
+    }
+    set slew [trunk_load_slew $net]
+    if {$slew <= $clock_goal} {
+      continue
+    }
+    set old_master [$driver getMaster]
+    $driver swapMaster $strong_cell
+    set slew_after [trunk_load_slew $net]
+    set hold [scene_slack ff min]
+    set setup [scene_slack ss max]
+    set kept [expr {$hold >= $hold_floor && $setup >= $setup_floor}]
+    puts [format "ECO clock: %s drives %s, slowest load %.1f ps, %s to %s: %.1f ps, hold at FF %.1f ps, setup at SS %.1f ps, %s" \
+      [$driver getName] $name $slew [$old_master getName] [$strong_cell getName] $slew_after $hold $setup \
+      [expr {$kept ? "kept" : "taken back"}]]
+    if {$kept} {
+      incr clock_swaps
+    } else {
+      $driver swapMaster $old_master
+    }
+  }
+}
+puts "ECO clock drivers: $clock_swaps swapped on trunk nets over $clock_goal ps"
 
 # Faster cells first, on the paths short of the margin. The repair below
 # times a changed net by estimate until it is routed again, and takes its
@@ -83,8 +151,6 @@ global_route -start_incremental
 # hold buffers stays short. Such paths get the next faster threshold
 # voltage one cell at a time, timed on their extracted wires. A swap
 # stands only while hold at FF stays as good as it was, or at its margin.
-set margin     [expr {double($::env(ECO_SETUP_MARGIN))}]
-set hold_floor [expr {min($hold_before, double($::env(HOLD_MARGIN)))}]
 with_output_to_variable text [list report_checks -path_delay max -scenes ss -slack_max $margin \
   -group_path_count 1000 -endpoint_path_count 1 -format end]
 set endpoints [lmap {line pin} [regexp -all -inline -line {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+-?[0-9.]+} $text] {set pin}]

@@ -149,6 +149,9 @@ lrp_part.EMPTY_CELLS       := fakeram.*
 # The ECO aims past zero, since the flow's extraction and sign-off's differ
 # by about 2 ps in setup slack
 lrp_part.ECO_SETUP_MARGIN  := 5
+# The tree stage's stronger drivers already hold the partition's clock
+# pins at 49.1 ps at SS (run 034), so the ECO changes no clock driver
+lrp_part.ECO_CLOCK_SLEW    := 0
 
 # Clock trunk ECO: a cell whose trunk stack leaves its outline may move by up
 # to this many sites, and the wires of other nets within this many microns

@@ -176,6 +176,11 @@ lrp_top.EMPTY_CELLS       := fakeram.*
 # 888 ps the top's ECO reached 5.0 ps where sign-off read 1.8 ps, on the
 # event-bus landing registers.
 lrp_top.ECO_SETUP_MARGIN  := 10
+# Routed, the tree above the leaves left a leaf buffer's input at 60.8 ps
+# at SS (run 034's own clock check, limit 60 ps) behind a BUFx16f 87 um
+# away on the M6/M7 trunk. The ECO gives such a net's driver the strong
+# cell from this many ps, which leaves room for the check's flat session.
+lrp_top.ECO_CLOCK_SLEW    := 56
 
 # Clock trunk ECO: a cell whose trunk stack leaves its outline may move by up
 # to this many sites, and the wires of other nets within this many microns
