@@ -429,7 +429,14 @@ ahead of the top's registers, the partitions' own insertion. At a bound of
 memories' clock gates stand on the tree's leaf level and each drives a
 leaf buffer beside its memory, as in the partition (RVT ICGx4 and
 BUFx12f); the gate alone left 103 ps at its output at SS, the buffer
-40 ps (run 024). ``reg_clk``
+40 ps (run 024). The tree stage gives no net at the top a stronger
+driver, since on its estimated wires that cost the event-bus landing
+its hold at FF (run 031). The timing ECO on the routed database gives a
+trunk net whose slowest load reads over 56 ps at SS on its extracted
+wires a BUFx24 driver, kept only where hold at FF and setup at SS stay
+at their floors; on the layout of run 035 it changed one net, whose
+leaf buffer's input went from 60.8 to 57.7 ps in the project's clock
+report. ``reg_clk``
 enters on the west edge with the register port and clocks only the
 register interface.
 

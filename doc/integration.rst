@@ -311,10 +311,12 @@ on the layout of run 028, the same at both grades (run 024: 407.6 and
 with the kit's via resistances (Kankakee-LRP runs, run 030), gave at most
 486.2 ps from the pin to any register of both levels and 75.3 ps of skew
 across the levels. The port registers lie within 25.2 ps of their own
-level's mean arrival (44 ps allowed at 888 ps). The clock transition at
-SS reaches 63.3 ps at the input of a memory clock gate in ``u_part1``,
-over the report's 60 ps, while the sign-off command's limit at the
-registers' clock pins at TT is met. The memories' clock pins
+level's mean arrival (44 ps allowed at 888 ps). On the layouts of run
+035 the same report reads a clock transition at SS of at most 57.7 ps
+at the top (a leaf buffer's input) and 49.1 ps in the partitions (a
+memory clock gate's input), against its 60 ps, and the sign-off
+command's limit at the registers' clock pins at TT is met (37.4 ps
+and 28.6 ps). The memories' clock pins
 arrive later than the registers' (up to 454.9 ps at SS in the run 028
 views), because each is clocked through its clock gate and a leaf buffer
 of its own.
@@ -747,14 +749,14 @@ Held beat over ``rst_n``          A beat that the host holds on ``dmi_`` over ``
                                   asserted and start a new stream after it (section 8).
 No halo in the abstract           No halo was derived for the macro. Pin access from      abstract of run 028
                                   outside the die is the chip's to check.
-Clock transition off registers    The sign-off command holds the 60 ps clock limit at     run 024; clock report of run 030
+Clock transition off registers    The sign-off command holds the 60 ps clock limit at     run 024; clock report of run 035
                                   the registers' clock pins at TT, and judged the
-                                  memories' gated clock nets as data. The project's
-                                  clock report holds every pin of the clock nets to
-                                  60 ps at SS and fails there: 63.3 ps at a memory
-                                  clock gate's input on run 028's layout with the
-                                  kit's via resistances (run 030). It does not run
-                                  at TT or FF, where transitions are shorter.
+                                  memories' gated clock nets as data (120 ps). The
+                                  project's clock report stands in at SS: it holds
+                                  every pin of the clock nets to 60 ps there, and
+                                  reads at most 57.7 ps on run 035's layouts. It
+                                  does not run at TT or FF, where transitions are
+                                  shorter.
 Memory power by access            The memories' power follows their access rate. On the   section 10
                                   workload a row memory is accessed on 30% of the
                                   cycles and a ring memory on 15% to 17%.

@@ -93,7 +93,7 @@ since stronger drivers above the leaves cost the event-bus landing its
 hold at FF in run 031). No mend was made or tried in this run. The
 smallest mend seen is a stronger driver on this one net in the timing
 ECO on the routed database, kept only while hold at FF holds; it needs
-a new layout of the top and a new ``make signoff``.
+a new layout of the top and a new ``make signoff``, which run 035 gives.
 
 4 Not run
 =========

@@ -87,6 +87,10 @@ Run  Commit   Configuration   Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Over
 034  7ea4235  lrp_part_1125   sign-off       +2.1      0         +8.0       0         0    5,950       38.8
 034  7ea4235  lrp_top         sign-off       +27.9     0         +10.1      0         0    4,573       169.1
 034  7ea4235  lrp_top_1125    sign-off       +8.9      0         +10.1      0         0    4,573       178.8
+035  876f6d2  lrp_part        sign-off       +55.1     0         +8.0       0         0    5,950       36.7
+035  876f6d2  lrp_part_1125   sign-off       +2.1      0         +8.0       0         0    5,950       38.8
+035  876f6d2  lrp_top         sign-off       +28.6     0         +10.3      0         0    4,575       169.1
+035  876f6d2  lrp_top_1125    sign-off       +9.6      0         +10.3      0         0    4,575       178.8
 ===  =======  ==============  =============  ========  ========  =========  ========  ===  ==========  ==========
 
 Power is the sign-off command's power check at TT on the workload, the
@@ -114,11 +118,13 @@ gives release 1.5's four RTL faults and the clock-trunk scope, each test
 before and after its mend, and lays nothing out that it records in the
 table. Run 034 is ``make signoff`` of release 1.5's layouts: all four
 configurations pass and one own check fails (clock transition at the
-top, 60.8 ps against 60 ps).
+top, 60.8 ps against 60 ps). Run 035 is ``make signoff`` of release 1.5
+after the routed ECO gave that clock net a stronger driver: all four
+configurations and every own check pass.
 
 Runs 002 to 004 measure placement before any clock tree. Run 003 and 004
 were measured after slew repair on the globally placed design. Runs 005,
-007 to 011, 014, 015, 017, 020, 022 to 029, 031, 032 and 034 give the sign-off command's own figures, the
+007 to 011, 014, 015, 017, 020, 022 to 029, 031, 032, 034 and 035 give the sign-off command's own figures, the
 others the flow's own final report. Run 016 gives the trunk ECO stage's own
 timing after it ran on the timing-ECO databases of run 014, and the area
 of those databases. The top's area was not recorded before run 010. Run 013 changed the RTL and the bench and laid nothing

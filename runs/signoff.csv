@@ -29,31 +29,31 @@ lrp_part_1125,timed_endpoints,33934
 lrp_part_1125,wire_length_um,180214
 lrp_top,bench_cycles,32859
 lrp_top,bench_event_cycles,1086
-lrp_top,cell_area_um2,4572.65
+lrp_top,cell_area_um2,4575.03
 lrp_top,core_area_um2,113096
 lrp_top,die_area_um2,114750
 lrp_top,excepted_endpoints,284
 lrp_top,exceptions,14
-lrp_top,hold_slack_ns,0.010114
+lrp_top,hold_slack_ns,0.010312
 lrp_top,max_delays_ns,0.941
 lrp_top,period_ns,0.941
 lrp_top,power_mw,169.061
-lrp_top,setup_slack_ns,0.027892
+lrp_top,setup_slack_ns,0.028649
 lrp_top,synth_cells,18205
 lrp_top,timed_endpoints,28420
-lrp_top,wire_length_um,271654
+lrp_top,wire_length_um,271677
 lrp_top_1125,bench_cycles,32896
 lrp_top_1125,bench_event_cycles,1086
-lrp_top_1125,cell_area_um2,4572.65
+lrp_top_1125,cell_area_um2,4575.03
 lrp_top_1125,core_area_um2,113096
 lrp_top_1125,die_area_um2,114750
 lrp_top_1125,excepted_endpoints,284
 lrp_top_1125,exceptions,14
-lrp_top_1125,hold_slack_ns,0.010114
+lrp_top_1125,hold_slack_ns,0.010312
 lrp_top_1125,max_delays_ns,0.888
 lrp_top_1125,period_ns,0.888
 lrp_top_1125,power_mw,178.812
-lrp_top_1125,setup_slack_ns,0.008892
+lrp_top_1125,setup_slack_ns,0.00965
 lrp_top_1125,synth_cells,18205
 lrp_top_1125,timed_endpoints,28420
-lrp_top_1125,wire_length_um,271654
+lrp_top_1125,wire_length_um,271677

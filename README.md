@@ -15,100 +15,121 @@ has one layout, signed off at both grades.
 
 ## Status
 
-**Release 1.5 (in progress, not signed off).** Release 1.5 mends four
-RTL faults (a DMA-in stream that lost its last beats stopped the block;
-a reset order let the register file do an unrequested access; the event
-period at 6 candidates; the clock-trunk report's scope) and lays both
-levels out once ([run 033](runs/033-release-1.5-faults.rst)).
-`make signoff` at commit 7ea4235, in a clean clone with an empty build
-folder, ended with exit status 2
-([run 034](runs/034-make-signoff-1.5.rst)): `lrp_part`,
-`lrp_part_1125`, `lrp_top` and `lrp_top_1125` each gave SIGNOFF PASS
-(setup at SS +55.1, +2.1, +27.9 and +8.9 ps; hold at FF +8.0, +8.0,
-+10.1 and +10.1 ps), the four-state run, the wrap case and every other
-own check passed, and the own clock check failed: the clock transition
-at SS reads 60.8 ps against at most 60 ps at one top leaf buffer's input
-(`clkbuf_leaf_0__07138_/A`, 87 um from its driver on the trunk). That
-item is open; its mend needs a new top layout and a new `make signoff`.
-The release bars and the hand-off were not run. Release 1.3 (commit
-5d30e85) stays the released design. The rest of this section describes
-release 1.4.
-
-Release 1.4 is in progress. It keeps release 1.3's function, RTL, bench,
-cases, limits, outline, pins, macro places and power grid, and works
-through release 1.3's open list at its causes
-([run 030](runs/030-flat-hold-trace.rst),
-[run 031](runs/031-release-1.4-causes.rst)). `make signoff` at commit
-9bc4f4c, in a clean clone with an empty build folder, built both levels
+**Release 1.5 is signed off by `make signoff`.** It mends four RTL
+faults of release 1.4 (a DMA-in stream that lost its last beats stopped
+the block; a reset order let the register file do an access nobody
+requested; the DMA-in ready assertion fired on a beat withdrawn in
+reset; an event took 1,855 cycles at 6 candidates) and restores the
+scope of the clock-trunk layer report and routing rule, each with a test
+that fails before its mend and passes after it
+([run 033](runs/033-release-1.5-faults.rst)). `make signoff` at commit
+876f6d2, in a clean clone with an empty build folder, built both levels
 from the RTL to GDS and views once, ran the sign-off command `signoff`
 whole with `--record` on the four configurations `lrp_part`,
 `lrp_part_1125`, `lrp_top` and `lrp_top_1125`, then the four-state run,
-every own check at both grades and the 1,025-column review case
-([run 032](runs/032-make-signoff-1.4.rst)). The release bars and
-`make handoff` have not yet been run on these layouts, so release 1.3
-(commit 5d30e85) stays the released design until they pass.
-SIGNOFF PASS alone signs a configuration off.
+every own check at both grades and the 1,025-column review case, and
+ended with exit status 0 in 1 h 11 min 51 s
+([run 035](runs/035-make-signoff-1.5.rst)). Its first run at commit
+7ea4235 ([run 034](runs/034-make-signoff-1.5.rst)) failed the own clock
+check at one top leaf buffer (60.8 ps against 60 ps at SS); the routed
+ECO now gives that net's driver the strong cell, and the check reads
+57.7 ps. The release bars and `make handoff` have not been run on these
+layouts, so release 1.3 (commit 5d30e85) is the last release with a
+hand-off. SIGNOFF PASS alone signs a configuration off.
 
 | Level | 1.0625 GHz (941 ps) | 1.125 GHz (888 ps) | Release bars |
 |---|---|---|---|
-| `lrp_part` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | not yet run |
-| `lrp_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | not yet run |
+| `lrp_part` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | not run |
+| `lrp_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | not run |
 | Own checks | all pass (flat timing, clocks, clock-trunk layers, SLVT, geometry, scan shift, four-state, the wrap case) | all pass | |
 
 **Closed.** Both levels pass every check of the sign-off command at both
 grades, in `func` and `shift` at SS, TT and FF, within the locked outline
-goals. The flow's routed timing now reads the extraction that sign-off
-uses, so the flow's hold at FF and sign-off's agree within 1 ps (top
-+10.8 ps and +10.3 ps, partition +6.2 ps and +7.1 ps; release 1.3 read
-+9.9 ps and +5.8 ps at the top). The flat check reads the top's
-constraints as the top's sign-off resolves them, on the same
-extraction, and agrees with the top's sign-off in every session: setup
-+28.8 ps at 941 ps and +9.8 ps at 888 ps, hold +26.7 ps at SS and
-+10.3 ps at FF (run 028's check read +4.6 ps of hold at SS on its own
-inputs). The worst clock pin at SS reads 49.8 ps in the partitions
-(63.3 ps for release 1.3 and 50.0 ps for release 1.2 on the same
-extraction) and 55.4 ps at the top (56.5 ps and 50.1 ps). The
-partition's static drop is 0.52% and 0.54% at 941 ps and 0.56% and
-0.57% at 888 ps (VDD, VSS), down from 0.68% and 0.72%, after the clock
-cells at its row ends moved onto the grid's via stacks. The block draws
-168.6 mW at 1.0625 GHz and 178.4 mW at 1.125 GHz on the workload at TT.
-The three review cases that ran on the model only pass on the RTL on a
-settings bench of their own, the two `PRIOR_EN` cases in CI and the wrap
-case in `make signoff`.
+goals, on one layout a level. A DMA-in read now ends after 65,536 cycles
+with no beat, sets `STATUS.DMI_ERR` and leaves the later frames right
+(`make bench-dmi-loss`, 23 of 23). The register file takes a request
+only while a `clk` copy of `reg_rst_n` is high, and the request fields
+hold while the request crosses (`make bench-reset-order`, 6 of 6, and 3
+of 3 in four states). The DMA-in ready assertion no longer fires on a
+beat withdrawn in reset and still reports one withdrawn outside it
+(`make bench-dmi-reset`). At 6 candidates no event takes over 1,824
+cycles (steady 1,775; `make bench-period`); at 3 candidates the period
+is 1,086 cycles as before. Every clock net above the leaf buffers is a
+trunk net in the flow's routing rule and in the clock-trunk layer
+report (119 in the partition, 112 at the top), and none has a segment
+below the trunk layers outside pin access; the top's nets drop onto the
+partitions' `clk` pins inside their outlines, through an M6 opening
+that the partition keeps in its layout and abstract. The clock
+transition at SS reads at most 57.7 ps at the top and 49.1 ps in the
+partitions in the own clock report.
 
-**Open.** The release bars and the hand-off of release 1.4 are still to
-run. The clock-trunk layer report now counts every clock net above the
-leaf buffers (119 trunk nets in the partition, 112 at the top), and
-both levels are clean. The partition keeps M6 open over its `clk` pin,
-in its layout and its abstract, so the top's nets drop onto the pins
-inside the partitions' outlines. The partition's hold at FF is +7.1 ps (release 1.3: +10.3 ps) on
-the edge-row inputs, whose setup at SS binds at 888 ps (+6.3 ps), so the
-flow's 15 ps hold margin is not reached there. The top's worst clock pin
-at SS (55.4 ps) stays above release 1.2's 50.1 ps: stronger drivers on
-its trunk cost the event-bus landing its hold at FF, and were left out
-(run 031). The top's port registers spread 20.2 ps about their mean in
-sign-off (11.5 ps in release 1.2); run 031 gives the cause, in the tree's
-wire estimate by branch, and no change was made for it. The grid change
-that would give every row end beside a memory its own via stack was
-found and tried but not taken, since this release keeps the grid. The
-three surviving mutants (partition draw 0, top draws 4 and 101) ended
-undecided in a bounded equivalence attempt, so they rest on the argument
-of runs 011 and 013, which has one unchecked point for top draw 4
-(run 031, section 5). The review case `prior_off_after` gives the same
-outputs whether `PRIOR_EN` is high or low in its first frame. R20 (a
-beat held on the DMA-in stream over `rst_n`) is left to the host. The
-sign-off command holds the clock transition limit at the registers'
-clock pins at TT; the project's clock report judges every clock pin at
-SS, but not at TT or FF. Power and drop are estimates, as the memories
-have only typical views. The DRC deck runs on the windows that the
-sign-off command draws. An older release's commit meets today's lock
-check only with its own release's limits and bench (design review,
-R27).
+**Open.**
+- The release bars (`--release`) and `make handoff` were not run on
+  release 1.5's layouts.
+- The partition's setup at SS at 888 ps is +2.1 ps (release 1.4:
+  +6.3 ps), on the port path `edge_w_in[13]` into `rows_q[0][13]`, whose
+  budget follows the tree that the wider trunk rule changed. Its hold at
+  FF is +8.0 ps on the edge-row inputs, below the flow's 15 ps hold
+  margin, which that setup leaves no room to reach.
+- The top's hold at FF (+10.3 ps) binds on the event-bus landing, whose
+  budget follows the reference register's arrival while the landing
+  registers sit on their own branch; it moved by up to 9 ps from tree to
+  tree in run 033's trials.
+- Against release 1.4 the flat clock report reads more skew across the
+  levels (84.5 ps against 54.0 ps, limit 100 ps), more insertion to
+  every register (481.0 ps against 454.4 ps, limit 595 ps), the
+  partitions' clock pins spread from 204.4 to 222.2 ps (206.5 to
+  209.8 ps) and a clock transition of 57.7 ps at the top (55.4 ps). All
+  pass; the cause in the new trunk rule's tree was not traced.
+- For the first event of a frame the partitions may take the previous
+  frame's settings on `cfg_` (run 033, section 7). No bench case exercises
+  it; it was found and not mended, since release 1.5 allowed no other
+  work.
+- The DMA-in read's time-out branch is not reached by the signed-off
+  bench, so the top's line coverage is 99.3% (release 1.4: 99.6%). The
+  time-out puts a rule on the host: no gap of 65,536 cycles or more
+  inside a column's records (interface specification, sections 3.3 and
+  3.4; integration notes, section 8).
+- The three surviving mutants (partition draw 0, top draws 4 and 101)
+  ended undecided in a bounded equivalence attempt, so they rest on the
+  argument of runs 011 and 013, which has one unchecked point for top
+  draw 4 (run 031, section 5).
+- The review case `prior_off_after` gives the same outputs whether
+  `PRIOR_EN` is high or low in its first frame.
+- R20 (a beat held on the DMA-in stream over `rst_n`) is left to the host.
+- The sign-off command holds the clock transition limit at the
+  registers' clock pins at TT, and its electrical check judged the gated
+  memory clock nets as data (120 ps). The project's clock report stands
+  in at SS on every clock pin, but does not run at TT or FF.
+- The top's stronger-driver step at the tree stage stays off, since it
+  cost the event-bus landing its hold at FF (run 031); only the routed
+  ECO changes a top clock driver.
+- The grid change that would give every row end beside a memory its own
+  via stack was found and tried in release 1.4 but not taken.
+- Power and drop are estimates, as the memories have only typical views.
+  The DRC deck runs on the windows that the sign-off command draws.
+- An older release's commit meets today's lock check only with its own
+  release's limits and bench (design review, R27).
+
+## Release 1.5
+
+Release 1.5 is the design of commit 876f6d2, whose `make signoff` is
+[run 035](runs/035-make-signoff-1.5.rst). Against release 1.4 it changes:
+
+| Change | Why | Test | Run |
+|---|---|---|---|
+| `lrp_dmi` ends a column read after 65,536 cycles with no beat, with `DMI_ERR` | a stream that lost its last beats stopped the block | `make bench-dmi-loss`: 2 of 23 pass before, 23 of 23 after | 033 |
+| `lrp_regs` takes a request only while a `clk` copy of `reg_rst_n` is high; `lrp_reg_if` holds the request fields across the crossing | a reset order gave writes nobody requested (PEAK_MIN 0x7FF, AMB_TOL 0xABCD) | `make bench-reset-order`: 5 of 6 fail before, 6 of 6 pass after; four states 3 of 3 after | 033 |
+| The DMA-in ready assertion judges ready without valid four cycles late, and only without a reset by then | it fired on a beat withdrawn in reset | `make bench-dmi-reset`: 172 failures before, 2 of 2 pass after | 033 |
+| `lrp_score` reads a pixel's peak pair beside the last neighbour of the pixel before; `lrp_gate` lets column 3's read go ahead of column 0's scoring | event 3 took 1,855 cycles at 6 candidates | `make bench-period`: fails before, events at most 1,824 after | 033 |
+| One trunk-net definition in the flow's routing rule and the clock-trunk report; M6 kept open over the partition's `clk` pin | the report and rule left out the memory gates' parent nets and the partition pin nets | the corrected report failed on release 1.4's layouts (391 and 304 shapes) and passes on 1.5's | 033 |
+| The routed ECO gives a top trunk net whose slowest load reads over 56 ps at SS the strong driver | 60.8 ps at one top leaf buffer in run 034 | own clock check: 60.8 ps before, 57.7 ps after | 034, 035 |
 
 ## Release 1.4
 
-Release 1.4 is to be the design of commit 9bc4f4c, whose `make signoff`
-is [run 032](runs/032-make-signoff-1.4.rst). Against release 1.3 it
+Release 1.4 is the design of commit 9bc4f4c, whose `make signoff` is
+[run 032](runs/032-make-signoff-1.4.rst); its release bars and hand-off
+were not run, and release 1.5 replaces it. Against release 1.3 it
 changes the flow and the project's own checks only:
 
 | Change | Why | Run |
@@ -212,39 +233,39 @@ The table gives each target of the specification against the measured
 result and the run that measured it, at 1.0625 GHz (941 ps) and
 1.125 GHz (888 ps) where the figure depends on the grade. "Own" marks
 the project's own checks in `scripts/`, run by `make signoff` after the
-whole runs of run 032. Run 028's figure (release 1.3) follows in
-brackets where release 1.4 moved it.
+whole runs of run 035. Run 032's figure (release 1.4) follows in
+brackets where release 1.5 moved it.
 
 | Target | Limit | `lrp_part` | `lrp_top` | Run |
 |---|---|---|---|---|
-| Core clock at SS, setup slack | 941 and 888 ps, slack >= 0 | 941: +59.3 ps (+61.0); 888: +6.3 ps (+8.0) | 941: +28.8 ps (+25.6); 888: +9.8 ps (+6.6) | 032 |
-| Hold slack at FF | >= 0, both grades | +7.1 ps (+10.3) | +10.3 ps (+5.8) | 032 |
-| Hold slack at SS | >= 0, both grades | +32.7 ps (+42.8) | +26.7 ps (+20.6) | 032 |
-| Scan shift (10 ns), setup slack at SS | >= 0 | +4,687 ps | 941: +447 ps (+410); 888: +394 ps (+357) | 032 |
-| Flat timing across levels | >= 0 | func: setup +28.8 ps at 941 ps and +9.8 ps at 888 ps, hold +26.7 ps at SS and +10.3 ps at FF; shift: setup +447.4 ps and +394.4 ps, hold +26.7 ps at SS and +10.3 ps at FF, equal to the top's sign-off | | own |
-| Event period (workload) | at most 1,844 cycles | 1,086 cycles at 3 candidates | | 032 |
-| Skew inside a partition | 80 ps | 44.4 ps (42.3); 50.4 ps flat (own) | | 032, own |
-| Skew across levels | 100 ps | | 54.0 ps (own, flat) | own |
-| Insertion delay to every register | 595 ps | | 454.4 ps (own, flat) | own |
-| Insertion inside a partition | 300 ps | 203.0 ps mean alone (200.3); 244.5 ps max flat (own) | | 032, own |
-| Insertion from `clk` to a partition pin | 250 ps | | 206.5 to 209.8 ps (own) | own |
-| Port registers about their level's mean | 47 ps at 941, 44 ps at 888 | 23.1 ps (22.3); 25.9 ps flat per copy (own) | 20.2 ps (21.2); 17.8 ps (own); 26.9 ps about all `clk` registers, not judged | 032, own |
-| Clock slew | 60 ps | 36.6 ps at registers, TT (39.3); 49.8 ps at SS on every clock pin (own) | 28.8 ps at registers, TT (27.3); 55.4 ps at SS on every clock pin (own) | 032, own |
-| Data slew | 120 ps | 79.0 ps worst (77.1) | 101.1 ps worst (92.0) | 032 |
-| SLVT share | at most 28% | 4.3% (3.7%) | 8.0% (7.8%) | own |
-| Static IR drop per rail | 0.8% partition, 1.2% top | 941: 0.52% VDD, 0.54% VSS (0.64, 0.68); 888: 0.56%, 0.57% (0.68, 0.72) | 941: 0.57%, 0.62% (0.58, 0.57); 888: 0.61%, 0.65% (0.61, 0.60) | 032 |
-| Power at the workload, TT | reported at each grade | 941: 36.6 mW; 888: 38.7 mW | 941: 168.6 mW with the partitions; 888: 178.4 mW | 032 |
-| Die area, locked goal | 21,000 um2 partition, 115,000 um2 top | 20,927 um2 (127.06 x 164.70 um) | 114,750 um2 (564.41 x 203.31 um) | 032 |
+| Core clock at SS, setup slack | 941 and 888 ps, slack >= 0 | 941: +55.1 ps (+59.3); 888: +2.1 ps (+6.3) | 941: +28.6 ps (+28.8); 888: +9.6 ps (+9.8) | 035 |
+| Hold slack at FF | >= 0, both grades | +8.0 ps (+7.1) | +10.3 ps | 035 |
+| Hold slack at SS | >= 0, both grades | +38.8 ps (+32.7) | +25.4 ps (+26.7) | 035 |
+| Scan shift (10 ns), setup slack at SS | >= 0 | +4,688 ps (+4,687) | 941: +429 ps (+447); 888: +376 ps (+394) | 035 |
+| Flat timing across levels | >= 0 | func: setup +28.6 ps at 941 ps and +9.6 ps at 888 ps, hold +25.4 ps at SS and +10.3 ps at FF; shift: setup +429.1 ps and +376.1 ps, hold +25.4 ps at SS and +10.3 ps at FF, equal to the top's sign-off | | own |
+| Event period (workload) | at most 1,844 cycles | 1,086 cycles at 3 candidates; at 6 candidates at most 1,824 and 1,775 steady (1,855 and 1,806) | | 035, 033 |
+| Skew inside a partition | 80 ps | 44.9 ps (44.4); 51.0 ps flat (own, 50.4) | | 035, own |
+| Skew across levels | 100 ps | | 84.5 ps (own, flat; 54.0) | own |
+| Insertion delay to every register | 595 ps | | 481.0 ps (own, flat; 454.4) | own |
+| Insertion inside a partition | 300 ps | 201.4 ps mean alone (203.0); 243.5 ps max flat (own, 244.5) | | 035, own |
+| Insertion from `clk` to a partition pin | 250 ps | | 204.4 to 222.2 ps (own; 206.5 to 209.8) | own |
+| Port registers about their level's mean | 47 ps at 941, 44 ps at 888 | 23.9 ps (23.1); 26.7 ps flat per copy (own, 25.9) | 18.8 ps (20.2); 23.1 ps (own, 17.8); 39.2 ps about all `clk` registers, not judged | 035, own |
+| Clock slew | 60 ps | 37.4 ps at registers, TT (36.6); 49.1 ps at SS on every clock pin (own, 49.8) | 28.6 ps at registers, TT (28.8); 57.7 ps at SS on every clock pin (own, 55.4) | 035, own |
+| Data slew | 120 ps | 79.0 ps worst | 106.3 ps worst (101.1) | 035 |
+| SLVT share | at most 28% | 4.3% | 7.6% (8.0%) | own |
+| Static IR drop per rail | 0.8% partition, 1.2% top | 941: 0.53% VDD, 0.54% VSS (0.52, 0.54); 888: 0.56%, 0.57% | 941: 0.58%, 0.62% (0.57, 0.62); 888: 0.62%, 0.66% (0.61, 0.65) | 035 |
+| Power at the workload, TT | reported at each grade | 941: 36.7 mW (36.6); 888: 38.8 mW (38.7) | 941: 169.1 mW with the partitions (168.6); 888: 178.8 mW (178.4) | 035 |
+| Die area, locked goal | 21,000 um2 partition, 115,000 um2 top | 20,927 um2 (127.06 x 164.70 um) | 114,750 um2 (564.41 x 203.31 um) | 035 |
 | Partition aspect | 1.3 | 1.301 | | own |
-| Partition utilization, placed | 52 +- 1% | 52.04% placed; 57.56% routed, reported only | | own, 032 |
+| Partition utilization, placed | 52 +- 1% | 52.04% placed; 57.54% routed, reported only | | own, 035 |
 | Channels between partitions | at most 12 um | | 11.90 um | own |
 | Scan chains | at most 300 flops, one clock | 28 chains of 288 to 289 | 24 `clk` chains of 258 to 259, 1 `reg_clk` chain of 73 | own (scan shift) |
-| Routing layers | M1-M6 partition, M1-M7 top, power M8-M9 | none above M6 | none above M7 | 032 |
-| Clock trunk layers | M5-M6 partition, M6-M7 top | none outside pin access (5,397 pin-access shapes) | none outside pin access (7,640 pin-access shapes) | own |
-| Cells after synthesis | 24,000 planned per partition, 18,000 top | 26,272 | 17,937 (18,003) | 032 |
-| Coverage, lines and branches | 90% | 100%, 99.2% | 99.6%, 99.3% | 032 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 032 |
-| DRC (kit deck), router violations | 0 | 0, 0 | 0, 0 | 032 |
+| Routing layers | M1-M6 partition, M1-M7 top, power M8-M9 | none above M6 | none above M7 | 035 |
+| Clock trunk layers | M5-M6 partition, M6-M7 top | 119 trunk nets, none outside pin access (7,379 pin-access shapes) | 112 trunk nets, none outside pin access (9,206 pin-access shapes) | own |
+| Cells after synthesis | 24,000 planned per partition, 18,000 top | 26,272 | 18,205 (17,937) | 035 |
+| Coverage, lines and branches | 90% | 100%, 99.2% | 99.3%, 99.1% (99.6%, 99.3%) | 035 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 035 |
+| DRC (kit deck), router violations | 0 | 0, 0 | 0, 0 | 035 |
 
 Power and IR drop are estimates, because the SRAMs have only typical
 views. The top's power counts its own cells and memories and each
