@@ -338,7 +338,8 @@ block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
 At the rated clocks (``reg_clk`` at 100 MHz, ``clk`` at either grade) an
 access takes 5 ``reg_clk`` cycles, 50 ns, from ``reg_req`` rising to
 ``reg_ack`` rising, because it crosses to the ``clk`` domain and back.
-An access requested as ``reg_rst_n`` ends takes one cycle more.
+An access requested within three ``reg_clk`` cycles after ``reg_rst_n``
+rises waits for the reset to end (section 6) and takes at most 8 cycles.
 
 5.2 Registers
 -------------

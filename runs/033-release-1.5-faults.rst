@@ -242,6 +242,14 @@ held 0x30, 0x60 and 0x30, and column 0's echo compare uses that value. The
 bench passes, so no case exercises it. The issue of this release allowed
 no other work, so it is listed open and not mended.
 
+Correction, read later in ``lrp_part_in`` and specification section 4.1:
+the partitions take the settings with the first beat of every event, and
+in event 0 they serve only the centre column before column 0, which is
+never written out. Column 0's admission, level and peaks are decided in
+event 1 with the frame's own copy, so the item has no effect at the
+ports; the sentence above that column 0's echo compare uses the old value
+is wrong. The README no longer lists it.
+
 The new time-out branch in ``lrp_dmi`` is not reached by the signed-off
 bench, so line coverage of the top falls from 99.6% to 99.3% in the
 sign-off command's coverage check.

@@ -45,16 +45,16 @@ hand-off. SIGNOFF PASS alone signs a configuration off.
 
 **Closed.** Both levels pass every check of the sign-off command at both
 grades, in `func` and `shift` at SS, TT and FF, within the locked outline
-goals, on one layout a level. A DMA-in read now ends after 65,536 cycles
+goals, on one layout a level. A DMA-in read ends after 65,536 cycles
 with no beat, sets `STATUS.DMI_ERR` and leaves the later frames right
 (`make bench-dmi-loss`, 23 of 23). The register file takes a request
 only while a `clk` copy of `reg_rst_n` is high, and the request fields
 hold while the request crosses (`make bench-reset-order`, 6 of 6, and 3
-of 3 in four states). The DMA-in ready assertion no longer fires on a
-beat withdrawn in reset and still reports one withdrawn outside it
+of 3 in four states). The DMA-in ready assertion passes a beat
+withdrawn in reset and reports one withdrawn outside it
 (`make bench-dmi-reset`). At 6 candidates no event takes over 1,824
 cycles (steady 1,775; `make bench-period`); at 3 candidates the period
-is 1,086 cycles as before. Every clock net above the leaf buffers is a
+is 1,086 cycles. Every clock net above the leaf buffers is a
 trunk net in the flow's routing rule and in the clock-trunk layer
 report (119 in the partition, 112 at the top), and none has a segment
 below the trunk layers outside pin access; the top's nets drop onto the
@@ -81,15 +81,12 @@ partitions in the own clock report.
   partitions' clock pins spread from 204.4 to 222.2 ps (206.5 to
   209.8 ps) and a clock transition of 57.7 ps at the top (55.4 ps). All
   pass; the cause in the new trunk rule's tree was not traced.
-- For the first event of a frame the partitions may take the previous
-  frame's settings on `cfg_` (run 033, section 7). No bench case exercises
-  it; it was found and not mended, since release 1.5 allowed no other
-  work.
 - The DMA-in read's time-out branch is not reached by the signed-off
   bench, so the top's line coverage is 99.3% (release 1.4: 99.6%). The
-  time-out puts a rule on the host: no gap of 65,536 cycles or more
-  inside a column's records (interface specification, sections 3.3 and
-  3.4; integration notes, section 8).
+  time-out puts a rule on the host, given in interface specification,
+  section 3.3, and integration notes, section 8: it bounds every gap
+  from the frame's first event beat to the last record offered, the
+  gaps between two columns' records included.
 - The three surviving mutants (partition draw 0, top draws 4 and 101)
   ended undecided in a bounded equivalence attempt, so they rest on the
   argument of runs 011 and 013, which has one unchecked point for top
