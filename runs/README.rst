@@ -91,6 +91,10 @@ Run  Commit   Configuration   Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Over
 035  876f6d2  lrp_part_1125   sign-off       +2.1      0         +8.0       0         0    5,950       38.8
 035  876f6d2  lrp_top         sign-off       +28.6     0         +10.3      0         0    4,575       169.1
 035  876f6d2  lrp_top_1125    sign-off       +9.6      0         +10.3      0         0    4,575       178.8
+036  876f6d2  lrp_part        release        +55.1     0         +8.0       0         0    5,950       36.7
+036  876f6d2  lrp_part_1125   release        +2.1      0         +8.0       0         0    5,950       38.8
+036  876f6d2  lrp_top         release        +28.6     0         +10.3      0         0    4,575       169.1
+036  876f6d2  lrp_top_1125    release        +9.6      0         +10.3      0         0    4,575       178.8
 ===  =======  ==============  =============  ========  ========  =========  ========  ===  ==========  ==========
 
 Power is the sign-off command's power check at TT on the workload, the
@@ -120,11 +124,13 @@ table. Run 034 is ``make signoff`` of release 1.5's layouts: all four
 configurations pass and one own check fails (clock transition at the
 top, 60.8 ps against 60 ps). Run 035 is ``make signoff`` of release 1.5
 after the routed ECO gave that clock net a stronger driver: all four
-configurations and every own check pass.
+configurations and every own check pass. Run 036 is release 1.5's
+release runs and hand-off on run 035's layouts, from a clone of
+commit 5955b35, whose flow inputs equal 876f6d2's.
 
 Runs 002 to 004 measure placement before any clock tree. Run 003 and 004
 were measured after slew repair on the globally placed design. Runs 005,
-007 to 011, 014, 015, 017, 020, 022 to 029, 031, 032, 034 and 035 give the sign-off command's own figures, the
+007 to 011, 014, 015, 017, 020, 022 to 029, 031, 032 and 034 to 036 give the sign-off command's own figures, the
 others the flow's own final report. Run 016 gives the trunk ECO stage's own
 timing after it ran on the timing-ECO databases of run 014, and the area
 of those databases. The top's area was not recorded before run 010. Run 013 changed the RTL and the bench and laid nothing

@@ -15,7 +15,8 @@ has one layout, signed off at both grades.
 
 ## Status
 
-**Release 1.5 is signed off by `make signoff`.** It mends four RTL
+**Release 1.5 is signed off by `make signoff`, passes the release bars
+and is handed off.** It mends four RTL
 faults of release 1.4 (a DMA-in stream that lost its last beats stopped
 the block; a reset order let the register file do an access nobody
 requested; the DMA-in ready assertion fired on a beat withdrawn in
@@ -33,14 +34,17 @@ ended with exit status 0 in 1 h 11 min 51 s
 7ea4235 ([run 034](runs/034-make-signoff-1.5.rst)) failed the own clock
 check at one top leaf buffer (60.8 ps against 60 ps at SS); the routed
 ECO now gives that net's driver the strong cell, and the check reads
-57.7 ps. The release bars and `make handoff` have not been run on these
-layouts, so release 1.3 (commit 5d30e85) is the last release with a
-hand-off. SIGNOFF PASS alone signs a configuration off.
+57.7 ps. On the same layouts, from a clone of commit 5955b35 whose flow
+inputs equal 876f6d2's, the sign-off command passed the release bars
+(`--release`) on all four configurations with every recorded figure
+equal to run 035's, and `make handoff` collected the hand-off set (28
+files and a manifest; [run 036](runs/036-release-1.5.rst)). SIGNOFF
+PASS alone signs a configuration off.
 
 | Level | 1.0625 GHz (941 ps) | 1.125 GHz (888 ps) | Release bars |
 |---|---|---|---|
-| `lrp_part` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | not run |
-| `lrp_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | not run |
+| `lrp_part` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks, record 16 of 16, at each grade |
+| `lrp_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks, record 17 of 17, at each grade |
 | Own checks | all pass (flat timing, clocks, clock-trunk layers, SLVT, geometry, scan shift, four-state, the wrap case) | all pass | |
 
 **Closed.** Both levels pass every check of the sign-off command at both
@@ -64,8 +68,6 @@ transition at SS reads at most 57.7 ps at the top and 49.1 ps in the
 partitions in the own clock report.
 
 **Open.**
-- The release bars (`--release`) and `make handoff` were not run on
-  release 1.5's layouts.
 - The partition's setup at SS at 888 ps is +2.1 ps (release 1.4:
   +6.3 ps), on the port path `edge_w_in[13]` into `rows_q[0][13]`, whose
   budget follows the tree that the wider trunk rule changed. Its hold at
@@ -111,7 +113,9 @@ partitions in the own clock report.
 ## Release 1.5
 
 Release 1.5 is the design of commit 876f6d2, whose `make signoff` is
-[run 035](runs/035-make-signoff-1.5.rst). Against release 1.4 it changes:
+[run 035](runs/035-make-signoff-1.5.rst) and whose release runs and
+hand-off are [run 036](runs/036-release-1.5.rst). Release 1.5 builds
+from commit 876f6d2 with `make signoff`. Against release 1.4 it changes:
 
 | Change | Why | Test | Run |
 |---|---|---|---|
