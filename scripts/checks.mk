@@ -117,6 +117,17 @@ check-flat-timing: check-spef-lrp_part check-flat-constraints
 	done; \
 	exit $$status
 
+# Clock paths stage by stage at SS, for tracing the clock report's figures;
+# it judges nothing, and reads what check-clocks left
+.PHONY: clock-trace
+clock-trace:
+	@for grade in $(CHECK_GRADES); do \
+	  env $(CHECK_FLAT_ENV) LRP_GRADE=$$grade CHECK_MODE=func CHECK_CORNER=ss \
+	    $(call CHECK_STA,$(CHECK_THREADS)) scripts/clock_trace.tcl > $(CHECK_OUT)/clock_trace_$$grade.log 2>&1 \
+	  || { tail -5 $(CHECK_OUT)/clock_trace_$$grade.log; exit 1; }; \
+	  tail -1 $(CHECK_OUT)/clock_trace_$$grade.log; \
+	done
+
 # One session a grade, side by side, each closing with its summary line
 .PHONY: check-clocks
 check-clocks: check-spef-lrp_part check-flat-constraints
