@@ -126,7 +126,10 @@ top, 60.8 ps against 60 ps). Run 035 is ``make signoff`` of release 1.5
 after the routed ECO gave that clock net a stronger driver: all four
 configurations and every own check pass. Run 036 is release 1.5's
 release runs and hand-off on run 035's layouts, from a clone of
-commit 5955b35, whose flow inputs equal 876f6d2's.
+commit 5955b35, whose flow inputs equal 876f6d2's. Run 037 traces
+release 1.5's flat clock figures against release 1.4's, on release
+1.4's layouts rebuilt, release 1.5's, and a top of release 1.4's flow
+with release 1.5's RTL; it records no layout in the table.
 
 Runs 002 to 004 measure placement before any clock tree. Run 003 and 004
 were measured after slew repair on the globally placed design. Runs 005,

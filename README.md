@@ -82,7 +82,15 @@ partitions in the own clock report.
   every register (481.0 ps against 454.4 ps, limit 595 ps), the
   partitions' clock pins spread from 204.4 to 222.2 ps (206.5 to
   209.8 ps) and a clock transition of 57.7 ps at the top (55.4 ps). All
-  pass; the cause in the new trunk rule's tree was not traced.
+  pass. Traced in [run 037](runs/037-clock-figures-traced.rst): the
+  top's tree stage holds no bound on the four partition pins among
+  themselves, and their spread follows the netlist (3.3 ps in release
+  1.4, 28.3 ps with release 1.4's flow and release 1.5's RTL, 17.8 ps in
+  release 1.5); the latest registers sit behind the collect banks' clock
+  gates, one gate on a later leaf and the other's branch on a long net.
+  Why release 1.5's tree stage starts about 30 ps later than the hybrid's
+  was not traced. A step that holds the pins and the gated branches was
+  not tried.
 - The DMA-in read's time-out branch is not reached by the signed-off
   bench, so the top's line coverage is 99.3% (release 1.4: 99.6%). The
   time-out puts a rule on the host, given in interface specification,
@@ -305,6 +313,7 @@ notes and the review table are beside them in `doc/`. The runs are in
 | `make flow` | Synthesis and layout of both levels to GDS against the 1.125 GHz grade, and each level's hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode at each grade. Routed timing reads the open extractor's parasitics, as sign-off does |
 | `make signoff` | Rebuilds both levels to GDS, runs the sign-off command whole with `--record` on `lrp_part`, `lrp_part_1125`, `lrp_top` and `lrp_top_1125`, then the four-state run, the own checks at both grades and `make bench-review-wrap` |
 | `make checks` | The own checks: flat timing at both grades, clocks at both grades (skew, insertion, each level's port registers about its own mean, transition on every clock net at SS), clock-trunk layers, SLVT share, geometry, scan shift |
+| `make clock-trace` | The clock path to each partition's `clk` pin, to the earliest and latest registers and to the latest register behind each top clock gate, stage by stage at SS, from the layouts that `make checks` read (`build/checks/clock_trace_<grade>.rpt`); it judges nothing |
 | `make check-clock-layers` | The clock-trunk layer report of both levels, a hand-off file (`build/checks/clock_layers.rpt`) |
 | `make prove-survivors` | The sequential equivalence attempt, from reset, of each surviving mutant's level against the RTL (about 45 minutes; passes only if all three are proved, [run 031](runs/031-release-1.4-causes.rst)) |
 | `make equiv-base` | Each level's routed netlist against release 1.1's RTL, each memory with its clock gate and leaf buffer folded into one box, after `make signoff` |
