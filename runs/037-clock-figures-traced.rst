@@ -120,9 +120,14 @@ the insertion is 442.9 ps, so the rise to 481.0 ps comes with release
 top's insertion is already 461.9 ps in 1.5 against 427.9 ps in the
 hybrid and 440.3 ps in 1.4. Which of the flow's changes moves the tree
 at that stage, where the stage's script is unchanged, was not traced
-further; the inputs that differ there are the partition's views
+further. The inputs that differ there are the partition's views
 (release 1.5's partition layout and its abstract with the M6 opening)
-and the top's netlist.
+and, through them, the top's netlist: synthesis reads the partition's
+timing view, and the hybrid's top netlist differs from release 1.5's
+(119,629 lines against 119,576) though both come from the same RTL. The
+partition's clock insertion in its SS view is within 1.4 ps between the
+two (``max_clock_tree_path`` 218.99 to 238.44 ps in release 1.4's view,
+218.19 to 237.64 ps in release 1.5's).
 
 4 What would hold them
 ======================
